@@ -1,0 +1,16 @@
+// Static clock multiplexer on a kit cell, select 1 gives clock_1.
+module fxu_clock_mux (
+  input  logic clock_0,
+  input  logic clock_1,
+  input  logic select,
+  output logic clock_out
+);
+
+  sky130_fd_sc_hd__mux2_4 u_cell (
+    .A0 (clock_0),
+    .A1 (clock_1),
+    .S  (select),
+    .X  (clock_out)
+  );
+
+endmodule
