@@ -1,0 +1,180 @@
+# MODE
+# Sign-off names the mode in SIGNOFF_MODE. The flow reads the file without it
+# and gets func.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift capture}} {
+  error "dunlin_fxu.sdc: unknown mode '$mode' (func, shift or capture)"
+}
+
+# CLOCKS
+# rx_clk and tx_clk are defined in shift too, where they clock only the two
+# capture controllers.
+create_clock -name rx_clk -period 12.8 [get_ports rx_clk]
+create_clock -name tx_clk -period 12.8 [get_ports tx_clk]
+if {$mode eq "func"} {
+  create_clock -name axi_clk -period 25.6 [get_ports axi_clk]
+  create_clock -name dux_clk -period 16.276 [get_ports dux_clk]
+} else {
+  create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
+}
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Clock of each domain's registers in this mode
+switch $mode {
+  func    { array set domain_clock {rx rx_clk tx tx_clk axi axi_clk dux dux_clk} }
+  shift   { array set domain_clock {rx scan_clk tx scan_clk axi scan_clk dux scan_clk} }
+  capture { array set domain_clock {rx rx_clk tx tx_clk axi scan_clk dux scan_clk} }
+}
+
+# CASE ANALYSIS
+# test_mode and scan_en select the clock at every domain mux and capture
+# controller, so each mode holds them at its own values.
+set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports test_mode]
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ELECTRICAL LIMITS
+# The SRAM views limit addr0, addr1 and wmask0 to 0.04 ns, the top of their
+# characterized range, which no sky130hd driver meets at the slow corner.
+# Those pins are held to this design limit instead, which is the views' own
+# default for their other inputs.
+set_max_transition 0.5 [current_design]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, which stands in at every corner.
+foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$master]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$master]
+}
+
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl
+
+# UPSTREAM PCS
+set rx_inputs [get_ports {rx_data[*] rx_ctrl[*]}]
+set rx_budget [expr {$domain_clock(rx) eq "rx_clk" ? 5.1 : 12.8}]
+set outside [at_mean_arrival $domain_clock(rx)]
+set_input_delay {*}$outside -max $rx_budget $rx_inputs
+set_input_delay {*}$outside -min 0.0 $rx_inputs
+
+# DOWNSTREAM PCS
+set tx_outputs [get_ports {tx_data[*] tx_ctrl[*]}]
+set tx_budget [expr {$domain_clock(tx) eq "tx_clk" ? 5.8 : 12.8}]
+set outside [at_mean_arrival $domain_clock(tx)]
+set_output_delay {*}$outside -max $tx_budget $tx_outputs
+set_output_delay {*}$outside -min 0.0 $tx_outputs
+
+# EXTRACT STREAM
+set ext_inputs [get_ports ext_ready]
+set ext_outputs [get_ports {ext_valid ext_data[*] ext_start ext_end ext_error}]
+set ext_budget [expr {$domain_clock(dux) eq "dux_clk" ? 7.3 : 12.8}]
+set outside [at_mean_arrival $domain_clock(dux)]
+set_input_delay {*}$outside -max $ext_budget $ext_inputs
+set_input_delay {*}$outside -min 0.0 $ext_inputs
+set_output_delay {*}$outside -max $ext_budget $ext_outputs
+set_output_delay {*}$outside -min 0.0 $ext_outputs
+
+# AXI4-LITE
+set axi_inputs [get_ports {
+  axi_awaddr[*] axi_awprot[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid
+  axi_bready axi_araddr[*] axi_arprot[*] axi_arvalid axi_rready
+}]
+set axi_outputs [get_ports {
+  axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*]
+  axi_rresp[*] axi_rvalid
+}]
+set outside [at_mean_arrival $domain_clock(axi)]
+set_input_delay {*}$outside -max 12.8 $axi_inputs
+set_input_delay {*}$outside -min 0.0 $axi_inputs
+set_output_delay {*}$outside -max 12.8 $axi_outputs
+set_output_delay {*}$outside -min 0.0 $axi_outputs
+
+# SCAN
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+if {$mode eq "func"} {
+  # With scan_en low no flop loads its scan input and the tester is absent,
+  # so the chain ends are bounded like asynchronous pins.
+  set_max_delay 12.0 -ignore_clock_latency -from $scan_inputs
+  set_false_path -hold -from $scan_inputs
+  set_max_delay 12.0 -ignore_clock_latency -to $scan_outputs
+  set_false_path -hold -to $scan_outputs
+} else {
+  set outside [at_mean_arrival scan_clk]
+  set_input_delay {*}$outside -max 12.8 $scan_inputs
+  set_input_delay {*}$outside -min 0.0 $scan_inputs
+  set_output_delay {*}$outside -max 12.8 $scan_outputs
+  set_output_delay {*}$outside -min 0.0 $scan_outputs
+}
+
+if {$mode eq "capture"} {
+  # The rx_clk and tx_clk chains capture on their own pulses while the tester
+  # drives and strobes the ports on scan_clk. The chain ends get the crossing
+  # bound of 12.0 ns on top of the 12.8 ns port budget.
+  set_max_delay 24.8 -ignore_clock_latency -from $scan_inputs -to [get_clocks {rx_clk tx_clk}]
+  set_false_path -hold -from $scan_inputs -to [get_clocks {rx_clk tx_clk}]
+  set_max_delay 24.8 -ignore_clock_latency -from [get_clocks {rx_clk tx_clk}] -to $scan_outputs
+  set_false_path -hold -from [get_clocks {rx_clk tx_clk}] -to $scan_outputs
+}
+
+# RESETS
+# Each raw reset is asserted asynchronously and released through its domain's
+# synchronizer. rx_rst_n, tx_rst_n and dux_rst_n also set request flops of the
+# FIFO reset handshakes in rx_clk or tx_clk, so they get the 12.0 ns crossing
+# bound. axi_rst_n stays in its own domain and gets 25.6 ns less 0.8 ns.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rx_rst_n tx_rst_n dux_rst_n}]
+set_false_path -hold -from [get_ports {rx_rst_n tx_rst_n dux_rst_n}]
+set_max_delay 24.8 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_false_path -hold -from [get_ports axi_rst_n]
+
+# CROSSINGS
+# Gray pointers, map reads below a synchronized pointer, configuration and
+# counter bundles behind a request and acknowledge, and reset handshakes.
+# Each is bounded by the shorter period less 0.8 ns of launch skew, so a Gray
+# pointer that steps every 12.8 ns never has two changes in flight. Hold is
+# not checked because the receiving flop resolves either value.
+if {$mode in {func capture}} {
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks tx_clk]
+  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks rx_clk]
+  set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks rx_clk]
+}
+
+if {$mode eq "func"} {
+  # Extract FIFO and configuration, bounded by rx_clk
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks dux_clk]
+  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks dux_clk]
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks dux_clk] -to [get_clocks rx_clk]
+  set_false_path -hold -from [get_clocks dux_clk] -to [get_clocks rx_clk]
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clocks rx_clk]
+  set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks rx_clk]
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks axi_clk]
+  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks axi_clk]
+}
+
+if {$mode eq "capture"} {
+  # The axi_clk and dux_clk domains capture on scan_clk, so their paths to and
+  # from rx_clk and tx_clk become crossings of this mode, tx_clk to axi_clk
+  # included.
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks scan_clk]
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks rx_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks rx_clk]
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks scan_clk]
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks tx_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks tx_clk]
+}
