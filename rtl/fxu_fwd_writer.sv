@@ -1,0 +1,301 @@
+// Forward FIFO writer: idle-column deletion, one word a cycle, boundary maps.
+module fxu_fwd_writer (
+  input  logic         clock,
+  input  logic         reset_n,
+  input  logic         flush,
+  input  logic [8:0]   hop_delay,
+
+  // writer stage
+  input  logic [127:0] word,
+  input  logic [3:0]   deletable,
+  input  logic         start,
+  input  logic [1:0]   start_column,
+  input  logic         forward,
+  input  logic         end_a,
+  input  logic [3:0]   end_a_lane,
+  input  logic         end_a_bad,
+  input  logic         end_b,
+  input  logic [3:0]   end_b_lane,
+
+  output logic         fwd_wr_en,
+  output logic [8:0]   fwd_wr_addr,
+  output logic [127:0] fwd_wr_data,
+  output logic [9:0]   fwd_wptr_gray,
+  input  logic [9:0]   fwd_rptr_gray,
+  input  logic [8:0]   fwd_map_rd_addr,
+  output logic         fwd_map_start,
+  output logic [1:0]   fwd_map_start_col,
+  output logic         fwd_map_end,
+  output logic [3:0]   fwd_map_end_lane,
+  output logic         fwd_map_bad,
+
+  output logic         event_fwd_frame,
+  output logic         event_column_delete,
+  output logic         event_fwd_overflow
+);
+
+  // Latency of the whole design from the rx_clk edge that samples a /S/ word
+  // to the tx_clk edge that sends it, as in the specification's latency
+  // table: 6 cycles here (input register to write staging, the Gray pointer
+  // counting the word changes one edge after the staging register loads)
+  // and 10 in tx_clk. The reader uses the same figure for its threshold.
+  localparam logic [9:0] PIPELINE_CYCLES = 10'd16;
+  localparam logic [9:0] DELETE_MARGIN = 10'd6;
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic        start;
+    logic        stop;
+    logic [1:0]  stop_lane;
+    logic        bad;
+  } column_t;
+
+  // OCCUPANCY
+  // The deletion compares the published write pointer with the read pointer
+  // straight from its synchronizer, so that the view is no later than the
+  // threshold margin assumes. The full flag is registered and conservative.
+  logic [9:0] rptr_gray_sync;
+  logic [9:0] rptr;
+  logic [9:0] wptr;
+  logic [9:0] wptr_published;
+  logic [9:0] wptr_next;
+  logic [9:0] delete_threshold;
+  logic       delete_request;
+  logic       full;
+  logic       write;
+
+  fxu_sync #(
+    .WIDTH (10)
+  ) u_rptr_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .async_in (fwd_rptr_gray),
+    .sync_out (rptr_gray_sync)
+  );
+
+  always_comb begin
+    for (int index = 0; index < 10; index++) begin
+      rptr[index] = !flush && ^(rptr_gray_sync >> index);
+    end
+  end
+
+  assign wptr_next = wptr + {9'd0, write};
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      delete_threshold <= '0;
+      delete_request <= 1'b0;
+      full <= 1'b0;
+    end else begin
+      delete_threshold <= {1'b0, hop_delay} - PIPELINE_CYCLES + DELETE_MARGIN;
+      delete_request <= !flush && wptr_published - rptr > delete_threshold;
+      full <= !flush && wptr_next - rptr >= 10'd512;
+    end
+  end
+
+  // MARKS
+  // The writer stage knows whether a start is forwarded. Every frame end is
+  // passed on, and the resolution below keeps only ends of stored frames.
+  column_t [3:0] in_columns;
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      in_columns[column].data = word[32*column +: 32];
+      in_columns[column].start = start && forward && start_column == 2'(column);
+      in_columns[column].stop = (end_a && end_a_lane[3:2] == 2'(column)) || (end_b && end_b_lane[3:2] == 2'(column));
+      in_columns[column].stop_lane = (end_a && end_a_lane[3:2] == 2'(column)) ? end_a_lane[1:0] : end_b_lane[1:0];
+      in_columns[column].bad = (end_a && end_a_lane[3:2] == 2'(column)) ? end_a_bad : 1'b1;
+    end
+  end
+
+  // COLUMN DELETION
+  // Up to three columns wait in held_columns. With a deletion and nothing
+  // held, three columns stay behind and the write is skipped.
+  column_t [2:0] held_columns;
+  logic [1:0]    held_count;
+  logic [3:0]    delete_onehot;
+  logic          deleting;
+  column_t [3:0] kept;
+  column_t [6:0] queue;
+  logic [2:0]    queue_count;
+  logic          word_ready;
+  column_t [3:0] out_columns;
+  column_t [2:0] held_next;
+  logic [1:0]    held_count_next;
+
+  always_comb begin
+    delete_onehot = delete_request ? deletable & ~(deletable << 1) & ~(deletable << 2) & ~(deletable << 3) : 4'b0000;
+    deleting = |delete_onehot;
+    kept = in_columns;
+    for (int column = 0; column < 3; column++) begin
+      if (|(delete_onehot & 4'((2 << column) - 1))) begin
+        kept[column] = in_columns[column+1];
+      end
+    end
+    kept[3] = in_columns[3];
+    queue = '0;
+    for (int index = 0; index < 7; index++) begin
+      if (index < held_count) begin
+        queue[index] = held_columns[index];
+      end else if (index - int'(held_count) < 4) begin
+        queue[index] = kept[index - int'(held_count)];
+      end
+    end
+    queue_count = {1'b0, held_count} + (deleting ? 3'd3 : 3'd4);
+    word_ready = queue_count >= 3'd4;
+    out_columns = queue[3:0];
+    held_next = word_ready ? queue[6:4] : queue[2:0];
+    held_count_next = word_ready ? 2'(queue_count - 3'd4) : 2'd3;
+  end
+
+  // RESOLUTION
+  // A stored word holds one start and one end. With a frame open, its end is
+  // the first end in the word. The last start is kept unless its frame also
+  // ends in the word while another end is kept.
+  logic       stored_open;
+  logic [3:0] column_start;
+  logic [3:0] column_stop;
+  logic [3:0] first_stop;
+  logic [3:0] last_start;
+  logic [3:0] stop_after_start;
+  logic [3:0] first_stop_after_start;
+  logic       keep_start;
+  logic       keep_stop;
+  logic [3:0] stop_select;
+  logic       out_start;
+  logic [1:0] out_start_column;
+  logic       out_stop;
+  logic [3:0] out_stop_lane;
+  logic       out_bad;
+  logic       stored_open_next;
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      column_start[column] = out_columns[column].start;
+      column_stop[column] = out_columns[column].stop;
+    end
+    first_stop = column_stop & ~(column_stop << 1) & ~(column_stop << 2) & ~(column_stop << 3);
+    last_start = column_start & ~(column_start >> 1) & ~(column_start >> 2) & ~(column_start >> 3);
+    stop_after_start[0] = column_stop[0] && last_start[0];
+    for (int column = 1; column < 4; column++) begin
+      stop_after_start[column] = column_stop[column] && (|(last_start & 4'((2 << column) - 1)));
+    end
+    first_stop_after_start = stop_after_start & ~(stop_after_start << 1) & ~(stop_after_start << 2) & ~(stop_after_start << 3);
+
+    if (stored_open) begin
+      keep_stop = |first_stop;
+      stop_select = first_stop;
+      keep_start = |last_start && !(|stop_after_start && |(first_stop & ~stop_after_start));
+    end else begin
+      keep_start = |last_start;
+      keep_stop = |first_stop_after_start;
+      stop_select = first_stop_after_start;
+    end
+
+    out_start = keep_start;
+    out_start_column = '0;
+    for (int column = 0; column < 4; column++) begin
+      if (last_start[column]) begin
+        out_start_column = 2'(column);
+      end
+    end
+    out_stop = keep_stop;
+    out_stop_lane = '0;
+    out_bad = 1'b0;
+    for (int column = 0; column < 4; column++) begin
+      if (stop_select[column]) begin
+        out_stop_lane = {2'(column), out_columns[column].stop_lane};
+        out_bad = out_columns[column].bad;
+      end
+    end
+
+    if (keep_start) begin
+      stored_open_next = !(|stop_after_start);
+    end else begin
+      stored_open_next = stored_open && !keep_stop;
+    end
+  end
+
+  // STAGING
+  assign write = word_ready && !full && !flush;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      held_columns <= '0;
+      held_count <= '0;
+      stored_open <= 1'b0;
+      wptr <= '0;
+      wptr_published <= '0;
+      fwd_wptr_gray <= '0;
+      fwd_wr_en <= 1'b0;
+      fwd_wr_addr <= '0;
+      event_fwd_frame <= 1'b0;
+      event_column_delete <= 1'b0;
+      event_fwd_overflow <= 1'b0;
+    end else if (flush) begin
+      held_columns <= '0;
+      held_count <= '0;
+      stored_open <= 1'b0;
+      wptr <= '0;
+      wptr_published <= '0;
+      fwd_wptr_gray <= '0;
+      fwd_wr_en <= 1'b0;
+      fwd_wr_addr <= '0;
+      event_fwd_frame <= 1'b0;
+      event_column_delete <= 1'b0;
+      event_fwd_overflow <= 1'b0;
+    end else begin
+      held_columns <= held_next;
+      held_count <= held_count_next;
+      if (word_ready) begin
+        stored_open <= stored_open_next;
+      end
+      wptr <= wptr_next;
+      wptr_published <= wptr;
+      fwd_wptr_gray <= wptr ^ (wptr >> 1);
+      fwd_wr_en <= write;
+      fwd_wr_addr <= wptr[8:0];
+      event_fwd_frame <= write && out_start;
+      event_column_delete <= deleting;
+      event_fwd_overflow <= word_ready && full;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int column = 0; column < 4; column++) begin
+      fwd_wr_data[32*column +: 32] <= out_columns[column].data;
+    end
+  end
+
+  // MAPS
+  logic [511:0] map_start;
+  logic [511:0] map_end;
+  logic [1:0]   map_start_column [512];
+  logic [3:0]   map_end_lane [512];
+  logic [511:0] map_bad;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      map_start <= '0;
+      map_end <= '0;
+    end else if (write) begin
+      map_start[wptr[8:0]] <= out_start;
+      map_end[wptr[8:0]] <= out_stop;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write) begin
+      map_start_column[wptr[8:0]] <= out_start_column;
+      map_end_lane[wptr[8:0]] <= out_stop_lane;
+      map_bad[wptr[8:0]] <= out_bad;
+    end
+  end
+
+  assign fwd_map_start = map_start[fwd_map_rd_addr];
+  assign fwd_map_start_col = map_start_column[fwd_map_rd_addr];
+  assign fwd_map_end = map_end[fwd_map_rd_addr];
+  assign fwd_map_end_lane = map_end_lane[fwd_map_rd_addr];
+  assign fwd_map_bad = map_bad[fwd_map_rd_addr];
+
+endmodule
