@@ -586,7 +586,7 @@ module tb_control;
 
   // TESTS
   task automatic test_reset_values();
-    if ($isunknown({awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp, rx_tuple, cfg_tx_hop_delay, match_load, match_entry})) begin
+    if ((^{awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp, rx_tuple, cfg_tx_hop_delay, match_load, match_entry}) === 1'bx) begin
       $display("ERROR %0t: an output is unknown after reset", $time);
       errors++;
     end
@@ -1257,6 +1257,7 @@ module tb_control;
       settle(8);
     end
     events_on = 1'b0;
+    settle(4);
     expect_read(TX_FRAMES, counter_model(TX_FRAMES), "tx counter after rx reset");
   endtask
 
