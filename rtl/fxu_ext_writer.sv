@@ -245,11 +245,8 @@ module fxu_ext_writer (
 
   assign map_address = write ? wptr[7:0] : wptr[7:0] - 8'd1;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      map_end <= '0;
-      map_error <= '0;
-    end else if (!flush && (write || mark)) begin
+  always_ff @(posedge clock) begin
+    if (!flush && (write || mark)) begin
       map_end[map_address] <= write ? write_end : 1'b1;
       map_error[map_address] <= write ? write_error : mark_error;
     end

@@ -274,19 +274,13 @@ module fxu_fwd_writer (
   logic [3:0]   map_end_lane [512];
   logic [511:0] map_bad;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      map_start <= '0;
-      map_end <= '0;
-    end else if (write) begin
-      map_start[wptr[8:0]] <= out_start;
-      map_end[wptr[8:0]] <= out_stop;
-    end
-  end
-
+  // The reader reads an entry only below the published write pointer, so
+  // the maps need no reset.
   always_ff @(posedge clock) begin
     if (write) begin
+      map_start[wptr[8:0]] <= out_start;
       map_start_column[wptr[8:0]] <= out_start_column;
+      map_end[wptr[8:0]] <= out_stop;
       map_end_lane[wptr[8:0]] <= out_stop_lane;
       map_bad[wptr[8:0]] <= out_bad;
     end
