@@ -9,6 +9,12 @@ if {$mode ni {func shift capture}} {
   error "dunlin_fxu.sdc: unknown mode '$mode' (func, shift or capture)"
 }
 
+# CASE ANALYSIS
+# test_mode and scan_en select the clock at every domain mux and capture
+# controller, so each mode holds them at its own values.
+set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports test_mode]
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
 # CLOCKS
 # rx_clk and tx_clk are defined in shift too, where they clock only the two
 # capture controllers.
@@ -29,12 +35,6 @@ switch $mode {
   shift   { array set domain_clock {rx scan_clk tx scan_clk axi scan_clk dux scan_clk} }
   capture { array set domain_clock {rx rx_clk tx tx_clk axi scan_clk dux scan_clk} }
 }
-
-# CASE ANALYSIS
-# test_mode and scan_en select the clock at every domain mux and capture
-# controller, so each mode holds them at its own values.
-set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports test_mode]
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]

@@ -56,14 +56,11 @@ stage = "layout"
 reason = "scan flops replace the registers after floorplanning and the chains are stitched by location after global placement; scan_out stands tied low in the RTL"
 
 # CROSSINGS
+# Registers go by their output nets in the flat netlist, which take the
+# highest name of the net (fwd_wptr_gray for the forward writer's pointer).
 [[crossing]]
 scheme = "synchroniser"
-from = [
-  "u_rx_path.u_fwd_writer.fwd_wptr_gray",
-  "u_tx_path.u_fwd_reader.fwd_rptr_gray",
-  "u_rx_path.u_ext_writer.ext_wptr_gray",
-  "u_ext_reader.ext_rptr_gray",
-]
+from = ["fwd_wptr_gray", "fwd_rptr_gray", "ext_wptr_gray", "ext_rptr_gray"]
 reason = "FIFO pointers cross in Gray code, one bit changing per write or read, each bit through an fxu_sync"
 
 [[crossing]]
@@ -71,54 +68,92 @@ scheme = "synchroniser"
 from = [
   "u_fwd_fifo_reset.a_busy",
   "u_fwd_fifo_reset.a_ack",
-  "u_fwd_fifo_reset.a_seen",
   "u_fwd_fifo_reset.b_busy",
   "u_fwd_fifo_reset.b_ack",
-  "u_fwd_fifo_reset.b_seen",
   "u_ext_fifo_reset.a_busy",
   "u_ext_fifo_reset.a_ack",
-  "u_ext_fifo_reset.a_seen",
   "u_ext_fifo_reset.b_busy",
   "u_ext_fifo_reset.b_ack",
-  "u_ext_fifo_reset.b_seen",
 ]
-reason = "FIFO reset handshake: request, busy and acknowledge levels, each held until the other side has answered"
+reason = "FIFO reset handshake levels, each held until the other side has answered"
 
 [[crossing]]
 scheme = "synchroniser"
 from = [
-  "u_control.u_axi_regs.*request_n",
-  "u_control.u_config_rx.acknowledge",
-  "u_control.u_config_tx.acknowledge",
-  "u_control.u_rx_counters.acknowledge",
-  "u_control.u_tx_counters.acknowledge",
+  "u_control.rx_timing_request_n",
+  "u_control.tx_timing_request_n",
+  "u_control.match_request_n",
+  "u_control.rx_counter_request_n",
+  "u_control.tx_counter_request_n",
+  "u_control.rx_timing_acknowledge",
+  "u_control.tx_timing_acknowledge",
+  "u_control.match_acknowledge",
+  "u_control.rx_counter_acknowledge",
+  "u_control.tx_counter_acknowledge",
 ]
-reason = "commit and counter-read requests and their acknowledges, levels held until answered"
+reason = "commit and counter-read requests and their acknowledges, levels held until answered; the tx_clk ones cross only in capture, where axi_clk runs on scan_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["match_load_index", "match_load_forward", "match_load_local"]
+to = [
+  "u_rx_path.u_match_table.action_index",
+  "u_rx_path.u_match_table.action_forward",
+  "u_rx_path.u_match_table.action_local",
+]
+reason = "the match table samples the action fields of the hold register every cycle and uses them only in the cycle after the synchronized load strobe, by which time they have been stable for the whole request"
 
 [[crossing]]
 scheme = "qualified"
 from = [
-  "u_control.u_axi_regs.*_hold*",
-  "u_control.u_axi_regs.match_hold*",
-  "u_control.u_axi_regs.*counter_select",
-  "u_control.u_rx_counters.copy",
-  "u_control.u_tx_counters.copy",
+  "u_control.rx_timing_hold",
+  "u_control.tx_timing_hold",
+  "match_load_index",
+  "match_load_valid",
+  "match_load_value",
+  "match_load_mask",
 ]
-reason = "configuration and counter bundles held stable while their request is raised, loaded through a clock gate enabled from the synchronized request"
+reason = "commit hold registers stay stable while the request is raised, and the shadows load through a clock gate or strobe enabled from the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = [
-  "u_rx_path.u_fwd_writer.map_*",
-  "u_rx_path.u_ext_writer.map_*",
+from = ["u_control.rx_counter_select", "u_control.rx_counter_copy", "u_control.tx_counter_copy"]
+reason = "counter reads: the select is stable while the request is raised and the copy loads on the synchronized request; the copy is stable until the synchronized acknowledge lets axi_rdata take it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_path.u_fwd_writer.map_*", "u_rx_path.u_ext_writer.map_*"]
+reason = "map entries are read only below the synchronized write pointer, so each entry is stable when taken"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "tx_rst_n", "dux_rst_n"]
+to = [
+  "u_fwd_fifo_reset.a_seen",
+  "u_fwd_fifo_reset.b_seen",
+  "u_ext_fifo_reset.a_seen",
+  "u_ext_fifo_reset.b_seen",
 ]
-reason = "map entries are read only below the synchronized write pointer, so they are stable when taken"
+modes = ["func"]
+reason = "the FIFO reset catch flop is set by the other side's raw reset and cleared only by its own side's acknowledge, and is read through an fxu_sync; its hold loop keeps it set, so the set's release changes nothing"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "tx_rst_n"]
+to = [
+  "u_rx_occ.scan_en_last",
+  "u_rx_occ.pulses_left",
+  "u_tx_occ.scan_en_last",
+  "u_tx_occ.pulses_left",
+]
+modes = ["func"]
+reason = "the capture controller counters take the raw reset, and with scan_en held low in functional operation they stay at their reset values, so the release changes nothing"
 
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n", "tx_rst_n", "axi_rst_n", "dux_rst_n"]
 modes = ["func"]
-reason = "each raw reset is released through an fxu_reset_sync and caught by the FIFO reset handshake"
+reason = "each raw reset is released through an fxu_reset_sync in every domain that it reaches"
 
 [[crossing]]
 scheme = "other"
