@@ -8,21 +8,22 @@ without it and gets ``func``. The file sources nothing but the sign-off
 tool's own sdc.tcl (by its absolute path), so it still works when the flow
 copies it into its results folder.
 
-Every object that the SDC names is a port or a clock. The flat netlist
-carries no generated clock, because case analysis on ``test_mode`` and
+The SDC names ports, clocks and the two SRAM library cells, never an inner
+pin, so it reads the same on the synthesized netlist and on the layout. No
+generated clock is needed, because case analysis on ``test_mode`` and
 ``scan_en`` leaves exactly one clock live at each clock mux in every mode,
 and that clock passes the mux and the clock gates as itself.
 
 Clocks and modes
 ----------------
 
-======= ============= =========== ================================== =====================================
-Mode    ``test_mode`` ``scan_en`` Clocks defined                     rx, tx, axi and dux domains run on
-======= ============= =========== ================================== =====================================
-func    0             0           rx_clk, tx_clk, axi_clk, dux_clk   rx_clk, tx_clk, axi_clk, dux_clk
-shift   1             1           rx_clk, tx_clk, scan_clk           scan_clk
-capture 1             0           rx_clk, tx_clk, scan_clk           rx_clk, tx_clk, scan_clk, scan_clk
-======= ============= =========== ================================== =====================================
+======= ============= =========== =========================================
+Mode    ``test_mode`` ``scan_en`` rx, tx, axi and dux domains run on
+======= ============= =========== =========================================
+func    0             0           rx_clk, tx_clk, axi_clk, dux_clk
+shift   1             1           scan_clk
+capture 1             0           rx_clk, tx_clk, scan_clk, scan_clk
+======= ============= =========== =========================================
 
 =========  ========== =========================================================
 Clock      Period     Defined in
