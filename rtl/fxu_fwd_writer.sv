@@ -34,12 +34,13 @@ module fxu_fwd_writer (
   output logic         event_fwd_overflow
 );
 
-  // Latency of the whole design from the rx_clk edge that samples a /S/ word
-  // to the tx_clk edge that sends it, as in the specification's latency
-  // table: 6 cycles here (input register to write staging, the Gray pointer
-  // counting the word changes one edge after the staging register loads)
-  // and 10 in tx_clk. The reader uses the same figure for its threshold.
-  localparam logic [9:0] PIPELINE_CYCLES = 10'd16;
+  // The read threshold is T = H - 13, the same constant as PIPELINE_LATENCY
+  // in fxu_fwd_reader; the two must agree, or the reader inserts idle words
+  // while the writer deletes columns. The receive part of the latency is 6
+  // cycles: input register, decode, match priority, hold, column deletion and
+  // write staging, with the Gray pointer counting the word one edge after the
+  // staging register loads.
+  localparam logic [9:0] PIPELINE_CYCLES = 10'd13;
   localparam logic [9:0] DELETE_MARGIN = 10'd6;
 
   typedef struct packed {
