@@ -1,0 +1,19 @@
+export DESIGN_NAME = dunlin_fxu
+export PLATFORM = sky130hd
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(FLOW_VERILOG_FILES)
+export SDC_FILE = $(FLOW_SDC)
+export VERILOG_TOP_PARAMS = MATCH_ENTRIES $(MATCH_ENTRIES)
+
+# MACROS
+export ADDITIONAL_LEFS = $(MACRO_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_LIBS = $(MACRO_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                         $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# SYNTHESIS
+export ABC_AREA ?= 0
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_REPEATABLE_BUILD = 1

@@ -1,0 +1,45 @@
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set macro_dir $::env(MACRO_DIR)
+set build_dir $::env(BUILD)
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+set_thread_count $::env(NUM_CORES)
+
+# CORNERS
+# Only a typical Liberty view exists for the SRAMs, so it stands in at both
+# corners. Timing through the macros is an estimate.
+define_corners slow fast
+read_liberty -corner slow $library_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $library_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $macro_dir/${master}_TT_1p8V_25C.lib
+  read_liberty -corner fast $macro_dir/${master}_TT_1p8V_25C.lib
+}
+
+proc read_physical_views {} {
+  global platform_dir macro_dir sram_masters
+  read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+  read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+  foreach master $sram_masters {
+    read_lef $macro_dir/$master.lef
+  }
+}
+
+proc link_settings {} {
+  set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+  read_sdc $::env(FLOW_SDC)
+}
+
+proc load_stage {odb} {
+  global platform_dir
+  read_db $odb
+  link_settings
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal met1-met4 -clock met3-met4
+}
+
+proc stage_done {odb} {
+  write_db $odb
+  puts "wrote $odb"
+}
