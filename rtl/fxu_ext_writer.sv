@@ -41,6 +41,7 @@ module fxu_ext_writer (
 
   // POINTERS
   logic [8:0] rptr_gray_sync;
+  logic [8:0] rptr_binary;
   logic [8:0] rptr;
   logic [8:0] wptr;               // words written
   logic [8:0] wptr_published;
@@ -57,11 +58,26 @@ module fxu_ext_writer (
 
   always_comb begin
     for (int index = 0; index < 9; index++) begin
-      rptr[index] = !flush && ^(rptr_gray_sync >> index);
+      rptr_binary[index] = ^(rptr_gray_sync >> index);
     end
   end
 
-  assign full = (wptr - rptr) >= 9'd256;
+  // The full flag is registered from the pointers of the cycle before, so
+  // it is set one write early at worst.
+  logic [8:0] used;
+  logic       write;
+
+  assign used = wptr - rptr;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      rptr <= '0;
+      full <= 1'b0;
+    end else begin
+      rptr <= flush ? 9'd0 : rptr_binary;
+      full <= !flush && (used[8] || (write && used == 9'd255));
+    end
+  end
 
   // MESSAGE
   // The eCPRI header starts 4 * position + 22 bytes after the start word's
@@ -123,7 +139,6 @@ module fxu_ext_writer (
   assign aligned = pair[8*({shift, 2'b10}) +: 128];
 
   // CONTROL
-  logic       write;
   logic       mark;
   logic       mark_error;
   logic       write_end;

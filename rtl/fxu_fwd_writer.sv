@@ -52,14 +52,16 @@ module fxu_fwd_writer (
   } column_t;
 
   // OCCUPANCY
-  // The deletion compares the published write pointer with the read pointer
-  // straight from its synchronizer, so that the view is no later than the
-  // threshold margin assumes. The full flag is registered and conservative.
+  // Each stage does one 10-bit subtraction or compare. Both pointers of the
+  // deletion view are sampled in the same cycle, so the view is as late as
+  // the threshold margin assumes. The full flag is conservative.
   logic [9:0] rptr_gray_sync;
+  logic [9:0] rptr_binary;
   logic [9:0] rptr;
   logic [9:0] wptr;
   logic [9:0] wptr_published;
-  logic [9:0] wptr_next;
+  logic [9:0] used;
+  logic [9:0] view;
   logic [9:0] delete_threshold;
   logic       delete_request;
   logic       full;
@@ -76,21 +78,25 @@ module fxu_fwd_writer (
 
   always_comb begin
     for (int index = 0; index < 10; index++) begin
-      rptr[index] = !flush && ^(rptr_gray_sync >> index);
+      rptr_binary[index] = ^(rptr_gray_sync >> index);
     end
   end
 
-  assign wptr_next = wptr + {9'd0, write};
+  assign used = wptr - rptr;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      rptr <= '0;
+      view <= '0;
       delete_threshold <= '0;
       delete_request <= 1'b0;
       full <= 1'b0;
     end else begin
+      rptr <= flush ? 10'd0 : rptr_binary;
+      view <= flush ? 10'd0 : wptr_published - rptr;
       delete_threshold <= {1'b0, hop_delay} - PIPELINE_CYCLES + DELETE_MARGIN;
-      delete_request <= !flush && wptr_published - rptr > delete_threshold;
-      full <= !flush && wptr_next - rptr >= 10'd512;
+      delete_request <= !flush && view > delete_threshold;
+      full <= !flush && (used[9] || (write && used == 10'd511));
     end
   end
 
@@ -251,7 +257,7 @@ module fxu_fwd_writer (
       if (word_ready) begin
         stored_open <= stored_open_next;
       end
-      wptr <= wptr_next;
+      wptr <= wptr + {9'd0, write};
       wptr_published <= wptr;
       fwd_wptr_gray <= wptr ^ (wptr >> 1);
       fwd_wr_en <= write;

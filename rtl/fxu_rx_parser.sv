@@ -396,18 +396,29 @@ module fxu_rx_parser (
   // HEADER FIELDS
   // Compare stage: the frame's start word is in stage 2, the next two words
   // in stage 1 and the input register. Bytes 16 to 47 after the start word.
+  // The tag tests at every start column and the fields for 0, 1 and 2 tags
+  // are formed side by side, so that only a select follows the tag test on
+  // the way to the match compare.
   logic [7:0]  header_window [32];
   logic [1:0]  start_column_2;
-  logic [15:0] tpid_outer;
-  logic [15:0] tpid_inner;
+  logic [3:0]  outer_is_tag;
+  logic [3:0]  inner_is_tag;
   logic        tag_outer;
   logic        tag_inner;
   logic [1:0]  tag_count;
   logic [2:0]  position;
+  logic [15:0] ether_type_candidate [3];
+  logic [7:0]  message_type_candidate [3];
+  logic [15:0] payload_size_candidate [3];
+  logic [15:0] eaxc_candidate [3];
   logic [15:0] ether_type;
   logic [7:0]  message_type;
   logic [15:0] payload_size;
   logic [15:0] eaxc;
+
+  function automatic logic is_tag(input logic [7:0] high, input logic [7:0] low);
+    return {high, low} == 16'h8100 || {high, low} == 16'h88A8;
+  endfunction
 
   always_comb begin
     for (int index = 0; index < 16; index++) begin
@@ -415,16 +426,24 @@ module fxu_rx_parser (
       header_window[index+16] = in_data[8*index +: 8];
     end
     start_column_2 = record_2.b_column;
-    tpid_outer = {header_window[4*start_column_2 + 4], header_window[4*start_column_2 + 5]};
-    tpid_inner = {header_window[4*start_column_2 + 8], header_window[4*start_column_2 + 9]};
-    tag_outer = tpid_outer == 16'h8100 || tpid_outer == 16'h88A8;
-    tag_inner = tpid_inner == 16'h8100 || tpid_inner == 16'h88A8;
+    for (int column = 0; column < 4; column++) begin
+      outer_is_tag[column] = is_tag(header_window[4*column + 4], header_window[4*column + 5]);
+      inner_is_tag[column] = is_tag(header_window[4*column + 8], header_window[4*column + 9]);
+    end
+    tag_outer = outer_is_tag[start_column_2];
+    tag_inner = inner_is_tag[start_column_2];
     tag_count = tag_outer ? (tag_inner ? 2'd2 : 2'd1) : 2'd0;
     position = {1'b0, start_column_2} + {1'b0, tag_count};
-    ether_type = {header_window[4*position + 4], header_window[4*position + 5]};
-    message_type = header_window[4*position + 7];
-    payload_size = {header_window[4*position + 8], header_window[4*position + 9]};
-    eaxc = {header_window[4*position + 10], header_window[4*position + 11]};
+    for (int tags = 0; tags < 3; tags++) begin
+      ether_type_candidate[tags] = {header_window[4*(int'(start_column_2) + tags) + 4], header_window[4*(int'(start_column_2) + tags) + 5]};
+      message_type_candidate[tags] = header_window[4*(int'(start_column_2) + tags) + 7];
+      payload_size_candidate[tags] = {header_window[4*(int'(start_column_2) + tags) + 8], header_window[4*(int'(start_column_2) + tags) + 9]};
+      eaxc_candidate[tags] = {header_window[4*(int'(start_column_2) + tags) + 10], header_window[4*(int'(start_column_2) + tags) + 11]};
+    end
+    ether_type = ether_type_candidate[tag_count];
+    message_type = message_type_candidate[tag_count];
+    payload_size = payload_size_candidate[tag_count];
+    eaxc = eaxc_candidate[tag_count];
   end
 
   assign match_eaxc = eaxc;

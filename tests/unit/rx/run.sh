@@ -1,6 +1,6 @@
 #!/bin/sh
-# Build and run the receive path testbench: run.sh BUILD_DIR [TEST ...]
 set -e
+[ -n "$1" ] || { echo "usage: run.sh BUILD_DIR [TEST ...]"; exit 2; }
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$(mkdir -p "$1" && cd "$1" && pwd)
 shift
@@ -21,7 +21,19 @@ verilator --cc --exe --build -j 2 -Wall -Wno-fatal --top-module fxu_rx_path \
   exit 1
 }
 
+verilator --binary -j 2 -Wall -Wno-fatal --top-module tb_rx_units \
+  -Mdir "$build/units" -o tb_rx_units \
+  "$root/rtl/fxu_cplane_rewriter.sv" \
+  "$root/rtl/fxu_match_table.sv" \
+  "$root/tests/unit/rx/tb_rx_units.sv" > "$build/build_units.log" 2>&1 || {
+  tail -20 "$build/build_units.log"
+  exit 1
+}
+
 status=0
+"$build/units/tb_rx_units" > "$build/units.log" 2>&1 || status=1
+grep -E "cases|keys|PASS|FAIL" "$build/units.log"
+grep -q "units: PASS" "$build/units.log" || status=1
 for test in $tests; do
   "$build/obj/tb_rx_path" "$test" || status=1
 done

@@ -1,5 +1,3 @@
-// Unit testbench of fxu_rx_path: random traffic against a lane-by-lane
-// reference parser, checked at the forward and extract FIFO write ports.
 #include "Vfxu_rx_path.h"
 #include "verilated.h"
 
@@ -640,12 +638,15 @@ int main(int argc, char** argv) {
     if (test == "mix") {
       uint64_t input_cycle = first_cycle + frames[index].start / 16 + 1;
       size_t address = got.start_word;
-      if (address < bench.fwd_publish_cycle.size()) {
+      if (address >= bench.fwd_publish_cycle.size()) {
+        fail("frame %zu: start word never published", index);
+      } else {
         uint64_t latency = bench.fwd_publish_cycle[address] - input_cycle;
         if (latency != 6) fail("frame %zu: write pointer latency %llu cycles, expected 6", index, (unsigned long long)latency);
       }
     }
   }
+  if (stored_index == 0) fail("no forwarded frame compared");
   if (stored_index != stored_clean.size()) fail("%zu stored frames, %zu matched", stored_clean.size(), stored_index);
   if (resyncs) fail("%d stored starts inside a frame", resyncs);
   if (short_gaps) fail("%d stored gaps under five bytes", short_gaps);
@@ -708,6 +709,7 @@ int main(int argc, char** argv) {
     fail("frame %zu message: %zu bytes error %d, expected %zu bytes error %d", index, got.bytes.size(), got.error, length, frame.message_error);
     message_index++;
   }
+  if (message_index == 0) fail("no message compared");
   if (message_index != messages.size()) fail("%zu messages read, %zu matched", messages.size(), message_index);
 
   // EVENTS
