@@ -12,12 +12,13 @@ module fxu_ext_writer (
   input  logic [2:0]   position,          // start column plus VLAN tags
   input  logic [15:0]  payload_size,
   input  logic         frame_end,         // /T/ or cutting /S/ of the frame in progress
-  input  logic [3:0]   frame_end_lane,
   input  logic         frame_bad,
   input  logic         next_frame_end,
   input  logic [3:0]   next_frame_end_lane,
   input  logic         after_frame_end,
   input  logic [3:0]   after_frame_end_lane,
+  input  logic         later_frame_end,
+  input  logic [3:0]   later_frame_end_lane,
 
   output logic         ext_wr_en,
   output logic [7:0]   ext_wr_addr,
@@ -85,50 +86,71 @@ module fxu_ext_writer (
   state_t      state;
   logic [1:0]  shift;             // byte offset / 4 in the low word
   logic [16:0] remaining;
+  logic        remaining_last;    // at most 16 bytes left
   logic        first_word;
   logic [3:0]  start_columns;
+  logic        begin_message;
+  logic [1:0]  shift_next;
 
   assign start_columns = 4'd5 + {1'b0, position};
 
-  // Message bytes in this candidate word that the frame still holds: the
-  // last payload byte lies five bytes before the frame's end position.
-  logic [5:0]  end_position;
-  logic        end_seen;
-  logic [5:0]  byte_base;
-  logic [4:0]  frame_bytes;
-  logic [4:0]  message_bytes;
-  logic        complete;
-  logic        last_word;
-  logic        cut_here;
-  logic        cut_before;
-  logic        need_write;
+  // A start in the writer stage comes after the end of the frame before, so a
+  // message in progress always ends in that cycle.
+  assign begin_message = start && local_frame && (state == IDLE || frame_end);
+  assign shift_next = begin_message ? start_columns[1:0] : shift;
+
+  // FRAME BYTES
+  // Message bytes that the frame still holds in next cycle's candidate word,
+  // found from the end positions one word ahead of the writer stage. The last
+  // payload byte lies five bytes before the /T/ or cutting /S/.
+  logic [5:0] end_position;
+  logic       end_seen;
+  logic [5:0] byte_base;
+  logic [4:0] frame_bytes_next;
+  logic [4:0] frame_bytes;
 
   always_comb begin
     end_seen = 1'b1;
-    if (frame_end) begin
-      end_position = {2'b00, frame_end_lane};
-    end else if (next_frame_end) begin
-      end_position = 6'd16 + {2'b00, next_frame_end_lane};
+    if (next_frame_end) begin
+      end_position = {2'b00, next_frame_end_lane};
     end else if (after_frame_end) begin
-      end_position = 6'd32 + {2'b00, after_frame_end_lane};
+      end_position = 6'd16 + {2'b00, after_frame_end_lane};
+    end else if (later_frame_end) begin
+      end_position = 6'd32 + {2'b00, later_frame_end_lane};
     end else begin
       end_position = 6'd63;
       end_seen = 1'b0;
     end
-    byte_base = {2'b00, shift, 2'b10} + 6'd4;
+    byte_base = {2'b00, shift_next, 2'b10} + 6'd4;
     if (!end_seen || end_position >= byte_base + 6'd16) begin
-      frame_bytes = 5'd16;
+      frame_bytes_next = 5'd16;
     end else if (end_position > byte_base) begin
-      frame_bytes = 5'(end_position - byte_base);
+      frame_bytes_next = 5'(end_position - byte_base);
     end else begin
-      frame_bytes = 5'd0;
+      frame_bytes_next = 5'd0;
     end
-    message_bytes = remaining >= 17'd16 ? 5'd16 : 5'(remaining);
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_bytes <= '0;
+    end else begin
+      frame_bytes <= frame_bytes_next;
+    end
+  end
+
+  logic [4:0] message_bytes;
+  logic       complete;
+  logic       last_word;
+  logic       cut_here;
+  logic       cut_before;
+
+  always_comb begin
+    message_bytes = remaining_last ? remaining[4:0] : 5'd16;
     complete = frame_bytes >= message_bytes;
-    last_word = complete && remaining <= 17'd16;
+    last_word = complete && remaining_last;
     cut_here = !complete && frame_bytes != 5'd0;
     cut_before = !complete && frame_bytes == 5'd0;
-    need_write = complete || cut_here;
   end
 
   // REALIGNMENT
@@ -146,7 +168,8 @@ module fxu_ext_writer (
   logic       drop;
   logic       hold_last;
   state_t     state_next;
-  logic       begin_message;
+  logic [1:0] lag;               // written words not yet published
+  logic       publish;
 
   always_comb begin
     write = 1'b0;
@@ -172,7 +195,7 @@ module fxu_ext_writer (
           drop = 1'b1;
           state_next = IDLE;
         end else begin
-          write = need_write;
+          write = 1'b1;
           write_end = last_word || cut_here;
           write_error = cut_here || (last_word && frame_end && frame_bad);
           if (cut_here || (last_word && frame_end)) begin
@@ -192,9 +215,10 @@ module fxu_ext_writer (
       default: begin
       end
     endcase
-    // A frame's last word may carry the next frame's start.
-    begin_message = start && local_frame && state_next == IDLE;
+    // The last written word stays unpublished until its end and error bits
+    // are final. The pointer moves at most one word a cycle.
     hold_last = (state_next == ACTIVE && (!first_word || write)) || state_next == VERDICT;
+    publish = {1'b0, lag} + {2'b00, write} > {2'b00, hold_last};
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -202,8 +226,10 @@ module fxu_ext_writer (
       state <= IDLE;
       shift <= '0;
       remaining <= '0;
+      remaining_last <= 1'b0;
       first_word <= 1'b0;
       wptr <= '0;
+      lag <= '0;
       wptr_published <= '0;
       ext_wptr_gray <= '0;
       ext_wr_en <= 1'b0;
@@ -214,6 +240,7 @@ module fxu_ext_writer (
       state <= IDLE;
       first_word <= 1'b0;
       wptr <= '0;
+      lag <= '0;
       wptr_published <= '0;
       ext_wptr_gray <= '0;
       ext_wr_en <= 1'b0;
@@ -221,26 +248,23 @@ module fxu_ext_writer (
       event_ext_message <= 1'b0;
       event_ext_drop <= 1'b0;
     end else begin
+      shift <= shift_next;
       if (begin_message) begin
         state <= start_columns[3:2] == 2'd1 ? ACTIVE : WAIT;
-        shift <= start_columns[1:0];
         remaining <= {1'b0, payload_size} + 17'd4;
+        remaining_last <= payload_size <= 16'd12;
         first_word <= 1'b1;
       end else begin
         state <= state_next;
         if (write) begin
           remaining <= remaining - 17'd16;
+          remaining_last <= remaining <= 17'd32;
           first_word <= 1'b0;
         end
       end
-      if (write) begin
-        wptr <= wptr + 9'd1;
-      end
-      // The last written word stays unpublished until its end and error
-      // bits are final. The pointer moves at most one word a cycle.
-      if (wptr_published != wptr + {8'd0, write} - {8'd0, hold_last}) begin
-        wptr_published <= wptr_published + 9'd1;
-      end
+      wptr <= wptr + {8'd0, write};
+      lag <= lag + {1'b0, write} - {1'b0, publish};
+      wptr_published <= wptr_published + {8'd0, publish};
       ext_wptr_gray <= wptr_published ^ (wptr_published >> 1);
       ext_wr_en <= write;
       ext_wr_addr <= wptr[7:0];
@@ -254,16 +278,33 @@ module fxu_ext_writer (
   end
 
   // MAPS
+  // Map writes are staged one cycle, as is the Gray pointer that publishes
+  // them.
   logic [255:0] map_end;
   logic [255:0] map_error;
+  logic         map_write;
   logic [7:0]   map_address;
+  logic         map_end_value;
+  logic         map_error_value;
 
-  assign map_address = write ? wptr[7:0] : wptr[7:0] - 8'd1;
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      map_write <= 1'b0;
+    end else begin
+      map_write <= !flush && (write || mark);
+    end
+  end
 
   always_ff @(posedge clock) begin
-    if (!flush && (write || mark)) begin
-      map_end[map_address] <= write ? write_end : 1'b1;
-      map_error[map_address] <= write ? write_error : mark_error;
+    map_address <= write ? wptr[7:0] : wptr[7:0] - 8'd1;
+    map_end_value <= write ? write_end : 1'b1;
+    map_error_value <= write ? write_error : mark_error;
+  end
+
+  always_ff @(posedge clock) begin
+    if (map_write) begin
+      map_end[map_address] <= map_end_value;
+      map_error[map_address] <= map_error_value;
     end
   end
 

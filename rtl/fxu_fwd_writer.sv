@@ -268,10 +268,23 @@ module fxu_fwd_writer (
     end
   end
 
+  // The map entry goes with the staged word and is written at the edge that
+  // publishes it, which keeps the resolution logic off the map's fan-out.
+  logic       staged_start;
+  logic [1:0] staged_start_column;
+  logic       staged_stop;
+  logic [3:0] staged_stop_lane;
+  logic       staged_bad;
+
   always_ff @(posedge clock) begin
     for (int column = 0; column < 4; column++) begin
       fwd_wr_data[32*column +: 32] <= out_columns[column].data;
     end
+    staged_start <= out_start;
+    staged_start_column <= out_start_column;
+    staged_stop <= out_stop;
+    staged_stop_lane <= out_stop_lane;
+    staged_bad <= out_bad;
   end
 
   // MAPS
@@ -284,12 +297,12 @@ module fxu_fwd_writer (
   // The reader reads an entry only below the published write pointer, so
   // the maps need no reset.
   always_ff @(posedge clock) begin
-    if (write) begin
-      map_start[wptr[8:0]] <= out_start;
-      map_start_column[wptr[8:0]] <= out_start_column;
-      map_end[wptr[8:0]] <= out_stop;
-      map_end_lane[wptr[8:0]] <= out_stop_lane;
-      map_bad[wptr[8:0]] <= out_bad;
+    if (fwd_wr_en) begin
+      map_start[fwd_wr_addr] <= staged_start;
+      map_start_column[fwd_wr_addr] <= staged_start_column;
+      map_end[fwd_wr_addr] <= staged_stop;
+      map_end_lane[fwd_wr_addr] <= staged_stop_lane;
+      map_bad[fwd_wr_addr] <= staged_bad;
     end
   end
 

@@ -38,14 +38,15 @@ module fxu_rx_parser (
   output logic         stage_end_b,
   output logic [3:0]   stage_end_b_lane,
 
-  // frame in progress: end position, writer stage and two words ahead
+  // frame in progress: end position, writer stage and three words ahead
   output logic         frame_end,
-  output logic [3:0]   frame_end_lane,
   output logic         frame_bad,
   output logic         next_frame_end,
   output logic [3:0]   next_frame_end_lane,
   output logic         after_frame_end,
   output logic [3:0]   after_frame_end_lane,
+  output logic         later_frame_end,
+  output logic [3:0]   later_frame_end_lane,
 
   output logic         event_rx_frame,
   output logic         event_rx_bad_fcs,
@@ -518,7 +519,6 @@ module fxu_rx_parser (
   // application header.
   typedef struct packed {
     logic       a_end;
-    logic [3:0] a_end_lane;
     logic       b_start;
     logic [1:0] b_column;
     logic       b_end;
@@ -584,7 +584,6 @@ module fxu_rx_parser (
       frame_event <= 1'b0;
     end else begin
       record_4.a_end <= record_3.a_end;
-      record_4.a_end_lane <= record_3.a_end_lane;
       record_4.b_start <= record_3.b_start;
       record_4.b_column <= record_3.b_column;
       record_4.b_end <= record_3.b_end;
@@ -626,11 +625,12 @@ module fxu_rx_parser (
   assign stage_end_b = record_4.fwd_end_b;
   assign stage_end_b_lane = record_4.fwd_end_b_lane;
   assign frame_end = record_4.a_end;
-  assign frame_end_lane = record_4.a_end_lane;
   assign frame_bad = a_bad_4;
   assign next_frame_end = record_3.a_end;
   assign next_frame_end_lane = record_3.a_end_lane;
   assign after_frame_end = record_2.a_end;
   assign after_frame_end_lane = record_2.a_end_lane;
+  assign later_frame_end = record_1.a_end;
+  assign later_frame_end_lane = record_1.a_end_lane;
 
 endmodule

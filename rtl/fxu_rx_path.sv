@@ -83,12 +83,13 @@ module fxu_rx_path #(
   logic         stage_end_b;
   logic [3:0]   stage_end_b_lane;
   logic         frame_end;
-  logic [3:0]   frame_end_lane;
   logic         frame_bad;
   logic         next_frame_end;
   logic [3:0]   next_frame_end_lane;
   logic         after_frame_end;
   logic [3:0]   after_frame_end_lane;
+  logic         later_frame_end;
+  logic [3:0]   later_frame_end_lane;
 
   fxu_rx_parser u_parser (
     .clock                (rx_clock),
@@ -121,12 +122,13 @@ module fxu_rx_path #(
     .stage_end_b          (stage_end_b),
     .stage_end_b_lane     (stage_end_b_lane),
     .frame_end            (frame_end),
-    .frame_end_lane       (frame_end_lane),
     .frame_bad            (frame_bad),
     .next_frame_end       (next_frame_end),
     .next_frame_end_lane  (next_frame_end_lane),
     .after_frame_end      (after_frame_end),
     .after_frame_end_lane (after_frame_end_lane),
+    .later_frame_end      (later_frame_end),
+    .later_frame_end_lane (later_frame_end_lane),
     .event_rx_frame       (event_rx_frame),
     .event_rx_bad_fcs     (event_rx_bad_fcs),
     .event_rx_runt        (event_rx_runt),
@@ -222,12 +224,13 @@ module fxu_rx_path #(
     .position             (header_position),
     .payload_size         (header_payload_size),
     .frame_end            (frame_end),
-    .frame_end_lane       (frame_end_lane),
     .frame_bad            (frame_bad),
     .next_frame_end       (next_frame_end),
     .next_frame_end_lane  (next_frame_end_lane),
     .after_frame_end      (after_frame_end),
     .after_frame_end_lane (after_frame_end_lane),
+    .later_frame_end      (later_frame_end),
+    .later_frame_end_lane (later_frame_end_lane),
     .ext_wr_en            (ext_wr_en),
     .ext_wr_addr          (ext_wr_addr),
     .ext_wr_data          (ext_wr_data),

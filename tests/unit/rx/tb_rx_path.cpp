@@ -302,6 +302,8 @@ struct Bench {
   std::vector<MapEntry> fwd_maps;
   std::vector<uint64_t> fwd_write_cycle;
   std::vector<size_t> fwd_segments;       // first word after each flush
+  bool map_pending = false;
+  uint16_t map_address = 0;
   uint32_t fwd_address = 0;
   bool fwd_stall = false;
   bool flushing = false;
@@ -385,17 +387,23 @@ struct Bench {
     for (int index = 0; index < 9; index++) events[names[index]] += values[index];
 
     if (top->event_fwd_overflow) windows.push_back({cycle, cycle + 1});
+    // the map entry is written one edge after the staged word
+    if (map_pending) {
+      top->fwd_map_rd_addr = map_address;
+      top->eval();
+      fwd_maps.push_back({top->fwd_map_start != 0, top->fwd_map_start_col, top->fwd_map_end != 0,
+                          top->fwd_map_end_lane, top->fwd_map_bad != 0});
+      map_pending = false;
+    }
     if (top->fwd_wr_en) {
       if (top->fwd_wr_addr != fwd_address % 512) fail("forward write address %u, expected %u", top->fwd_wr_addr, fwd_address % 512);
       fwd_address++;
       std::vector<uint8_t> word(16);
       std::memcpy(word.data(), top->fwd_wr_data.data(), 16);
       fwd_words.push_back(word);
-      top->fwd_map_rd_addr = top->fwd_wr_addr;
-      top->eval();
-      fwd_maps.push_back({top->fwd_map_start != 0, top->fwd_map_start_col, top->fwd_map_end != 0,
-                          top->fwd_map_end_lane, top->fwd_map_bad != 0});
       fwd_write_cycle.push_back(cycle);
+      map_pending = true;
+      map_address = top->fwd_wr_addr;
     }
     uint32_t published = binary(top->fwd_wptr_gray) & 0x3FF;
     while ((fwd_published & 0x3FF) != published) {
