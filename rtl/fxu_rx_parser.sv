@@ -399,9 +399,12 @@ module fxu_rx_parser (
   // in stage 1 and the input register. Bytes 16 to 47 after the start word.
   // The tag tests at every start column and the fields for 0, 1 and 2 tags
   // are formed side by side, so that only a select follows the tag test on
-  // the way to the match compare.
+  // the way to the match compare. Tag tests in the word after the start word
+  // are made a cycle ahead, and the start column travels one-hot.
   logic [7:0]  header_window [32];
-  logic [1:0]  start_column_2;
+  logic [3:0]  start_onehot_1;
+  logic [3:0]  start_onehot_2;
+  logic [2:0]  tag_ahead;
   logic [3:0]  outer_is_tag;
   logic [3:0]  inner_is_tag;
   logic        tag_outer;
@@ -421,25 +424,44 @@ module fxu_rx_parser (
     return {high, low} == 16'h8100 || {high, low} == 16'h88A8;
   endfunction
 
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      start_onehot_1 <= '0;
+      start_onehot_2 <= '0;
+      tag_ahead <= '0;
+    end else begin
+      start_onehot_1 <= b_onehot;
+      start_onehot_2 <= start_onehot_1;
+      for (int index = 0; index < 3; index++) begin
+        tag_ahead[index] <= is_tag(in_data[8*(4*index+4) +: 8], in_data[8*(4*index+5) +: 8]);
+      end
+    end
+  end
+
   always_comb begin
     for (int index = 0; index < 16; index++) begin
       header_window[index] = data_1[8*index +: 8];
       header_window[index+16] = in_data[8*index +: 8];
     end
-    start_column_2 = record_2.b_column;
-    for (int column = 0; column < 4; column++) begin
-      outer_is_tag[column] = is_tag(header_window[4*column + 4], header_window[4*column + 5]);
-      inner_is_tag[column] = is_tag(header_window[4*column + 8], header_window[4*column + 9]);
-    end
-    tag_outer = outer_is_tag[start_column_2];
-    tag_inner = inner_is_tag[start_column_2];
+    outer_is_tag = {is_tag(header_window[16], header_window[17]), tag_ahead};
+    inner_is_tag = {is_tag(header_window[20], header_window[21]), is_tag(header_window[16], header_window[17]), tag_ahead[2:1]};
+    tag_outer = |(outer_is_tag & start_onehot_2);
+    tag_inner = |(inner_is_tag & start_onehot_2);
     tag_count = tag_outer ? (tag_inner ? 2'd2 : 2'd1) : 2'd0;
-    position = {1'b0, start_column_2} + {1'b0, tag_count};
+    position = {1'b0, record_2.b_column} + {1'b0, tag_count};
     for (int tags = 0; tags < 3; tags++) begin
-      ether_type_candidate[tags] = {header_window[4*(int'(start_column_2) + tags) + 4], header_window[4*(int'(start_column_2) + tags) + 5]};
-      message_type_candidate[tags] = header_window[4*(int'(start_column_2) + tags) + 7];
-      payload_size_candidate[tags] = {header_window[4*(int'(start_column_2) + tags) + 8], header_window[4*(int'(start_column_2) + tags) + 9]};
-      eaxc_candidate[tags] = {header_window[4*(int'(start_column_2) + tags) + 10], header_window[4*(int'(start_column_2) + tags) + 11]};
+      ether_type_candidate[tags] = '0;
+      message_type_candidate[tags] = '0;
+      payload_size_candidate[tags] = '0;
+      eaxc_candidate[tags] = '0;
+      for (int column = 0; column < 4; column++) begin
+        if (start_onehot_2[column]) begin
+          ether_type_candidate[tags] = {header_window[4*(column+tags) + 4], header_window[4*(column+tags) + 5]};
+          message_type_candidate[tags] = header_window[4*(column+tags) + 7];
+          payload_size_candidate[tags] = {header_window[4*(column+tags) + 8], header_window[4*(column+tags) + 9]};
+          eaxc_candidate[tags] = {header_window[4*(column+tags) + 10], header_window[4*(column+tags) + 11]};
+        end
+      end
     end
     ether_type = ether_type_candidate[tag_count];
     message_type = message_type_candidate[tag_count];
