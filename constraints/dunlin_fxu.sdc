@@ -103,16 +103,13 @@ set_output_delay {*}$outside -max 12.8 $axi_outputs
 set_output_delay {*}$outside -min 0.0 $axi_outputs
 
 # SCAN
+# The chains are stitched after global placement. Until then the scan ports
+# reach no register, and the bounds on the chain ends are left out.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-if {$mode eq "func"} {
-  # With scan_en low no flop loads its scan input and the tester is absent,
-  # so the chain ends are bounded like asynchronous pins.
-  set_max_delay 12.0 -ignore_clock_latency -from $scan_inputs
-  set_false_path -hold -from $scan_inputs
-  set_max_delay 12.0 -ignore_clock_latency -to $scan_outputs
-  set_false_path -hold -to $scan_outputs
-} else {
+set chains_stitched [expr {[llength [get_fanout -from $scan_inputs -endpoints_only -flat]] > 0}]
+
+if {$mode ne "func"} {
   set outside [at_mean_arrival scan_clk]
   set_input_delay {*}$outside -max 12.8 $scan_inputs
   set_input_delay {*}$outside -min 0.0 $scan_inputs
@@ -120,7 +117,16 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -min 0.0 $scan_outputs
 }
 
-if {$mode eq "capture"} {
+if {$mode eq "func" && $chains_stitched} {
+  # With scan_en low no flop loads its scan input and the tester is absent,
+  # so the chain ends are bounded like asynchronous pins.
+  set_max_delay 12.0 -ignore_clock_latency -from $scan_inputs
+  set_false_path -hold -from $scan_inputs
+  set_max_delay 12.0 -ignore_clock_latency -to $scan_outputs
+  set_false_path -hold -to $scan_outputs
+}
+
+if {$mode eq "capture" && $chains_stitched} {
   # The rx_clk and tx_clk chains capture on their own pulses while the tester
   # drives and strobes the ports on scan_clk. The chain ends get the crossing
   # bound of 12.0 ns on top of the 12.8 ns port budget.
