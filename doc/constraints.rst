@@ -154,16 +154,16 @@ Crossing schemes
 The sign-off configuration names the scheme of every crossing, by the
 registers' output nets in the flat netlist:
 
-- synchronizer: the four Gray pointers, the FIFO reset handshake levels
-  (busy and acknowledge), and the commit and counter-read requests and
-  acknowledges,
+- synchronizer: the four Gray pointers, the FIFO reset catch flops (read on
+  their own side and echoed back to the side that was reset), and the commit
+  and counter-read requests and acknowledges,
 - qualified: the commit hold registers, the counter select and copies, and
   the forward and extract maps,
 - reset: every raw reset in func, released through an ``fxu_reset_sync``,
 - other, with a written reason:
 
-  - the FIFO reset catch flops (``a_seen``, ``b_seen``), set by the other
-    side's raw reset and held by their own loop until acknowledged,
+  - the raw reset at the FIFO reset catch flops (``a_seen``, ``b_seen``),
+    which it sets, and which their own loop holds set until the flush,
   - the capture controller counters, reset by the raw reset and idle while
     ``scan_en`` is low,
   - the match table's action fields, sampled every cycle and used only in the

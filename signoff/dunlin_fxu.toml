@@ -66,16 +66,12 @@ reason = "FIFO pointers cross in Gray code, one bit changing per write or read, 
 [[crossing]]
 scheme = "synchroniser"
 from = [
-  "u_fwd_fifo_reset.a_busy",
-  "u_fwd_fifo_reset.a_ack",
-  "u_fwd_fifo_reset.b_busy",
-  "u_fwd_fifo_reset.b_ack",
-  "u_ext_fifo_reset.a_busy",
-  "u_ext_fifo_reset.a_ack",
-  "u_ext_fifo_reset.b_busy",
-  "u_ext_fifo_reset.b_ack",
+  "u_fwd_fifo_reset.a_seen",
+  "u_fwd_fifo_reset.b_seen",
+  "u_ext_fifo_reset.a_seen",
+  "u_ext_fifo_reset.b_seen",
 ]
-reason = "FIFO reset handshake levels, each held until the other side has answered"
+reason = "FIFO reset handshake: each catch flop is read through an fxu_sync by its own side and echoed back through another to the side that was reset, and stays set until that side has been flushed"
 
 [[crossing]]
 scheme = "synchroniser"
