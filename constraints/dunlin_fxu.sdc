@@ -138,7 +138,7 @@ if {$mode eq "capture" && $chains_stitched} {
 
 # RESETS
 # Each raw reset is asserted asynchronously and released through its domain's
-# synchronizer. rx_rst_n, tx_rst_n and dux_rst_n also set request flops of the
+# synchronizer. rx_rst_n, tx_rst_n and dux_rst_n also set the catch flops of the
 # FIFO reset handshakes in rx_clk or tx_clk, so they get the 12.0 ns crossing
 # bound. axi_rst_n stays in its own domain and gets 25.6 ns less 0.8 ns.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rx_rst_n tx_rst_n dux_rst_n}]

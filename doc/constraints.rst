@@ -135,7 +135,7 @@ rx_clk, tx_clk to ``scan_out``               capture        24.8   tails of the 
                                                                    tester is present, so the chain ends are bounded as
                                                                    asynchronous pins
 ``rx_rst_n``, ``tx_rst_n``, ``dux_rst_n``    all            12.0   each raw reset reaches its own reset synchronizer, the
-                                                                   request flop of the FIFO reset handshake in the other FIFO
+                                                                   catch flop of the FIFO reset handshake in the other FIFO
                                                                    domain, and the reset catch in axi_clk
 ``axi_rst_n``                                all            24.8   reaches only the axi_clk domain
 ============================================ ============== ====== ============================================================

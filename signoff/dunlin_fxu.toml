@@ -131,7 +131,7 @@ to = [
   "u_ext_fifo_reset.b_seen",
 ]
 modes = ["func"]
-reason = "the FIFO reset catch flop is set by the other side's raw reset and cleared only by its own side's acknowledge, and is read through an fxu_sync; its hold loop keeps it set, so the set's release changes nothing"
+reason = "the FIFO reset catch flop is set by the other side's raw reset and cleared only while its own side is flushed, and is read only through fxu_sync instances; its hold loop keeps it set, so the release of the set changes nothing"
 
 [[crossing]]
 scheme = "other"
