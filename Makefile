@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 export NUM_CORES
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-FLOW_VERILOG_FILES ?= $(or $(DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
+FLOW_VERILOG_FILES ?= $(DESIGN_FILES)
 FLOW_SDC ?= $(firstword $(wildcard constraints/dunlin_fxu.sdc constraints/func.sdc) $(BUILD)/tmp/dunlin_fxu.sdc)
 
 MACRO_DIR := $(BUILD)/macros
@@ -20,7 +20,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 STAGE_ENV = BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) MACRO_DIR=$(MACRO_DIR)
 
-.PHONY: all synth floorplan place check-floorplan macro-pins clean-flow FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-fails macro-pins clean-flow FORCE
 all: place
 
 # CONTENT KEYS
@@ -53,7 +53,7 @@ $(BUILD)/keys/global_place: $(BUILD)/keys/scan FORCE
 	$(call write_key, cat $<; sha256sum flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SDC))
 
 $(BUILD)/keys/detail_place: $(BUILD)/keys/global_place FORCE
-	$(call write_key, cat $<; sha256sum flow/setup.tcl flow/detail_place.tcl flow/report.tcl flow/image.tcl)
+	$(call write_key, cat $<; sha256sum flow/setup.tcl flow/detail_place.tcl flow/report.tcl)
 
 # MACRO VIEWS
 $(MACRO_DIR)/.done: $(BUILD)/keys/macros
@@ -97,6 +97,15 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/keys/global_place $(BUILD)/2_3_scan.odb
 
 $(BUILD)/3_2_detail_place.odb: $(BUILD)/keys/detail_place $(BUILD)/3_1_global_place.odb
 	$(STAGE_ENV) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/3_2_detail_place.log
+
+# CHECKS
+check-floorplan: $(BUILD)/3_2_detail_place.odb
+	BUILD=$(BUILD) openroad -no_init -exit -threads 1 tests/check_floorplan.tcl
+
+# The check must reject a copy with one forward macro turned to R0.
+check-floorplan-fails: $(BUILD)/3_2_detail_place.odb
+	BUILD=$(BUILD) openroad -no_init -exit -threads 1 tests/check_floorplan_bad_macro.tcl
+	! BUILD=$(BUILD) PLACED_DB=$(BUILD)/bad_macro_orient.odb openroad -no_init -exit -threads 1 tests/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(BUILD)
