@@ -1,0 +1,24 @@
+source flow/setup.tcl
+load_stage $build_dir/2_3_scan.odb
+
+# GLOBAL PLACEMENT
+# The cells fill little of the free core, so the target density sets how
+# tightly each unit clusters around its macros and pins.
+set density 0.55
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+write_db $build_dir/3_1_global_place_unstitched.odb
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/HI
+
+stage_done $build_dir/3_1_global_place.odb
