@@ -224,7 +224,7 @@ module fxu_fwd_writer (
   end
 
   // STAGING
-  assign write = word_ready && !full && !flush;
+  assign write = word_ready && !full;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -239,12 +239,10 @@ module fxu_rx_parser (
 
     a_continues = in_frame && !a_end;
     b_continues = b_start && !b_end;
-    if (end_columns[3]) begin
-      gap_columns_next = 2'd1;
-    end else if (end_columns[2] || end_columns[1] || end_columns[0]) begin
-      gap_columns_next = 2'd2;
-    end else if (a_continues || b_continues) begin
+    if (a_continues || b_continues) begin
       gap_columns_next = 2'd0;
+    end else if (end_columns[3]) begin
+      gap_columns_next = 2'd1;
     end else begin
       gap_columns_next = 2'd2;
     end

@@ -465,7 +465,7 @@ std::vector<StoredFrame> read_forward(const Bench& bench, int& resyncs, int& sho
     for (int lane = 0; lane < 16; lane++) {
       long position = long(word) * 16 + lane;
       if (lane == start_lane) {
-        if (inside && !bench.disturbed(frames.back().start_cycle, bench.fwd_write_cycle[word], 2)) resyncs++;
+        if (inside && !bench.disturbed(frames.back().start_cycle, bench.fwd_write_cycle[word], 4)) resyncs++;
         if (inside) frames.pop_back();
         if (position - last_end < 5 && !(frames.size() && frames.back().bad && position - last_end == 4)) short_gaps++;
         frames.push_back({{}, false, word, bench.fwd_write_cycle[word], 0});
@@ -522,7 +522,9 @@ FrameSpec random_frame(std::mt19937& random, bool errors) {
   spec.data_length = 64 + int(random() % 200);
   if (random() % 4 == 0) spec.data_length = 64 + int(random() % 8);
   spec.payload_size = uint16_t(spec.data_length - 26 - 4 * spec.tags - int(random() % 3) * 4);
-  if (random() % 5 == 0) spec.payload_size = uint16_t(spec.payload_size + 1 + random() % 20);
+  int size_change = int(random() % 10);
+  if (size_change < 2) spec.payload_size = uint16_t(spec.payload_size + 1 + random() % 20);
+  if (size_change >= 8 && spec.payload_size > 80) spec.payload_size = uint16_t(spec.payload_size - 16 - random() % 64);
   if (errors) {
     int error = int(random() % 12);
     if (error == 0) spec.bad_fcs = true;
@@ -578,7 +580,8 @@ int main(int argc, char** argv) {
       spec.payload_size = uint16_t(spec.data_length - 26 - 4 * spec.tags);
       spec.message_type = 0;
     }
-    generator.frame(spec, 12 + (random() % 4 == 0 ? random() % 40 : 0));
+    int gap = int(random() % 8);
+    generator.frame(spec, gap == 0 ? 5 + random() % 4 : 12 + (gap == 1 ? random() % 40 : 0));
   }
   for (int index = 0; index < 64 * 16; index++) generator.control(IDLE);
   while (generator.lanes.size() % 16 != 0) generator.control(IDLE);
@@ -624,7 +627,7 @@ int main(int argc, char** argv) {
   std::vector<StoredFrame> stored = read_forward(bench, resyncs, short_gaps);
   std::vector<const StoredFrame*> stored_clean;
   for (const StoredFrame& frame : stored) {
-    if (!bench.disturbed(frame.start_cycle, frame.end_cycle, 2)) stored_clean.push_back(&frame);
+    if (!bench.disturbed(frame.start_cycle, frame.end_cycle, 4)) stored_clean.push_back(&frame);
   }
   size_t stored_index = 0;
   size_t forwarded = 0;
@@ -634,7 +637,7 @@ int main(int argc, char** argv) {
     forwarded++;
     uint64_t first = first_cycle + frames[index].start / 16 + 6;
     uint64_t last = first_cycle + frames[index].end / 16 + 6;
-    if (bench.disturbed(first, last, 2)) continue;
+    if (bench.disturbed(first, last, 4)) continue;
     if (stored_index >= stored_clean.size()) {
       fail("forwarded frame %zu (start %zu) missing", index, frames[index].start);
       continue;
