@@ -82,7 +82,7 @@ module fxu_ext_writer (
 
   // MESSAGE
   // The eCPRI header starts 4 * position + 22 bytes after the start word's
-  // lane 0: one or two words later, at byte 2, 6, 10 or 14 of that word.
+  // lane 0, one or two words later at byte 2, 6, 10 or 14.
   state_t      state;
   logic [1:0]  shift;             // byte offset / 4 in the low word
   logic [16:0] remaining;
@@ -189,7 +189,7 @@ module fxu_ext_writer (
           mark_error = 1'b1;
           state_next = IDLE;
         end else if (full) begin
-          // no free word: cut after the last written word, or drop it all
+          // a full FIFO cuts the message after its last written word or drops it whole
           mark = !first_word;
           mark_error = 1'b1;
           drop = 1'b1;

@@ -34,12 +34,11 @@ module fxu_fwd_writer (
   output logic         event_fwd_overflow
 );
 
-  // The read threshold is T = H - 13, the same constant as PIPELINE_LATENCY
-  // in fxu_fwd_reader; the two must agree, or the reader inserts idle words
-  // while the writer deletes columns. The receive part of the latency is 6
-  // cycles: input register, decode, match priority, hold, column deletion and
-  // write staging, with the Gray pointer counting the word one edge after the
-  // staging register loads.
+  // The read threshold is T = H - 13. The constant must equal
+  // PIPELINE_LATENCY in fxu_fwd_reader, or the reader inserts idle words while
+  // the writer deletes columns. The receive part of the latency is 6 cycles
+  // (input register, decode, match priority, hold, column deletion and write
+  // staging), and the Gray pointer counts a word one edge after its staging.
   localparam logic [9:0] PIPELINE_CYCLES = 10'd13;
   localparam logic [9:0] DELETE_MARGIN = 10'd6;
 

@@ -83,22 +83,32 @@ module fxu_match_table #(
   end
 
   // COMPARE
-  logic [MATCH_ENTRIES-1:0] hit;
+  // The two bytes are compared and registered apart and joined in the
+  // priority stage, which keeps the compare stage short after the tag select.
+  logic [MATCH_ENTRIES-1:0] hit_low;
+  logic [MATCH_ENTRIES-1:0] hit_high;
+  logic [MATCH_ENTRIES-1:0] hit_low_q;
+  logic [MATCH_ENTRIES-1:0] hit_high_q;
   logic [MATCH_ENTRIES-1:0] hit_q;
 
   always_comb begin
     for (int entry = 0; entry < MATCH_ENTRIES; entry++) begin
-      hit[entry] = entry_valid[entry] && ((eaxc ^ entry_value[entry]) & entry_mask[entry]) == 16'h0;
+      hit_low[entry] = entry_valid[entry] && ((eaxc[7:0] ^ entry_value[entry][7:0]) & entry_mask[entry][7:0]) == 8'h0;
+      hit_high[entry] = ((eaxc[15:8] ^ entry_value[entry][15:8]) & entry_mask[entry][15:8]) == 8'h0;
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      hit_q <= '0;
+      hit_low_q <= '0;
+      hit_high_q <= '0;
     end else begin
-      hit_q <= hit;
+      hit_low_q <= hit_low;
+      hit_high_q <= hit_high;
     end
   end
+
+  assign hit_q = hit_low_q & hit_high_q;
 
   // PRIORITY
   logic [MATCH_ENTRIES-1:0] lower_hit;

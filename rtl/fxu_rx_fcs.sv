@@ -89,8 +89,8 @@ module fxu_rx_fcs (
   assign next_state = (init ? 32'h0 : state_term) ^ data_term;
 
   // CHECK
-  // The frame's last data byte is in lanes below check_lane; the lanes from
-  // check_lane up were processed as zeros.
+  // The frame's last data byte is in a lane below check_lane, and the lanes
+  // from check_lane up were processed as zeros.
   logic [31:0] check_value;
   logic [3:0]  check_lane_q;
   logic        check_q;

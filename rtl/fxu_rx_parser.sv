@@ -187,7 +187,7 @@ module fxu_rx_parser (
     a_error = frame_error | (|(in_ctrl & a_lanes));
     a_end_offset = {1'b0, frame_age} + {4'b0000, a_end_lane};
 
-    // The first /S/ in a start lane outside frame a opens frame b; a later
+    // The first /S/ in a start lane outside frame a opens frame b. A later
     // /S/ in the same word counts as an error character of frame b.
     for (int column = 0; column < 4; column++) begin
       b_candidates[column] = lane_start[4*column] && !a_lanes[4*column];
@@ -223,8 +223,8 @@ module fxu_rx_parser (
     b_end_offset = b_end_lane - {b_column, 2'b00};
     b_error = |(in_ctrl & b_lanes);
 
-    // Idle columns that may be deleted: outside every frame, and at least
-    // one whole column after the column of the /T/ that opened the gap.
+    // An idle column may be deleted when it lies outside every frame and at
+    // least one whole column after the column of the /T/ that opened the gap.
     end_columns = '0;
     for (int column = 0; column < 4; column++) begin
       end_columns[column] = (a_terminate && a_end_lane[3:2] == 2'(column)) || (b_end && b_end_lane[3:2] == 2'(column));
@@ -247,8 +247,8 @@ module fxu_rx_parser (
       gap_columns_next = 2'd2;
     end
 
-    // CRC lanes: frame data from the destination address on, the first four
-    // bytes inverted so that the engine can start from a zero state.
+    // CRC lanes carry the frame data from the destination address on, with
+    // the first four bytes inverted so that the engine starts from zero.
     a_data_lanes = '0;
     a_invert_lanes = '0;
     for (int lane = 0; lane < 16; lane++) begin
@@ -393,8 +393,8 @@ module fxu_rx_parser (
   assign crc_aux_lanes = crc_aux_lanes_1;
 
   // HEADER FIELDS
-  // Compare stage: the frame's start word is in stage 2, the next two words
-  // in stage 1 and the input register. Bytes 16 to 47 after the start word.
+  // In the compare stage the frame's start word is in stage 2, and bytes 16
+  // to 47 after it are in stage 1 and the input register.
   // The tag tests at every start column and the fields for 0, 1 and 2 tags
   // are formed side by side, so that only a select follows the tag test on
   // the way to the match compare. Tag tests in the word after the start word
