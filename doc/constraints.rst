@@ -169,7 +169,9 @@ registers' output nets in the flat netlist:
   - the match table's action fields, sampled every cycle and used only in the
     cycle after the synchronized load strobe,
   - every raw reset in shift and capture, where the reset synchronizers pass
-    it straight through.
+    it straight through,
+  - the ends of the rx_clk and tx_clk chains at ``scan_out`` in capture, which
+    the tester strobes only in shift.
 
 The tx_clk requests and acknowledges cross only in capture, because tx_clk
 and axi_clk are declared related.

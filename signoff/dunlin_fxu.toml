@@ -59,6 +59,13 @@ reason = "scan flops replace the registers after floorplanning and the chains ar
 # Registers go by their output nets in the flat netlist, which take the
 # highest name of the net (fwd_wptr_gray for the forward writer's pointer).
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["capture"]
+reason = "the rx_clk and tx_clk chains end at scan_out, which changes on the capture pulses; the tester strobes it only in shift, after scan_en has risen and the pulses have stopped"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["fwd_wptr_gray", "fwd_rptr_gray", "ext_wptr_gray", "ext_rptr_gray"]
 reason = "FIFO pointers cross in Gray code, one bit changing per write or read, each bit through an fxu_sync"
