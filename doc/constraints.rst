@@ -201,5 +201,14 @@ Before the clock tree ``at_mean_arrival`` gives the bare clock. After it the
 flow must set ``::clock_tree_built`` and read the SDC again, so that the port
 delays count from the registers' mean arrival.
 
+Two consequences of func mode for the flow:
+
+- scan_clk is not defined, so the clock tree builder leaves the scan_clk net
+  from the port to the four clock muxes to ordinary repair. Below the muxes
+  scan_clk shares each domain's tree.
+- ``test_mode`` and ``scan_en`` are constant in every mode, so the flow's port
+  buffering skips them. ``scan_en`` reaches every scan flop and must be
+  buffered by the flow's own step, because sign-off judges its slew.
+
 Note that the first ``-period`` in the file is rx_clk's 12.8 ns, which the
 flow's synthesis takes as the target of its mapping.
