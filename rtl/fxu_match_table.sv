@@ -67,9 +67,11 @@ module fxu_match_table #(
       action_local <= 1'b0;
     end else begin
       action_load <= load_hit;
-      action_index <= match_load_index;
-      action_forward <= match_load_forward;
-      action_local <= match_load_local;
+      if (load_hit) begin
+        action_index <= match_load_index;
+        action_forward <= match_load_forward;
+        action_local <= match_load_local;
+      end
     end
   end
 
