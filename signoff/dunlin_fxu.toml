@@ -97,16 +97,6 @@ from = [
 reason = "commit and counter-read requests and their acknowledges, levels held until answered; the tx_clk ones cross only in capture, where axi_clk runs on scan_clk"
 
 [[crossing]]
-scheme = "other"
-from = ["match_load_index", "match_load_forward", "match_load_local"]
-to = [
-  "u_rx_path.u_match_table.action_index",
-  "u_rx_path.u_match_table.action_forward",
-  "u_rx_path.u_match_table.action_local",
-]
-reason = "the match table samples the action fields of the hold register every cycle and uses them only in the cycle after the synchronized load strobe, by which time they have been stable for the whole request"
-
-[[crossing]]
 scheme = "qualified"
 from = [
   "u_control.rx_timing_hold",
@@ -115,6 +105,8 @@ from = [
   "match_load_valid",
   "match_load_value",
   "match_load_mask",
+  "match_load_forward",
+  "match_load_local",
 ]
 reason = "commit hold registers stay stable while the request is raised, and the shadows load through a clock gate or strobe enabled from the synchronized request"
 
