@@ -203,7 +203,8 @@ class Netlist:
                 elif master.startswith("sky130_sram_"):
                     output = bool(MACRO_OUTPUT.match(pin))
                 else:
-                    self.unknown_cells.add(master)
+                    if nets:
+                        self.unknown_cells.add(master)
                     output = False
                 for bit, net in enumerate(nets):
                     net = self.find(net)
