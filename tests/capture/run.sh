@@ -55,7 +55,7 @@ if verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
      -DFUNCTIONAL -DUNIT_DELAY= --top-module capture_tb -I"$work" -Mdir "$work/obj" -o capture_tb \
      "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $models $rtl_files tests/capture/capture_tb.sv \
      > "$work/build.log" 2>&1; then
-  "$work/obj/capture_tb" > "$work/capture.log" 2>&1
+  timeout 600 "$work/obj/capture_tb" > "$work/capture.log" 2>&1
   count "$work/capture.log" rtl
 else
   fail "rtl: Verilator could not build the testbench, see $work/build.log"
@@ -91,7 +91,7 @@ if [ "$rtl_only" -eq 0 ]; then
        iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#0.1' -I"$work" -o "$work/capture.vvp" \
          tests/capture/capture_tb.sv "$netlist" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $models \
          > "$work/build.log" 2>&1; then
-      vvp -n "$work/capture.vvp" > "$work/capture.log" 2>&1
+      timeout 1200 vvp -n "$work/capture.vvp" > "$work/capture.log" 2>&1
       count "$work/capture.log" netlist
     else
       fail "netlist: Icarus could not build the testbench (register probes '$rx_register' '$tx_register'), see $work/build.log"

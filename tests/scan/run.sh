@@ -34,7 +34,7 @@ iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#0.1' -o "$work/scan_shift.vvp" \
   tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   > "$work/build.log" 2>&1 || fail "Icarus could not build the testbench, see $work/build.log"
 # shellcheck disable=SC2046
-vvp -n "$work/scan_shift.vvp" $(cat "$work/chains.plusargs") > "$work/shift.log" 2>&1
+timeout 1800 vvp -n "$work/scan_shift.vvp" $(cat "$work/chains.plusargs") > "$work/shift.log" 2>&1
 grep -E "^(PASS|FAIL|scan shift)" "$work/shift.log"
 
 # RESULTS

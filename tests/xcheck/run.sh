@@ -26,7 +26,7 @@ iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#0.1' -o "$work/xcheck.vvp" \
   tests/xcheck/xcheck_tb.sv "$netlist" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
   tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   > "$work/build.log" 2>&1 || fail "Icarus could not build the testbench, see $work/build.log"
-vvp -n "$work/xcheck.vvp" > "$work/xcheck.log" 2>&1
+timeout 1200 vvp -n "$work/xcheck.vvp" > "$work/xcheck.log" 2>&1
 grep -E "^(PASS|FAIL|xcheck)" "$work/xcheck.log"
 
 passed=$(grep -c "^PASS " "$work/xcheck.log")

@@ -1,0 +1,193 @@
+Dunlin-FXU netlist checks
+=========================
+
+The netlist of ``dunlin_fxu`` carries what the RTL does not: eight scan chains
+stitched by location after global placement, scan flops in place of every
+register except the two capture clock controllers' own, and a clock tree
+behind each clock selector. Sign-off does not trace scan chains or simulate
+test modes, so we check these with three scripts of our own. Each reads a
+netlist, prints one PASS or FAIL line per item, ends with ``N passed, N
+failed`` and exits non-zero on any failure. A missing tool, file or result
+line counts as a failure.
+
+Without an argument each script takes the flow's latest database with
+stitched chains (the highest stage under build/flow, the unstitched copy
+left out), writes its netlist with OpenROAD into build/checks/netlist and
+uses that. Work files go to build/checks.
+
+======================================= ===================================================
+Command                                 Checks
+======================================= ===================================================
+``tests/scan/run.sh [NETLIST]``         chain structure and a flush through every chain
+``tests/capture/run.sh [NETLIST]``      two capture pulses per controller, RTL and netlist
+``tests/xcheck/run.sh [NETLIST]``       no unknown control output after reset
+======================================= ===================================================
+
+Simulation of the netlist
+-------------------------
+
+The netlist runs in Icarus on the kit's functional cell models with
+``-DFUNCTIONAL``. Every cell has zero delay, so a register at the end of a
+deeper branch of the clock tree sees its edge a few delta cycles after its
+neighbour and, with the kit's default of no delay, takes the neighbour's new
+value. We therefore define ``UNIT_DELAY`` as ``#0.1``, which the kit applies
+only to its flip-flop and latch primitives, and leaves every combinational
+cell at zero delay. A two-flop test with three clock buffers between them
+showed the race with the default and not with 0.1 ns.
+
+The SRAMs are the behavioural models of the testbench (tb/models), which start
+with unknown contents.
+
+Scan chains
+-----------
+
+tests/scan/scan_chains.py reads the netlist and the typical Liberty of the
+kit, follows each chain from ``scan_in[k]`` through buffers and inverters from
+one ``SCD`` pin to the next, and checks:
+
+- chain *k* ends on ``scan_out[k]`` and never forks or loops,
+- every register of a chain traces to one functional clock port, so the chain
+  stays in one domain, and the chains per domain are those of the
+  specification (Scan): four rx_clk, two tx_clk, one axi_clk, one dux_clk,
+- every scan flop lies on a chain and has ``SCE`` on ``scan_en``,
+- the only registers without scan are the clock controllers' (``u_rx_occ``,
+  ``u_tx_occ``).
+
+The clock domain is found as the flow finds it: back from the register's clock
+pin through combinational cells and the clock pin of clock gates, to input
+ports. Mux selects lead to ``test_mode`` and ``scan_en``, which are dropped.
+
+The shift testbench (scan_shift_tb.sv) then holds ``test_mode`` and
+``scan_en`` at 1, runs scan_clk at 20 MHz with the functional clocks running,
+and drives every chain at once with its own flush pattern: a walking 1 and a
+walking 0 at position *k* + 2, then 0011 repeats. ``scan_out[k]`` is sampled
+before each rising edge and must equal the bit shifted in exactly the traced
+length earlier, for at least 64 bits on the longest chain. The per-chain
+position of the walking bits catches a chain that is shorter, longer or
+swapped with another of the same length.
+
+Results on the detail-placed database (3_2_detail_place, before the clock
+tree), 28 passed, 0 failed, 107 s:
+
+===== ========== ======= ======= ==================================================
+Chain Domain     Length  Checked Last register
+===== ========== ======= ======= ==================================================
+0     rx_clk     2,063   65      ``u_rx_path.u_fwd_writer.held_columns[42]``
+1     rx_clk     2,063   65      ``u_rx_path.u_fwd_writer.map_end_lane[47][0]``
+2     rx_clk     2,063   65      ``u_rx_path.u_fwd_writer.map_start_column[491][0]``
+3     rx_clk     2,064   64      ``u_rx_path.u_fwd_writer.map_end_lane[507][2]``
+4     tx_clk     535     1,593   ``u_tx_path.u_framer.sealed_data[7]``
+5     tx_clk     535     1,593   ``u_tx_path.u_reader.u_wptr_sync.sync_out[6]``
+6     axi_clk    265     1,863   ``u_control.u_axi_regs.tx_timing_hold[0]``
+7     dux_clk    730     1,398   ``u_ext_reader.skid_word[1][119]``
+===== ========== ======= ======= ==================================================
+
+There are 10,318 scan flops and 10 controller registers. The lengths agree
+with those the stitch step prints.
+
+tests/scan/break_chain.py writes two faulty copies, and the check fails on
+both:
+
+- ``swap`` exchanges ``scan_in[4]`` and ``scan_in[5]``, two tx_clk chains of
+  535. The trace reports each chain ending on the other's ``scan_out``, and
+  the shift fails on its own:
+  ``FAIL chain 4 shift: 4 of 1593 bits wrong after 535 shifts, first at shift 541``
+  (24 passed, 4 failed).
+- ``clock`` ties the select of ``u_dux_clk_mux`` low, so the dux_clk domain
+  shifts on dux_clk. The structure passes, and the shift fails:
+  ``FAIL chain 7 shift: 379 of 1398 bits wrong after 730 shifts, first at shift 732``
+  (27 passed, 1 failed).
+
+Capture pulses
+--------------
+
+The capture testbench (capture_tb.sv) resets the block in test mode, then
+three times shifts four scan_clk pulses, lowers ``scan_en`` at a different
+phase of the functional clocks, gives one scan_clk pulse near the end of a
+400 ns window for the axi_clk and dux_clk domains, and raises ``scan_en``.
+rx_clk and tx_clk run at 12.8 ns, 3.1 ns apart in phase.
+
+Each domain is observed at its selector output (``rx_clock``, ``tx_clock``,
+``axi_clock``, ``dux_clock``) and, for rx_clk and tx_clk, at the clock pin of
+the ``released`` register of the domain's reset synchronizer, which is a leaf
+of the clock tree in the netlist. For each capture the check requires:
+
+- exactly four pulses in the shift before it, at every probe,
+- for rx_clk and tx_clk, exactly two pulses from the fall of ``scan_en`` to its
+  rise, each rising with the functional clock, 12.8 ns apart and 6.4 ns high,
+  the same at the selector and at the register,
+- for axi_clk and dux_clk, exactly the one scan_clk pulse.
+
+Icarus cannot elaborate the framer's constant CRC matrix, so the RTL runs in
+Verilator, with the kit's models for the clock gate and muxes. The netlist
+runs in Icarus. ``--rtl-only`` skips the netlist, and ``OCC_RTL`` names a file
+that replaces rtl/fxu_occ.sv.
+
+On the RTL and on the detail-placed netlist all 24 items pass. The first pulse
+comes 39.9 to 48.9 ns after ``scan_en`` falls (the synchronizer and edge detect),
+and none follows the second. runs/capture_pulses.txt keeps the full output.
+
+========= ====== ============ ======= ======= ======= =====
+Capture   Domain scan_en fall Pulse 1 Pulse 2 Spacing Later
+========= ====== ============ ======= ======= ======= =====
+1         rx_clk 401.7        +39.9   +52.7   12.8    0
+1         tx_clk 401.7        +43.0   +55.8   12.8    0
+2         rx_clk 1,025.1      +43.7   +56.5   12.8    0
+2         tx_clk 1,025.1      +46.8   +59.6   12.8    0
+3         rx_clk 1,650.2      +45.8   +58.6   12.8    0
+3         tx_clk 1,650.2      +48.9   +61.7   12.8    0
+========= ====== ============ ======= ======= ======= =====
+
+tests/capture/three_pulse_occ.sh writes a controller that loads three pulses.
+With it the RTL run fails every rx_clk and tx_clk item (6 passed, 6 failed),
+for example
+``FAIL rtl capture 1 rx_clk: 3 pulses at the rx_clk output; 3 pulses at the rx_clk register;``.
+
+Unknown outputs after reset
+---------------------------
+
+The reset testbench (xcheck_tb.sv) runs the netlist in functional mode with
+every input known: idle words on ``rx_data``, all AXI valids low and readies
+high, ``ext_ready`` high. It asserts all four resets at 20 ns, checks from
+120 ns, releases the resets between 220 and 292 ns and runs to 8 us (616
+rx_clk and tx_clk, 307 axi_clk and 485 dux_clk edges). At every rising edge of
+every functional clock, each bit of ``tx_ctrl``, ``ext_valid``, ``ext_start``,
+``ext_end``, ``ext_error``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+``axi_arready``, ``axi_rvalid``, ``axi_bresp``, ``axi_rresp`` and ``scan_out``
+must be 0 or 1.
+
+=================================== ======= ======= =====================================
+Netlist                             Passed  Failed  Failed item
+=================================== ======= ======= =====================================
+synthesized (no scan)               13      0
+detail-placed, with scan            12      1       ``scan_out``
+=================================== ======= ======= =====================================
+
+On the placed netlist ``scan_out`` is unknown from the first check, and bit 7
+is still unknown at 8 us. In functional mode each ``scan_out`` shows the last
+register of its chain, and chains 1, 2, 3, 4 and 7 end on registers without a
+reset (the forward maps, the framer's sealed data and the extract skid
+buffer), which hold X until first written. This is a failure of the design
+as it stands. Either the stitch step ends each chain on a register with a
+reset, or ``scan_out`` is gated by ``test_mode``.
+
+tests/xcheck/float_output.py moves the driver of one output to a new net. With
+``ext_valid`` left floating the check fails
+``FAIL ext_valid: unknown at 2024 edges, first at 121.6 ns, last z``.
+
+Not covered
+-----------
+
+- No check has run on a netlist with a clock tree or routing yet, because the
+  flow had reached detailed placement. The capture check's register probes
+  and the race protection matter most there.
+- All simulations have zero cell delay. Pulse widths and spacing are those of
+  the testbench clocks, and timing in shift and capture is left to sign-off.
+- The shift check loads and unloads the chains but does not check what the
+  registers capture, and there are no ATPG patterns.
+- The capture check covers three captures at three phases of ``scan_en``
+  against the functional clocks, not every phase. The controller's unit
+  testbench lowers ``scan_en`` at 24 phases, on the RTL alone.
+- The reset check drives idle inputs only, so the AXI and extract handshakes
+  are not exercised after reset, and resets asserted in mid-traffic are left to
+  the top-level testbench.
