@@ -1,0 +1,211 @@
+Dunlin-FXU verification
+=======================
+
+The top-level testbench ``dunlin_fxu_tb`` (tb/dunlin_fxu_tb.sv) drives
+``dunlin_fxu`` at its ports only and checks every output against a reference
+model written from the specification and the interface document. The model is
+the package ``fxu_model_pkg`` (model/fxu_model_pkg.sv). It holds the CRC-32,
+frame classification, the match table, the C-plane rewrite, the frame verdict,
+the bytes that must leave at ``tx_data`` and ``ext_data`` for each received
+frame, and the latency bounds. The two SRAM macros are simulated by our own
+behavioural models (tb/models), with the kit model's ports and timing but
+without its message on every access.
+
+We build with ``verilator --binary --timing`` and run every test with
+``tb/run.sh``, which prints one line per run and ``N passed, N failed``. One
+test is selected with ``+test=NAME``. Each run has a fixed seed derived from
+its name (``+seed=N`` overrides it), its own watchdog, and prints
+``BENCH PASS`` as its last line only when every check passed. The bench keeps
+its own random generator, so a run repeats whatever seed the simulator gives
+``$urandom``.
+
+Stimulus and sampling
+---------------------
+
+Every input changes 1 ns after a rising edge of its clock, and every output is
+sampled half a cycle after the edge that launched it. AXI outputs are sampled
+6.4 ns before the next rising edge of ``axi_clk``, because ``axi_clk`` falls
+together with a rising edge of ``tx_clk``.
+
+========= ======================== =============================================
+Clock     Period                   Notes
+========= ======================== =============================================
+rx_clk    ``+period_ns``           random phase, scaled by 1 +/- 100 ppm in the
+                                   ppm runs
+tx_clk    ``+period_ns``
+axi_clk   twice tx_clk             rises with every other rising edge of tx_clk
+dux_clk   16.276 ns                random phase
+scan_clk  50 ns                    ``test_mode``, ``scan_en``, ``scan_in`` held
+                                   at 0
+========= ======================== =============================================
+
+All resets are low at time zero and are released one domain at a time. No
+output is judged until 40 tx_clk cycles after the last release.
+
+The receive stream is built byte by byte. A frame starts at the next lane
+that is a multiple of four after at least 12 gap bytes (counted from /T/), so
+the start lane rotates as on a real link, and a frame cut by Start before
+Terminate is padded to a column boundary so that the next /S/ follows its last
+byte. A one-word fragment starts in lane 0.
+
+Checks
+------
+
+For each frame whose /S/ word is sampled out of reset, the bench derives the
+outcome from the rx shadows as the model holds them at that edge. Around a
+commit the frame is judged against the old and the new contents, and either
+outcome passes.
+
+======================== ===========================================================
+Output                   Checked
+======================== ===========================================================
+``tx_data``, ``tx_ctrl`` every forwarded frame in order, every byte between /S/ and
+                         /T/, the regenerated or stomped FCS, /S/ only in lanes 0,
+                         4, 8 and 12, /I/ in every lane outside a frame, a gap of
+                         at least 5 bytes (4 after a cut frame), all /I/ during
+                         ``tx_rst_n``, and the latency against the hop delay
+``ext_*``                every message in order, its words, its bytes up to
+                         4 + payload size, ``ext_start``, ``ext_end`` and
+                         ``ext_error``, the hold rule while ``ext_ready`` is low,
+                         ``ext_error`` only with ``ext_end``, ``ext_valid`` low
+                         during ``dux_rst_n``
+AXI                      OKAY responses, valid held until the handshake, read data
+                         held, every ready and valid low during ``axi_rst_n``
+counters                 each counter within the bounds that the bench counts, read
+                         once traffic has stopped
+======================== ===========================================================
+
+The latency of a frame is the time from the rx_clk edge that samples its /S/
+word to the tx_clk edge that samples it at ``tx_data``, in units of
+``+period_ns`` rounded to the nearest cycle. It must lie in *H* - 1 to *H* + 1,
+or *H* - 1 to *H* + 2 in the ppm runs. After a hop-delay commit, and for
+frames already in flight at the commit, the bounds are widened to span the old
+and the new delay until the change can have settled (four cycles per cycle of
+change, plus the larger delay, plus 200 cycles).
+
+A reset makes the frames and messages in flight optional. Depending on the
+reset, a forwarded frame may also end with the abort word or stop with idles,
+and a message may end with the zero word that ``rx_rst_n`` adds. Frames that
+start within 600 ns of the release are optional too. Anything that does
+appear must still match the model, and every later frame must be exact.
+
+Runs
+----
+
+============== ====================================================================
+Run            Content
+============== ====================================================================
+workload       *H* = 16, minimum gap, 75% of the words on local streams with
+               messages up to 1,518 bytes and one of 9,000 bytes. A drain phase
+               holds ``ext_ready`` low for a backlog of about 190 words, then
+               measures its drain. A last phase adds back-pressure and dropped
+               streams.
+ppm_plus       rx_clk 100 ppm fast: 5,000 back-to-back 76-byte frames (exactly
+               six words each, so no whole idle word exists), then the workload
+               mix. At least three column deletions are required.
+ppm_minus      The same with rx_clk 100 ppm slow. At least one inserted idle word
+               is required.
+hop_mid        *H* = 240 with sparse frames and a burst, then changes to 120 and
+               to 330 while frames are in flight.
+hop_max        *H* = 469 with sparse frames and a burst, then changes to 16 and
+               back to 469 while frames are in flight.
+reset_rx       ``rx_rst_n`` for 1 ns, one cycle and 1 us in mid-frame. A frame
+               starts in the first cycle after the longer pulses. During the
+               1 us pulse a frame is sent (and must be discarded), RX_FRAMES must
+               read 0, STATUS must show the reset and a timing commit must still
+               complete. Frames after recovery use the cleared table until it
+               is loaded again.
+reset_tx_dux   ``tx_rst_n`` and ``dux_rst_n``, each for 1 ns, one cycle and 1 us
+               in mid-frame and mid-message.
+reset_axi      ``axi_rst_n`` right after a COMMIT has been answered (1 ns, two
+               tx_clk cycles, 1 us), the first access right after the release,
+               staging reset values, and an access abandoned by the reset.
+errors         wrong FCS, runts, /E/, /I/ and /S/ inside a frame, /S/ in the
+               preamble, Start before Terminate at the minimum gap, one-word
+               fragments, /S/ in a bad lane of a gap, and a full extract FIFO.
+tags           0, 1 and 2 VLAN tags and a third TPID, local-only and dropped
+               frames between forwarded ones at the minimum gap, every start
+               lane, and back-pressure.
+cplane         the rewrite for numerologies 0 to 4 and hop advances 0 to 13 with
+               borrows at symbol, slot, subframe and frame, fields out of range,
+               a frame that ends inside the application header, and every
+               default action.
+axi            reset values, clamping, reserved bits, byte strobes, AW and W in
+               either order, a write and a read of one register in one cycle,
+               unmapped addresses, match commits during traffic, a COMMIT while
+               busy, entries at or above MATCH_ENTRIES, and counter reads while
+               counting.
+============== ====================================================================
+
+The workload run prints the figures that the goals use:
+
+=================== ========================================================
+Figure              Meaning
+=================== ========================================================
+``latency_cycles``  largest latency of a forwarded frame at *H* = 16
+``forward_words``   tx words that are not all /I/, from the /S/ word of the
+                    first frame of the sustained burst to the /T/ word of its
+                    last
+``forward_cycles``  tx_clk cycles over the same span
+``extract_words``   words of the drain backlog
+``extract_cycles``  dux_clk cycles from the backlog's first word to its last
+``extract_drops``   messages that did not leave intact at ``ext_*``
+=================== ========================================================
+
+Coverage of the review findings and rules
+-----------------------------------------
+
+Each entry below names the run that fails on a design without the fix.
+
+=================================================== ===============================
+Finding or rule                                     Run
+=================================================== ===============================
+hop delay counted in time, not stored words         hop_mid, hop_max
+idle columns follow +100 ppm at the minimum gap     ppm_plus, ppm_minus
+match decided before word 0 is written (two tags)   tags
+extract pointer advances one word at a time         workload (back-to-back
+                                                    messages, drain), errors
+cut-through extraction of large messages            workload
+per-side reset handshake of each FIFO               reset_rx, reset_tx_dux
+configuration in shadows, AXI reset alone           reset_axi
+capture-mode tx_clk to axi_clk paths                not a bench matter (signoff
+                                                    timing and crossings)
+read-address pins and clock roots                   not a bench matter (floorplan
+                                                    check, clock report)
+every Start lane accepted and sent                  tags, ppm_plus
+column deletion keeps a 5-byte gap                  ppm_plus
+separate start and end maps                         errors (one-word fragments)
+Start before Terminate ends on the previous column  errors
+commit held through ``axi_rst_n``                   reset_axi
+COMMIT while the same kind is busy                  axi
+=================================================== ===============================
+
+Readings of the specification
+-----------------------------
+
+The bench relies on these readings where the documents leave room:
+
+- The eAxC is bytes 4 and 5 of the eCPRI header in network order (byte 4 is
+  bits 15:8).
+- A control character inside a frame is stored and sent as a data byte with
+  its own value (0xFE for /E/), and the stomped FCS covers that byte.
+- A frame is too short to hold the eAxC, or to be rewritten, when those bytes
+  are not before its last four. The bench sends no frame whose eAxC or
+  application header falls within its last four bytes.
+- The abort word holds the complement of the FCS of the frame data sent
+  before it, lowest byte first.
+- For a frame cut by Start before Terminate, the extracted message is exact
+  when it ends at least four bytes before the cut, and is otherwise accepted
+  with any length up to the message's with ``ext_error`` set. Its RX_BAD_FCS
+  and RX_RUNTS events are not expected.
+- RX_BAD_FCS is not judged for frames that carry a control character or fewer
+  than four bytes of frame data.
+
+Not covered
+-----------
+
+The bench runs in functional mode only. Scan shift and capture are covered by
+their own simulations. The SRAM models are typical-only, so read timing in the
+bench is an estimate of the macro's. Column deletion and idle insertion are
+judged by their outcome (latency, gaps, no loss) and by the counters, not by
+where each deletion falls.
