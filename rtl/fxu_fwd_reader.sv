@@ -23,6 +23,10 @@ module fxu_fwd_reader (
   output logic [3:0] word_end_lane,
   output logic       word_bad,
   output logic       word_open_out,
+  output logic       next_valid,
+  output logic       next_close,
+  output logic [3:0] next_end_lane,
+  output logic       next_bad,
   output logic       frame_abort,
   output logic       event_idle_insert
 );
@@ -109,6 +113,12 @@ module fxu_fwd_reader (
 
   assign frame_abort = underrun_seen || fwd_flush_tx;
 
+  // The word after the tagged one, for the framer's lookahead
+  assign next_valid = read_valid;
+  assign next_close = map_end && frame_open && !fragment_end;
+  assign next_end_lane = map_end_lane;
+  assign next_bad = map_bad;
+
   always_ff @(posedge tx_clock or negedge tx_reset_n) begin
     if (!tx_reset_n) begin
       threshold <= '0;
@@ -177,10 +187,10 @@ module fxu_fwd_reader (
       word_open_in <= frame_open;
       word_start <= map_start;
       word_start_col <= map_start_col;
-      word_close <= map_end && frame_open && !fragment_end;
+      word_close <= next_close;
       word_fragment <= fragment_end;
-      word_end_lane <= map_end_lane;
-      word_bad <= map_bad;
+      word_end_lane <= next_end_lane;
+      word_bad <= next_bad;
       word_open_out <= open_after_word;
     end
   end

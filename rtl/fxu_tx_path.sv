@@ -30,6 +30,10 @@ module fxu_tx_path (
   logic [3:0] word_end_lane;
   logic       word_bad;
   logic       word_open_out;
+  logic       next_valid;
+  logic       next_close;
+  logic [3:0] next_end_lane;
+  logic       next_bad;
   logic       frame_abort;
 
   fxu_fwd_reader u_reader (
@@ -56,6 +60,10 @@ module fxu_tx_path (
     .word_end_lane     (word_end_lane),
     .word_bad          (word_bad),
     .word_open_out     (word_open_out),
+    .next_valid        (next_valid),
+    .next_close        (next_close),
+    .next_end_lane     (next_end_lane),
+    .next_bad          (next_bad),
     .frame_abort       (frame_abort),
     .event_idle_insert (event_idle_insert)
   );
@@ -73,6 +81,10 @@ module fxu_tx_path (
     .word_end_lane  (word_end_lane),
     .word_bad       (word_bad),
     .word_open_out  (word_open_out),
+    .next_valid     (next_valid),
+    .next_close     (next_close),
+    .next_end_lane  (next_end_lane),
+    .next_bad       (next_bad),
     .frame_abort    (frame_abort),
     .tx_data        (tx_data),
     .tx_ctrl        (tx_ctrl),
