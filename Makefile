@@ -7,6 +7,7 @@ MATCH_ENTRIES ?= 32
 NUM_CORES ?= 8
 SYNTH_OPTIONS ?=
 export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
 export NUM_CORES
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -20,7 +21,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 STAGE_ENV = BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) MACRO_DIR=$(MACRO_DIR)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fails macro-pins clean-flow FORCE
+.PHONY: all synth floorplan place image check-floorplan check-floorplan-fails macro-pins clean-flow FORCE
 all: place
 
 # CONTENT KEYS
@@ -97,6 +98,12 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/keys/global_place $(BUILD)/2_3_scan.odb
 
 $(BUILD)/3_2_detail_place.odb: $(BUILD)/keys/detail_place $(BUILD)/3_1_global_place.odb
 	$(STAGE_ENV) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/3_2_detail_place.log
+
+# PICTURE
+image: runs/dunlin_fxu_placed.png
+
+runs/dunlin_fxu_placed.png: $(BUILD)/3_2_detail_place.odb flow/image.tcl
+	BUILD=$(BUILD) IMAGE=$@ openroad -no_init -exit -threads 1 flow/image.tcl
 
 # CHECKS
 check-floorplan: $(BUILD)/3_2_detail_place.odb

@@ -8,17 +8,16 @@ set density 0.55
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
-write_db $build_dir/3_1_global_place_unstitched.odb
-
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
 set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
 repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/HI
+global_connect
 
 stage_done $build_dir/3_1_global_place.odb

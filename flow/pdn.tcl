@@ -32,29 +32,34 @@ add_pdn_connect -grid sram -layers {met4 met5}
 pdngen
 
 # SUPPLY PINS
-# pdngen also makes pins of met4 strap pieces that end at a macro halo inside
-# the die. Only the strap ends on the north and south edges are kept, so that
-# the grid is fed where the chip's supply reaches the block.
+# pdngen also makes pin shapes of met4 strap pieces that end at a macro halo
+# inside the die. Each pin is rebuilt from its shapes on the north and south
+# edges alone, so that the grid is fed where the chip's supply reaches it.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set removed 0
 foreach name {VDD VSS} {
   foreach port [[$block findNet $name] getBTerms] {
     foreach pin [$port getBPins] {
-      set on_edge 0
+      set edge_boxes {}
+      set inside 0
       foreach box [$pin getBoxes] {
         if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
-          set on_edge 1
+          lappend edge_boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          incr inside
         }
       }
-      if {!$on_edge} {
-        odb::dbBPin_destroy $pin
-        incr removed
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $port]
+      foreach edge_box $edge_boxes {
+        odb::dbBox_create $pin {*}$edge_box
       }
+      $pin setPlacementStatus FIRM
+      puts "pdn: $name pin keeps [llength $edge_boxes] strap ends and drops $inside shapes inside the die"
     }
   }
 }
-puts "pdn: removed $removed supply pins inside the die"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

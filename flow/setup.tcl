@@ -26,9 +26,13 @@ proc read_physical_views {} {
   }
 }
 
+# The SDC holds scan_en and test_mode by case analysis in every mode, and
+# repair leaves a constant net unbuffered. The flow frees both, so that their
+# nets are buffered and the shift paths through SCD are timed as well.
 proc link_settings {} {
   set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
   read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
 proc load_stage {odb} {

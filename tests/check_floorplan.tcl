@@ -343,10 +343,14 @@ proc clock_ports {net} {
         set clocked 1
       }
     }
-    if {[$master isBlock] || ($clocked && ![regexp {dlclkp} [$master getName]])} {
+    if {[regexp {dlclkp} [$master getName]]} {
+      set inputs [list [$inst findITerm CLK]]
+    } elseif {[$master isBlock] || $clocked} {
       continue
+    } else {
+      set inputs [$inst getITerms]
     }
-    foreach input [$inst getITerms] {
+    foreach input $inputs {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
         lappend found {*}[clock_ports [$input getNet]]
       }
@@ -363,7 +367,7 @@ proc register_domain {inst} {
 # The next link of a chain from a net: the scan flop whose SCD it drives, or
 # the scan_out port, found through any buffers that repair inserted.
 proc next_in_chain {net end {depth 0}} {
-  if {$net eq "NULL" || $depth > 8} {
+  if {$net eq "NULL" || $depth > 64} {
     return {}
   }
   if {[lsearch -exact [$net getBTerms] $end] >= 0} {
