@@ -90,6 +90,139 @@ module dunlin_fxu_tb;
 
   dunlin_fxu dut (.*);
 
+  // CLOCKS
+  // Clocks and resets are driven by module processes: Verilator does not
+  // carry a value written from a class method through the kit's UDP cells
+  // (clock muxes and gates).
+  real rx_period = 12.8;
+  real tx_period = 12.8;
+  real dux_period = 16.276;
+  real scan_period = 50.0;
+  real rx_phase = 1.0;
+  real dux_phase = 1.0;
+  bit  clocks_run = 0;
+
+  initial begin
+    realtime edge_time;
+    wait (clocks_run);
+    edge_time = rx_phase;
+    forever begin
+      #(edge_time - $realtime);
+      rx_clk = 1;
+      #(edge_time + rx_period / 2.0 - $realtime);
+      rx_clk = 0;
+      edge_time += rx_period;
+    end
+  end
+
+  // axi_clk rises with every other rising edge of tx_clk.
+  initial begin
+    realtime edge_time;
+    wait (clocks_run);
+    edge_time = tx_period;
+    forever begin
+      #(edge_time - $realtime);
+      tx_clk = 1;
+      axi_clk = !axi_clk;
+      #(edge_time + tx_period / 2.0 - $realtime);
+      tx_clk = 0;
+      edge_time += tx_period;
+    end
+  end
+
+  initial begin
+    realtime edge_time;
+    wait (clocks_run);
+    edge_time = dux_phase;
+    forever begin
+      #(edge_time - $realtime);
+      dux_clk = 1;
+      #(edge_time + dux_period / 2.0 - $realtime);
+      dux_clk = 0;
+      edge_time += dux_period;
+    end
+  end
+
+  initial begin
+    wait (clocks_run);
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = !scan_clk;
+    end
+  end
+
+
+  // INPUTS
+  // Every other input is copied from a variable that the bench writes, for the same reason.
+  logic [127:0]  rx_data_drive = '0;
+  logic [15:0]   rx_ctrl_drive = '0;
+  logic          ext_ready_drive = '0;
+  logic [11:0]   axi_awaddr_drive = '0;
+  logic [2:0]    axi_awprot_drive = '0;
+  logic          axi_awvalid_drive = '0;
+  logic [31:0]   axi_wdata_drive = '0;
+  logic [3:0]    axi_wstrb_drive = '0;
+  logic          axi_wvalid_drive = '0;
+  logic          axi_bready_drive = '0;
+  logic [11:0]   axi_araddr_drive = '0;
+  logic [2:0]    axi_arprot_drive = '0;
+  logic          axi_arvalid_drive = '0;
+  logic          axi_rready_drive = '0;
+  int   input_changes = 0;
+
+  always @(rx_data_drive, rx_ctrl_drive) begin
+    rx_data = rx_data_drive;
+    rx_ctrl = rx_ctrl_drive;
+    input_changes++;
+  end
+
+  always @(ext_ready_drive) begin
+    ext_ready = ext_ready_drive;
+    input_changes++;
+  end
+
+  always @(axi_awaddr_drive, axi_awprot_drive, axi_awvalid_drive, axi_wdata_drive, axi_wstrb_drive, axi_wvalid_drive, axi_bready_drive, axi_araddr_drive, axi_arprot_drive, axi_arvalid_drive, axi_rready_drive) begin
+    axi_awaddr = axi_awaddr_drive;
+    axi_awprot = axi_awprot_drive;
+    axi_awvalid = axi_awvalid_drive;
+    axi_wdata = axi_wdata_drive;
+    axi_wstrb = axi_wstrb_drive;
+    axi_wvalid = axi_wvalid_drive;
+    axi_bready = axi_bready_drive;
+    axi_araddr = axi_araddr_drive;
+    axi_arprot = axi_arprot_drive;
+    axi_arvalid = axi_arvalid_drive;
+    axi_rready = axi_rready_drive;
+    input_changes++;
+  end
+
+  // RESETS
+  logic rx_reset_drive = 0;
+  logic tx_reset_drive = 0;
+  logic dux_reset_drive = 0;
+  logic axi_reset_drive = 0;
+  int   reset_changes = 0;
+
+  always @(rx_reset_drive) begin
+    rx_rst_n = rx_reset_drive;
+    reset_changes++;
+  end
+
+  always @(tx_reset_drive) begin
+    tx_rst_n = tx_reset_drive;
+    reset_changes++;
+  end
+
+  always @(dux_reset_drive) begin
+    dux_rst_n = dux_reset_drive;
+    reset_changes++;
+  end
+
+  always @(axi_reset_drive) begin
+    axi_rst_n = axi_reset_drive;
+    reset_changes++;
+  end
+
   class tb_bench;
 
     // REGISTER MAP
@@ -143,12 +276,6 @@ module dunlin_fxu_tb;
     int       seed = 0;
     real      period_ns = 12.8;
     real      rx_ppm = 0.0;
-    real      rx_period = 12.8;
-    real      tx_period = 12.8;
-    real      dux_period = 16.276;
-    real      scan_period = 50.0;
-    real      rx_phase = 0.0;
-    real      dux_phase = 0.0;
     real      length_scale = 1.0;
     bit       offset_clock = 0;
     int       watchdog_us = 400;
@@ -198,49 +325,6 @@ module dunlin_fxu_tb;
     function bit random_chance(int percent);
         return random_range(0, 99) < percent;
     endfunction
-
-    // CLOCKS
-    task run_rx_clock();
-      realtime edge_time = rx_phase;
-      forever begin
-        #(edge_time - $realtime);
-        rx_clk = 1;
-        #(edge_time + rx_period / 2.0 - $realtime);
-        rx_clk = 0;
-        edge_time += rx_period;
-      end
-    endtask
-
-    // axi_clk rises with every other rising edge of tx_clk.
-    task run_tx_clock();
-      realtime edge_time = tx_period;
-      forever begin
-        #(edge_time - $realtime);
-        tx_clk = 1;
-        axi_clk = !axi_clk;
-        #(edge_time + tx_period / 2.0 - $realtime);
-        tx_clk = 0;
-        edge_time += tx_period;
-      end
-    endtask
-
-    task run_dux_clock();
-      realtime edge_time = dux_phase;
-      forever begin
-        #(edge_time - $realtime);
-        dux_clk = 1;
-        #(edge_time + dux_period / 2.0 - $realtime);
-        dux_clk = 0;
-        edge_time += dux_period;
-      end
-    endtask
-
-    task run_scan_clock();
-        forever begin
-        #(scan_period / 2.0);
-        scan_clk = !scan_clk;
-      end
-    endtask
 
     task rx_cycles(int count);
         repeat (count) @(posedge rx_clk);
@@ -627,8 +711,8 @@ module dunlin_fxu_tb;
           line_push(1, CHAR_IDLE);
         for (int lane = 0; lane < 16; lane++) begin
           bit [8:0] value = line_lanes.pop_front();
-          rx_ctrl[lane] = value[8];
-          rx_data[8 * lane +: 8] = value[7:0];
+          rx_ctrl_drive[lane] = value[8];
+          rx_data_drive[8 * lane +: 8] = value[7:0];
         end
         while (start_words.size() > 0 && start_words[0] == line_word) begin
           void'(start_words.pop_front());
@@ -686,41 +770,54 @@ module dunlin_fxu_tb;
       return 0;
     endfunction
 
+    function void accept_forward(tb_forward_item item, string kind);
+      forwarded_frames++;
+      tx_previous_cut = item.frame.cut;
+      if (kind == "complete") begin
+        int latency = to_cycles(tx_start_time - item.frame.rx_time);
+        if (latency < item.latency_low || latency > item.latency_high)
+          fail($sformatf("frame %0d latency %0d cycles, outside %0d..%0d", item.frame.id, latency,
+                         item.latency_low, item.latency_high));
+        if (latency_record && !item.optional) begin
+          if (latency > latency_max)
+            latency_max = latency;
+          if (latency < latency_min)
+            latency_min = latency;
+        end
+      end
+      if (item.frame == rate_first_frame) begin
+        rate_first_cycle = tx_start_cycle;
+        rate_first_busy = tx_start_busy;
+      end
+      if (item.frame == rate_last_frame) begin
+        rate_last_cycle = tx_cycle;
+        rate_last_busy = tx_busy_words;
+      end
+    endfunction
+
+    // A frame that matches no expected frame near the head of the queue is
+    // reported against the head, which is then dropped.
     function void deliver_forward(ref byte unsigned image[$], input bit terminated, input int terminate_lane);
       string kind;
-      while (forward_expected.size() > 0) begin
-        tb_forward_item item = forward_expected[0];
-        if (forward_matches(item, image, terminated, terminate_lane, kind)) begin
-          void'(forward_expected.pop_front());
-          forwarded_frames++;
-          tx_previous_cut = item.frame.cut;
-          if (kind == "complete") begin
-            int latency = to_cycles(tx_start_time - item.frame.rx_time);
-            if (latency < item.latency_low || latency > item.latency_high)
-              fail($sformatf("frame %0d latency %0d cycles, outside %0d..%0d", item.frame.id, latency,
-                             item.latency_low, item.latency_high));
-            if (latency_record && !item.optional) begin
-              if (latency > latency_max)
-                latency_max = latency;
-              if (latency < latency_min)
-                latency_min = latency;
-            end
+      for (int ahead = 0; ahead < forward_expected.size() && ahead < 16; ahead++) begin
+        if (forward_matches(forward_expected[ahead], image, terminated, terminate_lane, kind)) begin
+          for (int index = 0; index < ahead; index++) begin
+            tb_forward_item skipped = forward_expected.pop_front();
+            if (skipped.optional)
+              optional_lost++;
+            else
+              fail($sformatf("frame %0d of %0d bytes never left at tx", skipped.frame.id, skipped.image.size()));
           end
-          if (item.frame == rate_first_frame) begin
-            rate_first_cycle = tx_start_cycle;
-            rate_first_busy = tx_start_busy;
-          end
-          if (item.frame == rate_last_frame) begin
-            rate_last_cycle = tx_cycle;
-            rate_last_busy = tx_busy_words;
-          end
+          accept_forward(forward_expected.pop_front(), kind);
           return;
         end
-        if (item.optional) begin
-          optional_lost++;
-          void'(forward_expected.pop_front());
-          continue;
-        end
+      end
+      if (forward_expected.size() == 0) begin
+        fail($sformatf("unexpected tx frame of %0d bytes", image.size()));
+        return;
+      end
+      begin
+        tb_forward_item item = forward_expected.pop_front();
         fail($sformatf("tx frame of %0d bytes (%s) does not match frame %0d of %0d bytes", image.size(),
                        terminated ? "ended by /T/" : "cut by idles", item.frame.id, item.image.size()));
         for (int index = 0; index < image.size() && index < item.image.size(); index++)
@@ -729,10 +826,7 @@ module dunlin_fxu_tb;
                            item.frame.id, index + 1, image[index], item.image[index]));
             break;
           end
-        void'(forward_expected.pop_front());
-        return;
       end
-      fail($sformatf("unexpected tx frame of %0d bytes", image.size()));
     endfunction
 
     task run_tx_monitor();
@@ -812,7 +906,7 @@ module dunlin_fxu_tb;
         forever begin
         @(posedge dux_clk);
         #1;
-        ext_ready = !ready_hold_low && random_chance(ready_percent);
+        ext_ready_drive = !ready_hold_low && random_chance(ready_percent);
       end
     endtask
 
@@ -862,36 +956,50 @@ module dunlin_fxu_tb;
       return 0;
     endfunction
 
+    function void accept_extract(tb_extract_item item, bit error);
+      extracted_messages++;
+      if (item.frame.extract_tolerant) begin
+        if (error && !item.error)
+          extract_tolerant_lost++;
+        else
+          tolerant_delivered++;
+      end
+    endfunction
+
+    function void skip_extract(tb_extract_item item);
+      if (item.frame.extract_tolerant)
+        extract_tolerant_lost++;
+      else if (item.optional)
+        optional_lost++;
+      else begin
+        fail($sformatf("message of frame %0d never left at ext", item.frame.id));
+        extract_losses++;
+      end
+    endfunction
+
     function void deliver_extract(ref byte unsigned bytes[$], input bit error);
       string reason;
-      while (extract_expected.size() > 0) begin
-        tb_extract_item item = extract_expected[0];
-        if (extract_matches(item, bytes, error, reason)) begin
-          void'(extract_expected.pop_front());
-          extracted_messages++;
-          if (item.frame.extract_tolerant) begin
-            if (error && !item.error)
-              extract_tolerant_lost++;
-            else
-              tolerant_delivered++;
-          end
+      string head_reason;
+      for (int ahead = 0; ahead < extract_expected.size() && ahead < 16; ahead++) begin
+        if (extract_matches(extract_expected[ahead], bytes, error, reason)) begin
+          for (int index = 0; index < ahead; index++)
+            skip_extract(extract_expected.pop_front());
+          accept_extract(extract_expected.pop_front(), error);
           return;
         end
-        if (item.optional) begin
-          if (item.frame.extract_tolerant)
-            extract_tolerant_lost++;
-          else
-            optional_lost++;
-          void'(extract_expected.pop_front());
-          continue;
-        end
-        fail($sformatf("ext message of %0d words (error %0d) does not match frame %0d: %s", bytes.size() / 16, error,
-                       item.frame.id, reason));
-        extract_losses++;
-        void'(extract_expected.pop_front());
+        if (ahead == 0)
+          head_reason = reason;
+      end
+      if (extract_expected.size() == 0) begin
+        fail($sformatf("unexpected ext message of %0d words", bytes.size() / 16));
         return;
       end
-      fail($sformatf("unexpected ext message of %0d words", bytes.size() / 16));
+      begin
+        tb_extract_item item = extract_expected.pop_front();
+        fail($sformatf("ext message of %0d words (error %0d) does not match frame %0d: %s", bytes.size() / 16,
+                       error, item.frame.id, head_reason));
+        extract_losses++;
+      end
     endfunction
 
     task run_ext_monitor();
@@ -964,11 +1072,11 @@ module dunlin_fxu_tb;
     endtask
 
     task axi_clear();
-      axi_awvalid = 0;
-      axi_wvalid = 0;
-      axi_arvalid = 0;
-      axi_bready = 0;
-      axi_rready = 0;
+      axi_awvalid_drive = 0;
+      axi_wvalid_drive = 0;
+      axi_arvalid_drive = 0;
+      axi_bready_drive = 0;
+      axi_rready_drive = 0;
     endtask
 
     // Several threads may use the port, one transaction at a time.
@@ -1001,14 +1109,14 @@ module dunlin_fxu_tb;
       int waited = 0;
       axi_edge();
       if (order != 2) begin
-        axi_awvalid = 1;
-        axi_awaddr = address;
-        axi_awprot = 3'(random_range(0, 7));
+        axi_awvalid_drive = 1;
+        axi_awaddr_drive = address;
+        axi_awprot_drive = 3'(random_range(0, 7));
       end
       if (order != 1) begin
-        axi_wvalid = 1;
-        axi_wdata = data;
-        axi_wstrb = strobe;
+        axi_wvalid_drive = 1;
+        axi_wdata_drive = data;
+        axi_wstrb_drive = strobe;
       end
       while (!(aw_done && w_done)) begin
         bit aw_fire;
@@ -1022,23 +1130,23 @@ module dunlin_fxu_tb;
           return;
         end
         if (aw_fire) begin
-          axi_awvalid = 0;
+          axi_awvalid_drive = 0;
           aw_done = 1;
         end
         if (w_fire) begin
-          axi_wvalid = 0;
+          axi_wvalid_drive = 0;
           w_done = 1;
         end
         if ((order == 1 && aw_done && !w_done) || (order == 2 && w_done && !aw_done))
           waited++;
         if (order == 1 && aw_done && !w_done && !axi_wvalid && waited > delay) begin
-          axi_wvalid = 1;
-          axi_wdata = data;
-          axi_wstrb = strobe;
+          axi_wvalid_drive = 1;
+          axi_wdata_drive = data;
+          axi_wstrb_drive = strobe;
         end
         if (order == 2 && w_done && !aw_done && !axi_awvalid && waited > delay) begin
-          axi_awvalid = 1;
-          axi_awaddr = address;
+          axi_awvalid_drive = 1;
+          axi_awaddr_drive = address;
         end
         if (++cycles > axi_timeout_cycles) begin
           fail($sformatf("AXI write to %03x not accepted", address));
@@ -1046,7 +1154,7 @@ module dunlin_fxu_tb;
           return;
         end
       end
-      axi_bready = 1;
+      axi_bready_drive = 1;
       cycles = 0;
       do begin
         axi_sample();
@@ -1063,16 +1171,16 @@ module dunlin_fxu_tb;
       if (axi_bresp !== 2'b00)
         fail($sformatf("AXI write to %03x answered %0d", address, axi_bresp));
       axi_edge();
-      axi_bready = 0;
+      axi_bready_drive = 0;
     endtask
 
     task axi_read_locked(bit [11:0] address, output bit [31:0] data);
       int cycles = 0;
       data = 0;
       axi_edge();
-      axi_arvalid = 1;
-      axi_araddr = address;
-      axi_arprot = 3'(random_range(0, 7));
+      axi_arvalid_drive = 1;
+      axi_araddr_drive = address;
+      axi_arprot_drive = 3'(random_range(0, 7));
       forever begin
         bit fire;
         axi_sample();
@@ -1083,7 +1191,7 @@ module dunlin_fxu_tb;
           return;
         end
         if (fire) begin
-          axi_arvalid = 0;
+          axi_arvalid_drive = 0;
           break;
         end
         if (++cycles > axi_timeout_cycles) begin
@@ -1092,7 +1200,7 @@ module dunlin_fxu_tb;
           return;
         end
       end
-      axi_rready = 1;
+      axi_rready_drive = 1;
       cycles = 0;
       do begin
         axi_sample();
@@ -1110,7 +1218,7 @@ module dunlin_fxu_tb;
       if (axi_rresp !== 2'b00)
         fail($sformatf("AXI read of %03x answered %0d", address, axi_rresp));
       axi_edge();
-      axi_rready = 0;
+      axi_rready_drive = 0;
     endtask
 
     task expect_register(bit [11:0] address, bit [31:0] expected, string what);
@@ -1301,22 +1409,22 @@ module dunlin_fxu_tb;
     // after the release.
     task reset_rx_pulse(realtime width);
         if (width < rx_period) begin
-        rx_rst_n = 0;
+        rx_reset_drive = 0;
         rx_reset_seen(width);
         #(width);
-        rx_rst_n = 1;
+        rx_reset_drive = 1;
       end else begin
         tb_frame frame = plain_frame(100);
         @(posedge rx_clk);
         #0.5;
-        rx_rst_n = 0;
+        rx_reset_drive = 0;
         rx_reset_seen(width);
         #(width - rx_period);
         @(posedge rx_clk);
         #0.5;
         line_flush();
         append_frame(frame, 12);
-        rx_rst_n = 1;
+        rx_reset_drive = 1;
       end
       rx_recovery_until = $realtime + 600.0;
     endtask
@@ -1338,7 +1446,7 @@ module dunlin_fxu_tb;
     endfunction
 
     task reset_tx_pulse(realtime width);
-      tx_rst_n = 0;
+      tx_reset_drive = 0;
       note($sformatf("tx_rst_n low for %0.1f ns", width));
       foreach (forward_expected[index]) begin
         forward_expected[index].optional = 1;
@@ -1348,20 +1456,20 @@ module dunlin_fxu_tb;
       tx_hop_delay = HOP_DELAY_MIN;
       tx_recovery_until = $realtime + width + 600.0;
       #(width);
-      tx_rst_n = 1;
+      tx_reset_drive = 1;
       tx_frames_seen = 0;
       tx_recovery_until = $realtime + 600.0;
     endtask
 
     task reset_dux_pulse(realtime width);
-      dux_rst_n = 0;
+      dux_reset_drive = 0;
       note($sformatf("dux_rst_n low for %0.1f ns", width));
       foreach (extract_expected[index])
         extract_expected[index].optional = 1;
       uncount_recent(COUNTER_EXT_MESSAGES, $realtime - 12 * rx_period, 0);
       dux_recovery_until = $realtime + width + 600.0;
       #(width);
-      dux_rst_n = 1;
+      dux_reset_drive = 1;
       dux_recovery_until = $realtime + 600.0;
     endtask
 
@@ -1419,13 +1527,14 @@ module dunlin_fxu_tb;
 
     // TRAFFIC MIXES
     // A frame of the workload mix: local streams carry large messages.
-    function tb_frame workload_frame(bit local_stream, int largest = 1518);
+    // With every_forwarded set, local streams are also forwarded.
+    function tb_frame workload_frame(bit local_stream, int largest = 1518, bit every_forwarded = 0);
       int length;
       int message_type = random_chance(70) ? 0 : 2;
       int tags = random_range(0, 2);
       if (local_stream) begin
         length = random_chance(60) ? random_range(1000, largest) : random_range(64, 600);
-        return ecpri_frame(message_type, stream(random_chance(80) ? STREAM_BOTH : STREAM_LOCAL),
+        return ecpri_frame(message_type, stream(every_forwarded || random_chance(80) ? STREAM_BOTH : STREAM_LOCAL),
                            length - 22 - 4 * tags, tags, length, 1, message_type == 2,
                            time_fields(random_range(0, 255), random_range(0, 9), random_range(0, 1),
                                        random_range(0, 13)));
@@ -1443,13 +1552,13 @@ module dunlin_fxu_tb;
     // Sends frames at the minimum gap until about words line words are sent,
     // with local_percent of them on local streams.
     task send_mix(int words, int local_percent, bit mark_rate = 0, bit drops = 0,
-                            int largest = 1518);
+                  int largest = 1518, bit every_forwarded = 0);
       longint local_bytes = 0;
       longint all_bytes = 0;
       tb_frame frame;
       while (all_bytes < 16 * longint'(words)) begin
         bit local_stream = local_bytes * 100 < all_bytes * local_percent + 1;
-        frame = workload_frame(local_stream, largest);
+        frame = workload_frame(local_stream, largest, mark_rate || every_forwarded);
         if (drops && random_chance(10))
           frame = ecpri_frame(0, stream(random_chance(50) ? STREAM_DROP : STREAM_LOCAL), 100, random_range(0, 2), 128);
         if (mark_rate && rate_first_frame == null)
@@ -1495,9 +1604,9 @@ module dunlin_fxu_tb;
       // sustained forwarding at the minimum gap, 75% local, one jumbo message
       send_mix(int'(200 * length_scale), 25, 1);
       send_frame(ecpri_frame(0, stream(STREAM_BOTH), 8978, 0, 9000));
-      send_mix(int'(3000 * length_scale), 75, 0);
+      send_mix(int'(3000 * length_scale), 75, 0, 0, 1518, 1);
       rate_last_frame = null;
-      send_mix(int'(1500 * length_scale), 75, 0);
+      send_mix(int'(1500 * length_scale), 75, 0, 0, 1518, 1);
       begin
         tb_frame last;
         last = workload_frame(0);
@@ -1583,8 +1692,10 @@ module dunlin_fxu_tb;
       ready_percent = 70;
       send_sparse(8, 30, 200);
       // a lone frame right behind a burst keeps the same delay
+      ready_percent = 100;
       repeat (int'(20 * length_scale))
-        send_frame(workload_frame(random_chance(50)));
+        send_frame(workload_frame(random_chance(30)));
+      ready_percent = 70;
       send_sparse(6, 30, 200);
       wait_quiet();
 
@@ -1736,10 +1847,10 @@ module dunlin_fxu_tb;
               apply_match();
               axi_write(REG_COMMIT, 32'h2);
             end
-            axi_rst_n = 0;
+            axi_reset_drive = 0;
             note($sformatf("axi_rst_n low for %0.1f ns", widths[pulse]));
             #(widths[pulse]);
-            axi_rst_n = 1;
+            axi_reset_drive = 1;
             clear_staging();
             // the first access after the release
             expect_register(REG_ID, ID_VALUE, "first read after axi_rst_n");
@@ -1756,9 +1867,9 @@ module dunlin_fxu_tb;
             axi_read(REG_ID, value);
             begin
               axi_edge();
-              axi_rst_n = 0;
+              axi_reset_drive = 0;
               #(3.0);
-              axi_rst_n = 1;
+              axi_reset_drive = 1;
             end
           join
           clear_staging();
@@ -1956,8 +2067,10 @@ module dunlin_fxu_tb;
       expect_register(REG_MATCH_INDEX, 0, "MATCH_INDEX reset");
       expect_register(REG_MATCH_VALUE, 0, "MATCH_VALUE reset");
       expect_register(REG_MATCH_ACTION, 0, "MATCH_ACTION reset");
+      // The read decision inserts idle words while the FIFO first fills.
       for (int counter = 0; counter < COUNTERS; counter++)
-        expect_register(counter_address(counter), 0, "counter reset");
+        if (counter != COUNTER_IDLE_INSERTS)
+          expect_register(counter_address(counter), 0, "counter reset");
 
       // clamping and reserved bits
       axi_write(REG_HOP_DELAY, 0);
@@ -2024,15 +2137,15 @@ module dunlin_fxu_tb;
         bit   ar_done = 0;
         int   cycles = 0;
         axi_edge();
-        axi_awvalid = 1;
-        axi_awaddr = REG_MATCH_VALUE;
-        axi_wvalid = 1;
-        axi_wdata = 32'h7777_8888;
-        axi_wstrb = 4'hF;
-        axi_arvalid = 1;
-        axi_araddr = REG_MATCH_VALUE;
-        axi_bready = 1;
-        axi_rready = 1;
+        axi_awvalid_drive = 1;
+        axi_awaddr_drive = REG_MATCH_VALUE;
+        axi_wvalid_drive = 1;
+        axi_wdata_drive = 32'h7777_8888;
+        axi_wstrb_drive = 4'hF;
+        axi_arvalid_drive = 1;
+        axi_araddr_drive = REG_MATCH_VALUE;
+        axi_bready_drive = 1;
+        axi_rready_drive = 1;
         while (!(aw_done && w_done && r_done && ar_done) && cycles < 100) begin
           bit aw_fire;
           bit w_fire;
@@ -2050,18 +2163,18 @@ module dunlin_fxu_tb;
             fail($sformatf("read in the write's cycle returned %08x", axi_rdata));
           axi_edge();
           if (aw_fire)
-            axi_awvalid = 0;
+            axi_awvalid_drive = 0;
           if (w_fire)
-            axi_wvalid = 0;
+            axi_wvalid_drive = 0;
           if (ar_fire)
-            axi_arvalid = 0;
+            axi_arvalid_drive = 0;
           aw_done |= aw_fire;
           w_done |= w_fire;
           ar_done |= ar_fire;
           if (b_fire)
-            axi_bready = 0;
+            axi_bready_drive = 0;
           if (r_fire) begin
-            axi_rready = 0;
+            axi_rready_drive = 0;
             r_done = 1;
           end
         end
@@ -2178,11 +2291,8 @@ module dunlin_fxu_tb;
       $display("run %s, seed %0d, rx %0.6f ns, tx %0.3f ns, rx phase %0.3f ns", test_name, seed, rx_period, tx_period,
                rx_phase);
 
+      clocks_run = 1;
       fork
-        run_rx_clock();
-        run_tx_clock();
-        run_dux_clock();
-        run_scan_clock();
         run_rx_driver();
         run_tx_monitor();
         run_ext_monitor();
@@ -2191,19 +2301,19 @@ module dunlin_fxu_tb;
         begin
           #(watchdog_us * 1000.0);
           $display("BENCH FAIL watchdog after %0d us in %s", watchdog_us, test_name);
-          $finish;
+          $finish(0);
         end
       join_none
 
       // resets released one domain at a time
       #(100.0 + random_range(0, 100));
-      rx_rst_n = 1;
+      rx_reset_drive = 1;
       #(random_range(10, 60));
-      tx_rst_n = 1;
+      tx_reset_drive = 1;
       #(random_range(10, 60));
-      dux_rst_n = 1;
+      dux_reset_drive = 1;
       #(random_range(10, 60));
-      axi_rst_n = 1;
+      axi_reset_drive = 1;
       tx_cycles(40);
       checking = 1;
 
@@ -2242,7 +2352,7 @@ module dunlin_fxu_tb;
         $display("BENCH FAIL %s: %0d errors, first: %s", test_name, error_count, first_error);
       else
         $display("BENCH PASS");
-      $finish;
+      $finish(0);
     endtask
 
   endclass

@@ -20,9 +20,9 @@ for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
   fi
 done
 
-# RTL: packages first, then the rest in name order
+# RTL as design.json lists it
 if [ -z "${DESIGN_FILES:-}" ]; then
-  DESIGN_FILES="$(ls "$root"/rtl/*_pkg.sv 2>/dev/null || true) $(ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$')"
+  DESIGN_FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
 fi
 
 mkdir -p "$build"
@@ -46,12 +46,12 @@ for test in $tests; do
   start=$(date +%s.%N)
   "$build/obj/dunlin_fxu_tb" "+test=$test" +period_ns=12.8 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) $start" | awk '{printf "%.1f", $1 - $2}')
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     echo "PASS $test (${seconds} s)"
   else
     failed=$((failed + 1))
-    echo "FAIL $test (${seconds} s): $(grep -m 1 -E 'BENCH FAIL|ERROR' "$log" || tail -n 1 "$log")"
+    echo "FAIL $test (${seconds} s): $(grep -m 1 -E '^ERROR|BENCH FAIL' "$log" || tail -n 1 "$log")"
   fi
 done
 echo "$passed passed, $failed failed"
