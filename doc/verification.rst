@@ -76,8 +76,9 @@ counters                 each counter within the bounds that the bench counts, r
 ======================== ===========================================================
 
 The latency of a frame is the time from the rx_clk edge that samples its /S/
-word to the tx_clk edge that samples it at ``tx_data``, in units of
-``+period_ns`` rounded to the nearest cycle. It must lie in *H* - 1 to *H* + 1,
+word to the tx_clk edge after which ``tx_data`` holds it, in units of
+``+period_ns`` rounded to the nearest cycle. A design whose stages add up to
+the 16 cycles of the latency budget measures 16 at *H* = 16. It must lie in *H* - 1 to *H* + 1,
 or *H* - 1 to *H* + 2 in the ppm runs. After a hop-delay commit, and for
 frames already in flight at the commit, the bounds are widened to span the old
 and the new delay until the change can have settled (four cycles per cycle of

@@ -491,6 +491,8 @@ module dunlin_fxu_tb;
     int unsigned counter_high[COUNTERS];
     int unsigned tx_frames_seen = 0;
     int          forwarded_frames = 0;
+    int          aborted_frames = 0;
+    int          truncated_frames = 0;
     int          extracted_messages = 0;
     int          optional_lost = 0;
     int          latency_max = 0;
@@ -772,12 +774,16 @@ module dunlin_fxu_tb;
 
     function void accept_forward(tb_forward_item item, string kind);
       forwarded_frames++;
+      if (kind == "aborted")
+        aborted_frames++;
+      if (kind == "truncated")
+        truncated_frames++;
       tx_previous_cut = item.frame.cut;
       if (kind == "complete") begin
         int latency = to_cycles(tx_start_time - item.frame.rx_time);
         if (latency < item.latency_low || latency > item.latency_high)
-          fail($sformatf("frame %0d latency %0d cycles, outside %0d..%0d", item.frame.id, latency,
-                         item.latency_low, item.latency_high));
+          fail($sformatf("frame %0d latency %0d cycles, outside %0d..%0d (/S/ sampled at %0.1f ns)", item.frame.id,
+                         latency, item.latency_low, item.latency_high, item.frame.rx_time));
         if (latency_record && !item.optional) begin
           if (latency > latency_max)
             latency_max = latency;
@@ -861,7 +867,7 @@ module dunlin_fxu_tb;
                 fail($sformatf("tx gap of %0d bytes", tx_gap));
               tx_inside = 1;
               tx_image.delete();
-              tx_start_time = $realtime + tx_period / 2.0;
+              tx_start_time = $realtime - tx_period / 2.0;
               tx_start_cycle = tx_cycle;
               tx_start_busy = tx_busy_words - 1;
               tx_frames_seen++;
@@ -895,6 +901,7 @@ module dunlin_fxu_tb;
     bit           extract_inside = 0;
     byte unsigned extract_bytes[$];
     bit           extract_stalled = 0;
+    bit           extract_reset_pulse = 0;
     bit [130:0]   extract_held = '0;
     bit           drain_active = 0;
     int           drain_words_expected = 0;
@@ -1013,6 +1020,12 @@ module dunlin_fxu_tb;
           extract_inside = 0;
           extract_stalled = 0;
           continue;
+        end
+        // a pulse between two samples also ends the message in progress
+        if (extract_reset_pulse) begin
+          extract_inside = 0;
+          extract_stalled = 0;
+          extract_reset_pulse = 0;
         end
         if (ext_valid === 1'b1) begin
           bit [130:0] current = {ext_start, ext_end, ext_error, ext_data};
@@ -1288,6 +1301,7 @@ module dunlin_fxu_tb;
       int highest = hop_delay > old_delay ? hop_delay : old_delay;
       if (hop_delay == old_delay)
         return;
+      note($sformatf("hop delay %0d -> %0d", old_delay, hop_delay));
       hop_envelope_low = hop_delay < old_delay ? hop_delay : old_delay;
       hop_envelope_high = highest;
       hop_settle_until = $realtime + (4 * difference + highest + 200) * tx_period;
@@ -1463,6 +1477,7 @@ module dunlin_fxu_tb;
 
     task reset_dux_pulse(realtime width);
       dux_reset_drive = 0;
+      extract_reset_pulse = 1;
       note($sformatf("dux_rst_n low for %0.1f ns", width));
       foreach (extract_expected[index])
         extract_expected[index].optional = 1;
@@ -2346,8 +2361,9 @@ module dunlin_fxu_tb;
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
 
-      $display("%s: %0d frames forwarded, %0d messages extracted, %0d optional items lost, %0d errors", test_name,
-               forwarded_frames, extracted_messages, optional_lost, error_count);
+      $display("%s: %0d frames forwarded (%0d aborted, %0d cut by idles), %0d messages extracted, %0d optional items lost, %0d errors",
+               test_name, forwarded_frames, aborted_frames, truncated_frames, extracted_messages, optional_lost,
+               error_count);
       if (error_count != 0)
         $display("BENCH FAIL %s: %0d errors, first: %s", test_name, error_count, first_error);
       else
