@@ -500,6 +500,8 @@ module dunlin_fxu_tb;
     int          extract_losses = 0;     // messages expected intact but cut or missing
     int          extract_tolerant_lost = 0;
     int          tolerant_delivered = 0;
+    int          extract_cut = 0;           // delivered early with ext_error
+    int          reset_word_messages = 0;   // ended by the zero word of an rx reset
 
     function void count_certain(int counter, bit condition = 1);
         if (condition) begin
@@ -950,8 +952,10 @@ module dunlin_fxu_tb;
             zero = 0;
         if (zero) begin
           int count = (words - 1) * 16 < length ? (words - 1) * 16 : length;
-          if (prefix_of(bytes, item.message, count))
+          if (prefix_of(bytes, item.message, count)) begin
+            reset_word_messages++;
             return 1;
+          end
         end
       end
       begin
@@ -966,9 +970,10 @@ module dunlin_fxu_tb;
     function void accept_extract(tb_extract_item item, bit error);
       extracted_messages++;
       if (item.frame.extract_tolerant) begin
-        if (error && !item.error)
+        if (error && !item.error) begin
           extract_tolerant_lost++;
-        else
+          extract_cut++;
+        end else
           tolerant_delivered++;
       end
     endfunction
@@ -1783,6 +1788,10 @@ module dunlin_fxu_tb;
       axi_read(REG_STATUS, value);
       if (value[2:0] != 0)
         fail($sformatf("STATUS %08x after the resets", value));
+      if (aborted_frames == 0)
+        fail("no tx frame ended with the abort word");
+      if (reset_word_messages == 0)
+        fail("no ext message ended with the zero word of an rx reset");
       check_counters(test_name);
     endtask
 
@@ -1836,6 +1845,8 @@ module dunlin_fxu_tb;
       axi_read(REG_STATUS, value);
       if (value[2:0] != 0)
         fail($sformatf("STATUS %08x after the resets", value));
+      if (truncated_frames == 0)
+        fail("no tx frame was cut off by tx_rst_n");
       check_counters(test_name);
     endtask
 
@@ -1889,6 +1900,11 @@ module dunlin_fxu_tb;
           join
           clear_staging();
           expect_register(REG_ID, ID_VALUE, "read after an abandoned access");
+        end
+        // streams whose entries the commits changed
+        repeat (3) begin
+          send_frame(ecpri_frame(0, stream(STREAM_LOCAL), 100, random_range(0, 2), 130));
+          send_frame(ecpri_frame(0, stream(STREAM_OTHER), 100, random_range(0, 2), 130));
         end
         send_mix(400, 60);
       end
@@ -1995,10 +2011,10 @@ module dunlin_fxu_tb;
       send_mix(400, 60);
       final_drain();
       read_counter(COUNTER_EXT_DROPS, drops);
-      note($sformatf("extract FIFO full: %0d messages cut or dropped, %0d delivered, EXT_DROPS %0d",
-                     extract_tolerant_lost, tolerant_delivered, drops));
-      if (extract_tolerant_lost == 0)
-        fail("a full extract FIFO lost no message");
+      note($sformatf("extract FIFO full: %0d messages cut, %0d dropped, %0d delivered, EXT_DROPS %0d", extract_cut,
+                     extract_tolerant_lost - extract_cut, tolerant_delivered, drops));
+      if (extract_cut != 1)
+        fail($sformatf("%0d messages cut with ext_error when the extract FIFO filled, 1 expected", extract_cut));
       if (drops != extract_tolerant_lost)
         fail($sformatf("EXT_DROPS %0d, %0d messages cut or dropped", drops, extract_tolerant_lost));
       counter_low[COUNTER_EXT_DROPS] = drops;
@@ -2361,9 +2377,9 @@ module dunlin_fxu_tb;
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
 
-      $display("%s: %0d frames forwarded (%0d aborted, %0d cut by idles), %0d messages extracted, %0d optional items lost, %0d errors",
-               test_name, forwarded_frames, aborted_frames, truncated_frames, extracted_messages, optional_lost,
-               error_count);
+      $display("%s: %0d frames forwarded (%0d aborted, %0d cut by idles), %0d messages extracted (%0d ended by a reset), %0d optional items lost, %0d errors",
+               test_name, forwarded_frames, aborted_frames, truncated_frames, extracted_messages, reset_word_messages,
+               optional_lost, error_count);
       if (error_count != 0)
         $display("BENCH FAIL %s: %0d errors, first: %s", test_name, error_count, first_error);
       else
