@@ -97,7 +97,7 @@ Runs
 Run            Content
 ============== ====================================================================
 workload       *H* = 16, minimum gap, 75% of the words on local streams with
-               messages up to 1,518 bytes and one of 9,000 bytes. A drain phase
+               frames up to 1,518 bytes and one of 9,000 bytes. A drain phase
                holds ``ext_ready`` low for a backlog of about 190 words, then
                measures its drain. A last phase adds back-pressure and dropped
                streams.
@@ -127,7 +127,7 @@ errors         wrong FCS, runts, /E/, /I/ and /S/ inside a frame, /S/ in the
 tags           0, 1 and 2 VLAN tags and a third TPID, local-only and dropped
                frames between forwarded ones at the minimum gap, every start
                lane, and back-pressure.
-cplane         the rewrite for numerologies 0 to 4 and hop advances 0 to 13 with
+cplane         the rewrite for numerologies 0 to 4 and hop advances 0, 1, 3, 7 and 13 with
                borrows at symbol, slot, subframe and frame, fields out of range,
                a frame that ends inside the application header, and every
                default action.
@@ -201,6 +201,33 @@ The bench relies on these readings where the documents leave room:
   and RX_RUNTS events are not expected.
 - RX_BAD_FCS is not judged for frames that carry a control character or fewer
   than four bytes of frame data.
+
+Results
+-------
+
+All twelve runs were run on the RTL with tb/run.sh (Verilator 5.046, about 7 s
+of simulation in all). Nine pass. The three misses are listed in tb/pending:
+
+============ ===============================================================
+Run          Miss
+============ ===============================================================
+ppm_plus     The latency rises from 16 to 19 cycles at *H* = 16 (18 allowed).
+             COLUMN_DELETES is 5 after 513 us, where the drift asks for about
+             16. Deleting only while the writer's view is more than 6 words
+             above the threshold, with a view about 3 words early, holds the
+             true occupancy about 3 words above it, not 1.
+hop_max      *H* raised from 16 to 469 while the lowering from 469 is still
+             under way (846 of 1,812 columns deleted). The frame in flight
+             leaves 511 cycles after it arrived. With the lowering complete
+             first, the same sequence passes.
+axi          HOP_DELAY and DEFAULT_ACTION read 0 after ``axi_rst_n``, where the
+             interface gives 16 and forward 1.
+============ ===============================================================
+
+The workload run gives ``latency_cycles`` 16, ``forward_words`` and
+``forward_cycles`` 5,143 each, ``extract_words`` and ``extract_cycles`` 195
+each, and ``extract_drops`` 0. These rest on the typical-only SRAM model and
+are estimates for the macros' read timing.
 
 Not covered
 -----------
