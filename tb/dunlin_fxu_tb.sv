@@ -3,7 +3,6 @@
 
 import fxu_model_pkg::*;
 
-
 // TRAFFIC RECORDS
 class tb_frame;
   int          id;
@@ -13,7 +12,6 @@ class tb_frame;
   bit          lane_zero;      // starts in lane 0
   int          start_lane;
   bit          extract_tolerant;   // may be cut or dropped by a full extract FIFO
-  bit          backlog;        // part of the drain backlog
   realtime     rx_time;
 endclass
 
@@ -40,7 +38,6 @@ class tb_extract_item;
   bit          may_reset_word; // may end with the zero word of an rx reset
   bit          counted;
 endclass
-
 
 module dunlin_fxu_tb;
 
@@ -151,9 +148,8 @@ module dunlin_fxu_tb;
     end
   end
 
-
   // INPUTS
-  // Every other input is copied from a variable that the bench writes, for the same reason.
+  // The other inputs are copied from variables that the class writes, for the same reason.
   logic [127:0]  rx_data_drive = '0;
   logic [15:0]   rx_ctrl_drive = '0;
   logic          ext_ready_drive = '0;
@@ -168,7 +164,7 @@ module dunlin_fxu_tb;
   logic [2:0]    axi_arprot_drive = '0;
   logic          axi_arvalid_drive = '0;
   logic          axi_rready_drive = '0;
-  int   input_changes = 0;
+  int   input_changes = 0;          // keeps each copy a process of its own
 
   always @(rx_data_drive, rx_ctrl_drive) begin
     rx_data = rx_data_drive;
@@ -181,7 +177,9 @@ module dunlin_fxu_tb;
     input_changes++;
   end
 
-  always @(axi_awaddr_drive, axi_awprot_drive, axi_awvalid_drive, axi_wdata_drive, axi_wstrb_drive, axi_wvalid_drive, axi_bready_drive, axi_araddr_drive, axi_arprot_drive, axi_arvalid_drive, axi_rready_drive) begin
+  always @(axi_awaddr_drive, axi_awprot_drive, axi_awvalid_drive, axi_wdata_drive, axi_wstrb_drive,
+           axi_wvalid_drive, axi_bready_drive, axi_araddr_drive, axi_arprot_drive, axi_arvalid_drive,
+           axi_rready_drive) begin
     axi_awaddr = axi_awaddr_drive;
     axi_awprot = axi_awprot_drive;
     axi_awvalid = axi_awvalid_drive;
@@ -201,7 +199,7 @@ module dunlin_fxu_tb;
   logic tx_reset_drive = 0;
   logic dux_reset_drive = 0;
   logic axi_reset_drive = 0;
-  int   reset_changes = 0;
+  int   reset_changes = 0;          // as input_changes
 
   always @(rx_reset_drive) begin
     rx_rst_n = rx_reset_drive;
@@ -353,7 +351,6 @@ module dunlin_fxu_tb;
       frame.lane_zero = 0;
       frame.start_lane = 0;
       frame.extract_tolerant = 0;
-      frame.backlog = 0;
       frame.rx_time = 0;
       return frame;
     endfunction
@@ -482,8 +479,6 @@ module dunlin_fxu_tb;
     realtime   dux_recovery_until = 0;
 
     // EXPECTED TRAFFIC
-
-
     tb_forward_item forward_expected[$];
     tb_extract_item extract_expected[$];
 
@@ -1616,7 +1611,6 @@ module dunlin_fxu_tb;
     // TESTS
     task test_workload();
       int backlog_words = 0;
-      int backlog_frames = 0;
       commit_timing(HOP_DELAY_MIN, 2, 1);
       load_standard_table();
       latency_record = 1;
@@ -1640,9 +1634,7 @@ module dunlin_fxu_tb;
       while (backlog_words < 190) begin
         tb_frame frame = ecpri_frame(0, stream(random_chance(50) ? STREAM_LOCAL : STREAM_BOTH), 200, random_range(0, 2),
                                      300);
-        frame.backlog = 1;
         backlog_words += words_of(204);
-        backlog_frames++;
         send_frame(frame);
         send_frame(workload_frame(0));
       end
@@ -2044,7 +2036,8 @@ module dunlin_fxu_tb;
       for (int lane = 0; lane < 4; lane++)
         if (tx_start_lanes[lane] == 0)
           fail($sformatf("no tx frame started in lane %0d", 4 * lane));
-      note($sformatf("tx start lanes 0/4/8/12: %0d %0d %0d %0d", tx_start_lanes[0], tx_start_lanes[1],
+      note($sformatf("start lanes 0/4/8/12: rx %0d %0d %0d %0d, tx %0d %0d %0d %0d", rx_start_lanes[0],
+                     rx_start_lanes[1], rx_start_lanes[2], rx_start_lanes[3], tx_start_lanes[0], tx_start_lanes[1],
                      tx_start_lanes[2], tx_start_lanes[3]));
       check_counters(test_name);
     endtask
