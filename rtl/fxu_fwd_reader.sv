@@ -59,10 +59,6 @@ module fxu_fwd_reader (
     assign write_pointer[bit_index] = ^write_gray[9:bit_index];
   end
 
-  // A receive-side reset clears the write pointer ahead of the flush. Both
-  // reach this side through two flops, so the few words read on the cleared
-  // pointer are still in the pipeline when the flush discards them.
-
   // READ DECISION
   logic [9:0] read_pointer;
   logic [9:0] read_pointer_step;
@@ -84,13 +80,17 @@ module fxu_fwd_reader (
   assign limit_step = limit_hold + 10'd1;
 
   // Occupancy 1 to 512 leaves bit 9 of (occupancy - 1) clear, and so does
-  // occupancy - T for 0 to 509 given T of 3 or more.
+  // occupancy - T for 0 to 509 given T of 3 or more. A receive-side reset
+  // clears the write pointer a cycle or two ahead of the flush, and the few
+  // words read on it are still in the pipeline when the flush discards them.
   assign has_word = (write_pointer + ~read_pointer) < 10'd512;
   assign threshold_reached = (write_pointer - read_limit) < 10'd512;
 
   assign advance = !fwd_flush_tx && has_word && (threshold_reached || in_frame);
   assign underrun = !fwd_flush_tx && in_frame && !has_word;
 
+  // The macros take the read pointer register as the address, so only the
+  // read enable waits for the decision.
   assign fwd_rd_en = advance;
   assign fwd_rd_addr = read_pointer[8:0];
   assign fwd_map_rd_addr = read_pointer[8:0];
