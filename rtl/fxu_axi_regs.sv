@@ -292,9 +292,12 @@ module fxu_axi_regs #(
   assign hop_advance_clamped = (write_data[3:0] > HOP_ADVANCE_MAXIMUM) ? HOP_ADVANCE_MAXIMUM : write_data[3:0];
   assign numerology_clamped = (write_data[10:8] > NUMEROLOGY_MAXIMUM) ? NUMEROLOGY_MAXIMUM : write_data[10:8];
 
+  // Every gated bank is also clocked while its reset is asserted. The reset
+  // is asynchronous, but a simulation that starts with it already low sees no
+  // reset edge and would leave the bank at its initial value.
   fxu_clock_gate u_staging_gate (
     .clock       (axi_clock),
-    .enable      (staging_write),
+    .enable      (staging_write | ~axi_reset_n),
     .test_enable (scan_en),
     .gated_clock (staging_clock)
   );
@@ -412,21 +415,21 @@ module fxu_axi_regs #(
 
   fxu_clock_gate u_rx_timing_hold_gate (
     .clock       (axi_clock),
-    .enable      (rx_timing_start),
+    .enable      (rx_timing_start | ~rx_link_reset_n),
     .test_enable (scan_en),
     .gated_clock (rx_timing_hold_clock)
   );
 
   fxu_clock_gate u_tx_timing_hold_gate (
     .clock       (axi_clock),
-    .enable      (tx_timing_start),
+    .enable      (tx_timing_start | ~tx_link_reset_n),
     .test_enable (scan_en),
     .gated_clock (tx_timing_hold_clock)
   );
 
   fxu_clock_gate u_match_hold_gate (
     .clock       (axi_clock),
-    .enable      (match_start),
+    .enable      (match_start | ~rx_link_reset_n),
     .test_enable (scan_en),
     .gated_clock (match_hold_clock)
   );

@@ -56,7 +56,7 @@ module fxu_config_rx (
 
   fxu_clock_gate u_shadow_gate (
     .clock       (clock),
-    .enable      (load[0]),
+    .enable      (load[0] | ~reset_n),
     .test_enable (scan_en),
     .gated_clock (shadow_clock)
   );

@@ -41,7 +41,7 @@ module fxu_config_tx (
 
   fxu_clock_gate u_shadow_gate (
     .clock       (clock),
-    .enable      (load),
+    .enable      (load | ~reset_n),
     .test_enable (scan_en),
     .gated_clock (shadow_clock)
   );

@@ -65,7 +65,7 @@ module fxu_counter_bank #(
 
   fxu_clock_gate u_copy_gate (
     .clock       (clock),
-    .enable      (load),
+    .enable      (load | ~reset_n),
     .test_enable (scan_en),
     .gated_clock (copy_clock)
   );
