@@ -186,9 +186,10 @@ five bytes or more. At most one column is deleted per cycle.
 
 The writer compares its own view of the occupancy (write pointer minus the read
 pointer synchronized into rx_clk) with the threshold. It deletes while that
-view is more than 6 words above the threshold. Because the Gray read pointer
-reaches rx_clk about three cycles late, the true occupancy then sits about one
-word above the threshold. A shift of four lanes is carried into the following
+view is more than 4 words above the threshold. The view runs ahead of the
+reader's own view by the two pointer synchronizers, so at equal clock rates the
+writer never deletes, and with rx_clk 100 ppm fast the latency stays within
+one cycle of *H*. A shift of four lanes is carried into the following
 frames, which may then start in lane 4, 8 or 12 where the input had lane 0.
 
 Read decision
@@ -271,6 +272,16 @@ FIFO has filled to the threshold, every forwarded frame's latency lies in
 *H* - 1 to *H* + 1 at equal clock rates, and in *H* - 1 to *H* + 2 with rx_clk
 100 ppm away from tx_clk. The target at the minimum hop delay is at most 17
 cycles.
+
+A change of *H* is reached between frames, so a frame already in the FIFO when
+the change is committed keeps its order and content but not the bound: the
+idle words inserted or columns deleted after its arrival add to or take from
+its latency. The bound holds again for every frame whose /S/ arrives once the
+occupancy has reached the new threshold. Lowering *H* by *D* cycles takes at
+least 4 *D* idle columns, so it is reached only as fast as the traffic leaves
+gaps. In the RTL, *P* is 13 cycles: 6 on the receive side up to the published
+write pointer and 7 on the transmit side from the synchronized pointer to
+``tx_data``.
 
 ========================================================= ======
 Stage                                                     Cycles

@@ -40,7 +40,7 @@ module fxu_fwd_writer (
   // (input register, decode, match priority, hold, column deletion and write
   // staging), and the Gray pointer counts a word one edge after its staging.
   localparam logic [9:0] PIPELINE_CYCLES = 10'd13;
-  localparam logic [9:0] DELETE_MARGIN = 10'd6;
+  localparam logic [9:0] DELETE_MARGIN = 10'd4;
 
   typedef struct packed {
     logic [31:0] data;
