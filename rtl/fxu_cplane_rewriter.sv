@@ -88,14 +88,23 @@ module fxu_cplane_rewriter (
 
   // PATCH
   // Byte i sits 4 * position + 31 + i bytes after the start word's lane 0.
+  // Each lane is selected by a constant part-select, so every tool reads the
+  // same multiplexer.
   logic [5:0] target [3];
 
   always_comb begin
-    word_out = word_in;
     for (int index = 0; index < 3; index++) begin
       target[index] = 6'd31 + 6'(index) + {1'b0, patch_position, 2'b00};
-      if (patch_valid && target[index][5:4] == patch_word) begin
-        word_out[8*target[index][3:0] +: 8] = patch_bytes[8*index +: 8];
+    end
+  end
+
+  always_comb begin
+    word_out = word_in;
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int index = 0; index < 3; index++) begin
+        if (patch_valid && target[index] == {patch_word, 4'(lane)}) begin
+          word_out[8*lane +: 8] = patch_bytes[8*index +: 8];
+        end
       end
     end
   end
