@@ -412,11 +412,56 @@ table, hop advance, numerology, default action and a copy of *H* in rx_clk, and
 *H* in tx_clk. Software writes staging registers on axi_clk and then writes
 COMMIT. The commit copies the staged values into hold registers and raises a
 request toward each destination. Each destination synchronizes the request,
-loads its shadow in one cycle and returns an acknowledge. The hold registers
-and request flip-flops are cleared by the destination's reset (through the
-FIFO reset handshake's synchronized view of it), never by ``axi_rst_n``, so
-the shadow always receives a complete old or complete new value. A reset of
-the destination abandons the commit and returns the handshake to idle.
+loads its shadow in one cycle and returns an acknowledge. The request is a
+four-phase handshake that is active low, so a destination in reset sees a
+request and answers it without loading.
+
+The hold registers and request flip-flops are cleared only while both
+``axi_rst_n`` and the destination's reset are asserted, which happens at power
+up. An AXI reset alone therefore lets a commit in flight complete, and the
+shadow always receives a complete old or complete new value. Clearing the hold
+registers on a destination reset alone was rejected, because a load that the
+destination starts just after a short reset could then take a mixture. A reset
+of the destination abandons the commit instead: the request is answered
+without a load, the busy bit clears, and software commits again. A commit or
+counter read made while STATUS shows its destination in reset, or within
+about four axi_clk cycles of its release, is abandoned the same way, and a
+counter read returns 0.
+
+Each request stays up for at least three axi_clk cycles, so that the
+destination, which loads within about 51 ns of seeing it, never samples hold
+registers that are changing.
+
+Corner cases
+------------
+
+These rules settle cases that the sections above leave open.
+
+- The receive side accepts one /S/ per word. A second /S/ in the same word is
+  an error character of the frame it falls in, or is ignored in a gap.
+- A frame with fewer than four bytes of frame data counts as a bad FCS.
+- A frame cut by Start before Terminate raises only the error event, because
+  it has no /T/. For the extract copy, the cutting /S/ acts as the end: the
+  last message byte is the fifth byte before it, and the message is bad.
+- After a column deletion a stored word can hold two starts or two ends only
+  for frames under 16 bytes. The later start wins, and a frame that would need
+  a second end in that word is not forwarded.
+- Idle columns may be deleted from the idles after a reset, before any /T/.
+- The forward map entry of a word is written at the edge that publishes it.
+  The maps are not reset, because every entry is written before the reader may
+  read it.
+- Both full flags are registered and may report full one word early. They
+  never let a FIFO overflow.
+- The read address of the forward macros is the read pointer register, and
+  the read decision drives only the read enable.
+- After an underrun abort, the rest of the frame is sent as idles until the
+  next start bit. A frame cut by a start bit with no end bit (possible only
+  after an overflow) is sent up to the new /S/ with no /T/.
+- The abort word carries the complemented CRC of the frame data already sent.
+  Bytes of an FCS that straddles two words and was partly sent are not part
+  of that CRC.
+- The extract reader finishes a word it has already offered before it sends
+  the abort word, and a dux reset sends no abort word.
 
 Scan
 ----
