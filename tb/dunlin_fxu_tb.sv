@@ -26,6 +26,7 @@ class tb_forward_item;
   bit          counted;
   int          latency_low;
   int          latency_high;
+  bit          settling;       // sampled after a hop-delay change, before the new delay was seen
 endclass
 
 class tb_extract_item;
@@ -471,9 +472,19 @@ module dunlin_fxu_tb;
     fxu_config staged;             // AXI staging registers
     bit        commit_window = 0;
     int        tx_hop_delay = HOP_DELAY_MIN;
-    int        hop_envelope_low = HOP_DELAY_MIN;
+    int        hop_envelope_low = HOP_DELAY_MIN;    // delays in force since the last settled one
     int        hop_envelope_high = HOP_DELAY_MIN;
-    realtime   hop_settle_until = 0;
+    bit        hop_settled = 1;
+    bit        hop_commit_pending = 0;
+    realtime   hop_change_time = 0;
+    realtime   hop_commit_time = 0;
+    realtime   hop_deadline = 0;                   // 0 until known
+    realtime   hop_raise_until = 0;
+    bit        hop_raise_gap_seen = 0;
+    int        hop_raise_cycles = 0;
+    int        hop_deletions_needed = 0;
+    int        hop_deletable_words = 0;
+    int        hop_exact_frames = 0;               // frames held to the new window since the change
     realtime   rx_recovery_until = 0;
     realtime   tx_recovery_until = 0;
     realtime   dux_recovery_until = 0;
@@ -536,7 +547,8 @@ module dunlin_fxu_tb;
     endfunction
 
     function void latency_bounds(tb_forward_item item, realtime sample_time);
-        if (sample_time < hop_settle_until) begin
+      item.settling = !hop_settled && (hop_deadline == 0 || sample_time < hop_deadline);
+      if (item.settling) begin
         item.latency_low = latency_low(hop_envelope_low);
         item.latency_high = latency_high(hop_envelope_high, offset_clock);
       end else begin
@@ -694,6 +706,42 @@ module dunlin_fxu_tb;
       rx_cycles(2);
     endtask
 
+    // Gaps on the line, as the settling of a hop-delay change depends on them.
+    bit line_inside = 0;
+    int line_gap = 0;             // gap bytes so far, /T/ included
+
+    function void line_gaps(bit [15:0] control, bit [127:0] data);
+      bit deletable = 0;
+      for (int column = 0; column < 4; column++) begin
+        bit idle_column = 1;
+        for (int lane = 4 * column; lane < 4 * column + 4; lane++)
+          if (!control[lane] || data[8 * lane +: 8] != CHAR_IDLE)
+            idle_column = 0;
+        if (idle_column && !line_inside && line_gap >= 5)
+          deletable = 1;
+        for (int lane = 4 * column; lane < 4 * column + 4; lane++) begin
+          byte unsigned value = data[8 * lane +: 8];
+          if (control[lane] && value == CHAR_START) begin
+            line_inside = 1;
+            line_gap = 0;
+          end else if (line_inside && control[lane] && value == CHAR_TERMINATE) begin
+            line_inside = 0;
+            line_gap = 1;
+          end else if (!line_inside)
+            line_gap++;
+        end
+      end
+      if (hop_settled || hop_commit_pending || hop_deletions_needed < 0)
+        return;
+      if (deletable)
+        hop_deletable_words++;
+      if (!hop_raise_gap_seen && !line_inside && line_gap >= 36) begin
+        hop_raise_gap_seen = 1;
+        hop_raise_until = $realtime + (hop_raise_cycles + hop_envelope_high + 2 + 32) * tx_period;
+      end
+      hop_deadline_update();
+    endfunction
+
     task run_rx_driver();
       tb_frame sampled[$];
       forever begin
@@ -713,6 +761,7 @@ module dunlin_fxu_tb;
           rx_ctrl_drive[lane] = value[8];
           rx_data_drive[8 * lane +: 8] = value[7:0];
         end
+        line_gaps(rx_ctrl_drive, rx_data_drive);
         while (start_words.size() > 0 && start_words[0] == line_word) begin
           void'(start_words.pop_front());
           sampled.push_back(start_frames.pop_front());
@@ -781,6 +830,8 @@ module dunlin_fxu_tb;
         if (latency < item.latency_low || latency > item.latency_high)
           fail($sformatf("frame %0d latency %0d cycles, outside %0d..%0d (/S/ sampled at %0.1f ns)", item.frame.id,
                          latency, item.latency_low, item.latency_high, item.frame.rx_time));
+        if (!item.optional)
+          hop_seen(item, latency);
         if (latency_record && !item.optional) begin
           if (latency > latency_max)
             latency_max = latency;
@@ -1295,22 +1346,104 @@ module dunlin_fxu_tb;
       commit_window = 0;
     endtask
 
+    // HOP-DELAY CHANGES
+    // A frame already stored when H changes keeps its place, so idle words
+    // inserted for a raise add to its latency: it is held only to the lowest
+    // delay below and to its old bound plus the raise above. Frames sampled
+    // after the change are held to the envelope until one of them leaves
+    // within the new window, and exactly from then on, or from the deadline
+    // that hop_commit_done sets, whichever comes first.
     function void hop_change(int hop_delay);
       int old_delay = tx_hop_delay;
-      int difference = hop_delay > old_delay ? hop_delay - old_delay : old_delay - hop_delay;
-      int highest = hop_delay > old_delay ? hop_delay : old_delay;
+      int raise;
       if (hop_delay == old_delay)
         return;
       note($sformatf("hop delay %0d -> %0d", old_delay, hop_delay));
-      hop_envelope_low = hop_delay < old_delay ? hop_delay : old_delay;
-      hop_envelope_high = highest;
-      hop_settle_until = $realtime + (4 * difference + highest + 200) * tx_period;
-      tx_hop_delay = hop_delay;
-      // Frames already in flight may take either delay.
-      foreach (forward_expected[index]) begin
-        forward_expected[index].latency_low = latency_low(hop_envelope_low);
-        forward_expected[index].latency_high = latency_high(hop_envelope_high, offset_clock);
+      if (hop_settled) begin
+        hop_envelope_low = old_delay;
+        hop_envelope_high = old_delay;
       end
+      raise = hop_delay > hop_envelope_low ? hop_delay - hop_envelope_low : 0;
+      foreach (forward_expected[index]) begin
+        tb_forward_item item = forward_expected[index];
+        item.settling = 0;
+        if (item.latency_low > latency_low(hop_delay))
+          item.latency_low = latency_low(hop_delay);
+        item.latency_high += raise;
+      end
+      if (hop_delay < hop_envelope_low)
+        hop_envelope_low = hop_delay;
+      if (hop_delay > hop_envelope_high)
+        hop_envelope_high = hop_delay;
+      tx_hop_delay = hop_delay;
+      hop_settled = 0;
+      hop_commit_pending = 1;
+      hop_change_time = $realtime;
+      hop_deadline = 0;
+      hop_raise_until = 0;
+      hop_raise_gap_seen = 0;
+      hop_deletions_needed = -1;
+      hop_exact_frames = 0;
+    endfunction
+
+    // Deadline of the change, counted from the commit's completion, when both
+    // shadows hold the new delay:
+    // - a raise by R is reached by inserting idle words, one per cycle, from
+    //   the first word boundary outside a frame that the reader meets. Any gap
+    //   of 36 bytes or more still holds one after the writer's deletions, and
+    //   the reader meets it at most (old delay + 2) cycles after it arrives,
+    //   so R + (highest delay + 2) + 32 cycles after that gap arrives the
+    //   occupancy is at the threshold.
+    // - a lowering by L needs 4L deleted columns, at most one per rx word. We
+    //   count the rx words that hold a deletable column (all /I/, at least 5
+    //   bytes of the gap before it) and allow 4L + 8 of them, plus 16 rx
+    //   cycles for the writer's pipeline.
+    function void hop_commit_done();
+      if (!hop_commit_pending)
+        return;
+      hop_commit_pending = 0;
+      hop_commit_time = $realtime;
+      hop_raise_cycles = tx_hop_delay > hop_envelope_low ? tx_hop_delay - hop_envelope_low : 0;
+      hop_deletions_needed = hop_envelope_high > tx_hop_delay ? 4 * (hop_envelope_high - tx_hop_delay) + 8 : 0;
+      hop_deletable_words = 0;
+      hop_raise_gap_seen = hop_raise_cycles == 0;
+      hop_raise_until = $realtime;
+      hop_deadline_update();
+    endfunction
+
+    function void hop_deadline_update();
+      if (hop_settled || hop_commit_pending || hop_deadline != 0 || hop_deletions_needed < 0)
+        return;
+      if (!hop_raise_gap_seen || hop_deletable_words < hop_deletions_needed)
+        return;
+      hop_deadline = $realtime + 16 * rx_period;
+      if (hop_deadline < hop_raise_until)
+        hop_deadline = hop_raise_until;
+      note($sformatf("hop delay %0d: every frame sampled from %0.1f ns on is held to %0d..%0d", tx_hop_delay,
+                     hop_deadline, latency_low(tx_hop_delay), latency_high(tx_hop_delay, offset_clock)));
+    endfunction
+
+    // A frame sampled after the change left within the new window: the
+    // occupancy has reached the new threshold.
+    function void hop_seen(tb_forward_item item, int latency);
+      if (item.frame.rx_time < hop_change_time)
+        return;
+      if (!item.settling) begin
+        hop_exact_frames++;
+        return;
+      end
+      if (hop_settled || latency < latency_low(tx_hop_delay) || latency > latency_high(tx_hop_delay, offset_clock))
+        return;
+      hop_settled = 1;
+      hop_exact_frames++;
+      note($sformatf("hop delay %0d reached by frame %0d, sampled %0.1f ns after the change", tx_hop_delay,
+                     item.frame.id, item.frame.rx_time - hop_change_time));
+      foreach (forward_expected[index])
+        if (forward_expected[index].settling) begin
+          forward_expected[index].settling = 0;
+          forward_expected[index].latency_low = latency_low(tx_hop_delay);
+          forward_expected[index].latency_high = latency_high(tx_hop_delay, offset_clock);
+        end
     endfunction
 
     task stage_timing(int hop_delay, int advance, int numerology, bit forward, bit extract);
@@ -1341,6 +1474,7 @@ module dunlin_fxu_tb;
       axi_write(REG_COMMIT, 32'h1);
       wait_commit_idle(0);
       commit_done_time = $realtime;
+      hop_commit_done();
       close_commit_window();
     endtask
 
@@ -1723,8 +1857,23 @@ module dunlin_fxu_tb;
       wait_quiet();
       rx_cycles(4 * 500);
       send_sparse(6, 20, 100);
+      wait_quiet();
+      hop_require_settled();
+
+      // a lowering with enough gaps to finish, then frames at the new delay
+      commit_timing(second_delay);
+      send_sparse(16, 100, 200);
+      send_sparse(6, 20, 100);
       final_drain();
+      hop_require_settled();
       check_counters(test_name);
+    endtask
+
+    task hop_require_settled();
+      if (!hop_settled && hop_deadline == 0)
+        fail($sformatf("hop delay %0d: the deadline was never reached", tx_hop_delay));
+      else if (hop_exact_frames < 3)
+        fail($sformatf("hop delay %0d: only %0d frames were held to the new window", tx_hop_delay, hop_exact_frames));
     endtask
 
     // Waits until a long frame is half way through rx.
@@ -1876,6 +2025,7 @@ module dunlin_fxu_tb;
             expect_register(REG_MATCH_INDEX, 0, "MATCH_INDEX after axi_rst_n");
             expect_register(REG_DEFAULT_ACTION, 1, "DEFAULT_ACTION after axi_rst_n");
             tx_cycles(200);
+            hop_commit_done();
             close_commit_window();
           end
         join
