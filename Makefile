@@ -21,7 +21,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 STAGE_ENV = BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) MACRO_DIR=$(MACRO_DIR)
 
-.PHONY: all synth floorplan place image check-floorplan check-floorplan-fails macro-pins clean-flow FORCE
+.PHONY: all synth floorplan place congestion image check-floorplan check-floorplan-fails macro-pins clean-flow FORCE
 all: place
 
 # CONTENT KEYS
@@ -98,6 +98,15 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/keys/global_place $(BUILD)/2_3_scan.odb
 
 $(BUILD)/3_2_detail_place.odb: $(BUILD)/keys/detail_place $(BUILD)/3_1_global_place.odb
 	$(STAGE_ENV) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/3_2_detail_place.log
+
+# GLOBAL ROUTE ESTIMATE
+congestion: $(BUILD)/3_3_congestion_summary.rpt
+
+$(BUILD)/keys/congestion: $(BUILD)/keys/detail_place FORCE
+	$(call write_key, cat $<; sha256sum flow/setup.tcl flow/congestion.tcl)
+
+$(BUILD)/3_3_congestion_summary.rpt: $(BUILD)/keys/congestion $(BUILD)/3_2_detail_place.odb
+	$(STAGE_ENV) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(BUILD)/3_3_congestion.log
 
 # PICTURE
 image: runs/dunlin_fxu_placed.png

@@ -73,7 +73,7 @@ set utilization 0.46
 set inset_x [expr {22 * $site_width}]
 set inset_y [expr {4 * $row_height}]
 set south_channel 125.0            ;# tx_clk read capture, AXI slave
-set middle_channel 110.0           ;# rx_clk write staging, maps, pointers
+set middle_channel 160.0           ;# rx_clk write staging, maps, pointers
 set north_channel 90.0             ;# dux_clk read capture, skid
 set forward_west 600.0             ;# receive front end west of the forward row
 set macro_spacing 60.0

@@ -49,17 +49,4 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format full_clo
   > $build_dir/3_2_setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/3_2_electrical.rpt
 
-# GLOBAL ROUTE ESTIMATE
-# Layer adjustments as for routing a flat block with SRAMs on sky130hd. The
-# clock nets, which the tree will replace, are left out.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-global_route -allow_congestion -skip_large_fanout_nets 1000 \
-  -congestion_report_file $build_dir/3_2_congestion.rpt
-estimate_parasitics -global_routing
-figure setup_wns_slow_grt_ns [format %.3f [sta::worst_slack -max -corner slow]]
-figure setup_tns_slow_grt_ns [format %.3f [sta::total_negative_slack -max -corner slow]]
-
 close $report

@@ -9,6 +9,8 @@ if {$inst eq "NULL"} {
   error "no u_fwd_sram.u_macro_1"
 }
 lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
 $inst setOrient R0
 $inst setLocation $x $y
+$inst setPlacementStatus FIRM
 write_db $build_dir/bad_macro_orient.odb
