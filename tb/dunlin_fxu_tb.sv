@@ -580,10 +580,14 @@ module dunlin_fxu_tb;
       extract_optional = sample_time < rx_recovery_until || sample_time < dux_recovery_until;
 
       // rx counters
-      check_unsure = length < 4;
+      // A frame under four bytes always counts as a bad FCS and a cut frame
+      // never does, so only a control character leaves the FCS verdict open.
+      check_unsure = 0;
       foreach (frame.control[index])
         if (frame.control[index])
           check_unsure = 1;
+      if (length < 4 || frame.cut)
+        check_unsure = 0;
       if (sample_time < rx_recovery_until) begin
         count_possible(COUNTER_RX_FRAMES);
         count_possible(COUNTER_RX_BAD_FCS, verdict.bad_check || check_unsure);
@@ -1602,6 +1606,10 @@ module dunlin_fxu_tb;
       end
       uncount_recent(COUNTER_FWD_FRAMES, $realtime - 12 * rx_period, 1);
       tx_hop_delay = HOP_DELAY_MIN;
+      hop_settled = 1;
+      hop_commit_pending = 0;
+      hop_envelope_low = HOP_DELAY_MIN;
+      hop_envelope_high = HOP_DELAY_MIN;
       tx_recovery_until = $realtime + width + 600.0;
       #(width);
       tx_reset_drive = 1;
@@ -1944,6 +1952,11 @@ module dunlin_fxu_tb;
       load_standard_table();
       send_mix(300, 60);
       foreach (widths[pulse]) begin
+        // the reset clears the tx shadow of H whatever was committed
+        if (pulse == 2) begin
+          commit_timing(HOP_DELAY_MIN + 24);
+          send_mix(200, 60);
+        end
         send_long_and_wait();
         if (widths[pulse] > 100.0)
           fork
@@ -2105,17 +2118,16 @@ module dunlin_fxu_tb;
         send_frame(ecpri_frame(0, stream(STREAM_BOTH), 100, 0, 150));
       end
 
-      // one-word fragments: /S/ in lane 0 and /T/ in lane 10
-      repeat (3) begin
+      // one-word fragments: /S/ in lane 0 and /T/ in lane 4, 10, 13 or 14
+      for (int fragment = 0; fragment < 8; fragment++) begin
+        int lengths[4] = '{2, 5, 6, -4};
+        int body_bytes = PREAMBLE_BYTES + lengths[fragment % 4];
         send_frame(plain_frame(random_range(64, 100)));
         frame = new_frame();
-        for (int index = 0; index < 6; index++)
-          frame.body.push_back(8'h55);
-        frame.body.push_back(8'hD5);
-        frame.body.push_back(8'(random_word()));
-        frame.body.push_back(8'(random_word()));
-        repeat (9)
+        for (int index = 0; index < body_bytes; index++) begin
+          frame.body.push_back(index < 6 ? 8'h55 : index == 6 ? 8'hD5 : 8'(random_word()));
           frame.control.push_back(0);
+        end
         frame.lane_zero = 1;
         send_frame(frame);
         send_frame(ecpri_frame(0, stream(STREAM_BOTH), 100, 0, 150));
@@ -2420,6 +2432,18 @@ module dunlin_fxu_tb;
         close_commit_window();
         send_frame(plain_frame(100));
         send_frame(ecpri_frame(0, 16'h7777, 60, 0, 84));
+      end
+
+      // An invalid entry with mask 0 would hit every frame. Loading them must
+      // leave the valid bits and masks of the other entries alone.
+      for (int index = 4; index < entry_count; index++)
+        commit_match(index, 0, 16'h0000, 16'h0000, 0, 1);
+      repeat (2) begin
+        bit [15:0] bases[5] = '{STREAM_BOTH, STREAM_LOCAL, STREAM_FORWARD, STREAM_DROP, STREAM_OTHER};
+        foreach (bases[index])
+          send_frame(ecpri_frame(0, stream(bases[index]), 60, random_range(0, 2), 84));
+        send_frame(ecpri_frame(0, 16'h5634, 60, 0, 84));
+        send_frame(ecpri_frame(0, 16'h6155, 60, 0, 84));
       end
       final_drain();
       check_counters(test_name);
