@@ -195,6 +195,15 @@ module dunlin_fxu_tb;
     input_changes++;
   end
 
+  logic scan_en_drive = 0;
+  logic test_mode_drive = 0;
+
+  always @(scan_en_drive, test_mode_drive) begin
+    scan_en = scan_en_drive;
+    test_mode = test_mode_drive;
+    input_changes++;
+  end
+
   // RESETS
   logic rx_reset_drive = 0;
   logic tx_reset_drive = 0;
@@ -887,11 +896,13 @@ module dunlin_fxu_tb;
       end
     endfunction
 
+    bit           capture_hold = 0;        // words are fed by test_capture
+
     task run_tx_monitor();
         forever begin
         @(negedge tx_clk);
         tx_cycle++;
-        if (!checking)
+        if (!checking || capture_hold)
           continue;
         if (tx_rst_n !== 1'b1) begin
           if (tx_ctrl !== 16'hFFFF || tx_data !== {16{CHAR_IDLE}})
@@ -902,50 +913,54 @@ module dunlin_fxu_tb;
           tx_gap_known = 0;
           continue;
         end
-        if (tx_ctrl !== 16'hFFFF || tx_data !== {16{CHAR_IDLE}})
-          tx_busy_words++;
-        for (int lane = 0; lane < 16; lane++) begin
-          bit           control = tx_ctrl[lane];
-          byte unsigned value = tx_data[8 * lane +: 8];
-          if (!tx_inside) begin
-            if (control && value == CHAR_IDLE)
-              tx_gap++;
-            else if (control && value == CHAR_START) begin
-              if (lane % 4 != 0)
-                fail($sformatf("/S/ in tx lane %0d", lane));
-              else
-                tx_start_lanes[lane / 4]++;
-              if (tx_gap_known && tx_gap < (tx_previous_cut ? 4 : 5))
-                fail($sformatf("tx gap of %0d bytes", tx_gap));
-              tx_inside = 1;
-              tx_image.delete();
-              tx_start_time = $realtime - tx_period / 2.0;
-              tx_start_cycle = tx_cycle;
-              tx_start_busy = tx_busy_words - 1;
-              tx_frames_seen++;
-            end else
-              fail($sformatf("tx lane %0d holds %s %02x outside a frame", lane, control ? "control" : "data", value));
+        tx_word(tx_ctrl, tx_data);
+      end
+    endtask
+
+    function void tx_word(bit [15:0] word_ctrl, bit [127:0] word_data);
+      if (word_ctrl !== 16'hFFFF || word_data !== {16{CHAR_IDLE}})
+        tx_busy_words++;
+      for (int lane = 0; lane < 16; lane++) begin
+        bit           control = word_ctrl[lane];
+        byte unsigned value = word_data[8 * lane +: 8];
+        if (!tx_inside) begin
+          if (control && value == CHAR_IDLE)
+            tx_gap++;
+          else if (control && value == CHAR_START) begin
+            if (lane % 4 != 0)
+              fail($sformatf("/S/ in tx lane %0d", lane));
+            else
+              tx_start_lanes[lane / 4]++;
+            if (tx_gap_known && tx_gap < (tx_previous_cut ? 4 : 5))
+              fail($sformatf("tx gap of %0d bytes", tx_gap));
+            tx_inside = 1;
+            tx_image.delete();
+            tx_start_time = $realtime - tx_period / 2.0;
+            tx_start_cycle = tx_cycle;
+            tx_start_busy = tx_busy_words - 1;
+            tx_frames_seen++;
+          end else
+            fail($sformatf("tx lane %0d holds %s %02x outside a frame", lane, control ? "control" : "data", value));
+        end else begin
+          if (!control)
+            tx_image.push_back(value);
+          else if (value == CHAR_TERMINATE) begin
+            tx_inside = 0;
+            tx_gap = 1;
+            tx_gap_known = 1;
+            deliver_forward(tx_image, 1, lane);
+          end else if (value == CHAR_IDLE) begin
+            tx_inside = 0;
+            tx_gap = 1;
+            tx_gap_known = 0;
+            deliver_forward(tx_image, 0, lane);
           end else begin
-            if (!control)
-              tx_image.push_back(value);
-            else if (value == CHAR_TERMINATE) begin
-              tx_inside = 0;
-              tx_gap = 1;
-              tx_gap_known = 1;
-              deliver_forward(tx_image, 1, lane);
-            end else if (value == CHAR_IDLE) begin
-              tx_inside = 0;
-              tx_gap = 1;
-              tx_gap_known = 0;
-              deliver_forward(tx_image, 0, lane);
-            end else begin
-              fail($sformatf("control %02x in tx lane %0d inside a frame", value, lane));
-              tx_image.push_back(value);
-            end
+            fail($sformatf("control %02x in tx lane %0d inside a frame", value, lane));
+            tx_image.push_back(value);
           end
         end
       end
-    endtask
+    endfunction
 
     // EXTRACT STREAM
     int           ready_percent = 100;      // chance of ext_ready high in a cycle
@@ -2445,8 +2460,88 @@ module dunlin_fxu_tb;
         send_frame(ecpri_frame(0, 16'h5634, 60, 0, 84));
         send_frame(ecpri_frame(0, 16'h6155, 60, 0, 84));
       end
+      wait_quiet();
+      test_capture();
+      send_mix(300, 0);
       final_drain();
       check_counters(test_name);
+    endtask
+
+    // CAPTURE MODE
+    // A stored frame is half way out when test_mode rises with scan_en low.
+    // The rx and tx domains must then hold still, take exactly two pulses on
+    // rising edges of their clocks after scan_en falls, and go on with the
+    // frame once test_mode falls. The mode changes while rx_clk, tx_clk and
+    // scan_clk are all low, so that no clock mux makes an edge of its own.
+    task wait_clocks_low();
+      for (int tries = 0; tries < 400; tries++) begin
+        @(negedge tx_clk);
+        for (int step = 0; step < 20; step++) begin
+          #0.25;
+          if (rx_clk === 1'b0 && scan_clk === 1'b0 && tx_clk === 1'b0)
+            return;
+        end
+      end
+      fail("rx_clk, tx_clk and scan_clk are never low together");
+    endtask
+
+    task test_capture();
+      bit [143:0] previous;
+      bit [143:0] current;
+      int         frozen_changes = 0;
+      int         pulse_changes = 0;
+      int         late_changes = 0;
+      commit_timing(HOP_DELAY_MIN + 84);
+      send_frame(plain_frame(600));
+      line_drain();
+      wait (tx_inside && tx_image.size() >= 200);
+
+      wait_clocks_low();
+      capture_hold = 1;
+      test_mode_drive = 1;
+      note("test_mode high in the middle of a frame");
+      previous = {tx_ctrl, tx_data};
+      repeat (20) begin
+        @(posedge tx_clk);
+        #3;
+        current = {tx_ctrl, tx_data};
+        if (current !== previous)
+          frozen_changes++;
+        previous = current;
+      end
+
+      // scan_en high while scan_clk is low, so only its fall acts
+      @(negedge scan_clk);
+      #1;
+      scan_en_drive = 1;
+      #20;
+      scan_en_drive = 0;
+      repeat (20) begin
+        @(posedge tx_clk);
+        #3;
+        current = {tx_ctrl, tx_data};
+        if (current !== previous) begin
+          pulse_changes++;
+          tx_word(current[143:128], current[127:0]);
+        end
+        previous = current;
+        @(negedge tx_clk);
+        #3;
+        current = {tx_ctrl, tx_data};
+        if (current !== previous)
+          late_changes++;
+        previous = current;
+      end
+      if (frozen_changes != 0 || pulse_changes != 2 || late_changes != 0)
+        fail($sformatf("capture mode: tx_data changed %0d times before scan_en rose, %0d times on rising and %0d times on falling edges of tx_clk after it fell (0, 2 and 0 expected)",
+                       frozen_changes, pulse_changes, late_changes));
+
+      wait_clocks_low();
+      test_mode_drive = 0;
+      capture_hold = 0;
+      note("test_mode low");
+      wait_quiet();
+      commit_timing(HOP_DELAY_MIN);
     endtask
 
     // RUN
