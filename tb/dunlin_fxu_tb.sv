@@ -113,15 +113,19 @@ module dunlin_fxu_tb;
     end
   end
 
-  // axi_clk rises with every other rising edge of tx_clk.
+  // axi_clk rises with every other rising edge of tx_clk, and stops with it.
+  bit  tx_clock_stopped = 0;
+
   initial begin
     realtime edge_time;
     wait (clocks_run);
     edge_time = tx_period;
     forever begin
       #(edge_time - $realtime);
-      tx_clk = 1;
-      axi_clk = !axi_clk;
+      if (!tx_clock_stopped) begin
+        tx_clk = 1;
+        axi_clk = !axi_clk;
+      end
       #(edge_time + tx_period / 2.0 - $realtime);
       tx_clk = 0;
       edge_time += tx_period;
@@ -1405,6 +1409,20 @@ module dunlin_fxu_tb;
       hop_exact_frames = 0;
     endfunction
 
+    // A full forward FIFO leaves the latency up to 512 words above the hop
+    // delay. Column deletion brings it back as it does for a lowering.
+    function void hop_overflowed();
+      note("forward FIFO full: frames are held to the hop delay again once the FIFO has drained");
+      hop_envelope_low = tx_hop_delay;
+      hop_envelope_high = tx_hop_delay + 512;
+      hop_settled = 0;
+      hop_change_time = $realtime;
+      hop_deadline = 0;
+      hop_exact_frames = 0;
+      hop_commit_pending = 1;
+      hop_commit_done();
+    endfunction
+
     // Deadline of the change, counted from the commit's completion, when both
     // shadows hold the new delay:
     // - a raise by R is reached by inserting idle words, one per cycle, from
@@ -1527,6 +1545,9 @@ module dunlin_fxu_tb;
         axi_read(counter_address(counter), value);
     endtask
 
+    int unsigned overflow_low = 0;
+    int unsigned overflow_high = 0;
+
     task check_counters(string when);
         for (int counter = 0; counter < COUNTERS; counter++) begin
         bit [31:0] value;
@@ -1535,8 +1556,8 @@ module dunlin_fxu_tb;
           if (value != tx_frames_seen)
             fail($sformatf("%s: TX_FRAMES %0d, %0d frames seen", when, value, tx_frames_seen));
         end else if (counter == COUNTER_FWD_OVERFLOWS) begin
-          if (value != 0)
-            fail($sformatf("%s: FWD_OVERFLOWS %0d", when, value));
+          if (value < overflow_low || value > overflow_high)
+            fail($sformatf("%s: FWD_OVERFLOWS %0d, expected %0d..%0d", when, value, overflow_low, overflow_high));
         end else if (counter != COUNTER_COLUMN_DELETES && counter != COUNTER_IDLE_INSERTS) begin
           if (value < counter_low[counter] || value > counter_high[counter])
             fail($sformatf("%s: %s %0d, expected %0d..%0d", when, counter_name(counter), value, counter_low[counter],
@@ -2160,6 +2181,27 @@ module dunlin_fxu_tb;
       send_frame(plain_frame(100));
       send_mix(300, 50);
       wait_quiet();
+
+      // Forward FIFO full: tx_clk stops half way through a frame and the
+      // idle words behind it fill the FIFO. The words discarded are idle, so
+      // the frame must leave intact once tx_clk runs again.
+      begin
+        int stop_cycles = 1000;
+        send_frame(plain_frame(1500));
+        line_drain();
+        wait (tx_inside && tx_image.size() >= 600);
+        tx_clock_stopped = 1;
+        note("tx_clk stopped in the middle of a frame");
+        rx_cycles(stop_cycles);
+        tx_clock_stopped = 0;
+        note("tx_clk running");
+        overflow_low = 1;
+        overflow_high = stop_cycles;
+        hop_overflowed();
+        send_sparse(24, 100, 120);
+        wait_quiet();
+        hop_require_settled();
+      end
 
       // extract FIFO full
       ready_hold_low = 1;
