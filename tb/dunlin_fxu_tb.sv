@@ -759,12 +759,14 @@ module dunlin_fxu_tb;
       hop_deadline_update();
     endfunction
 
+    bit rx_frozen = 0;            // frames sent now must not be received
+
     task run_rx_driver();
       tb_frame sampled[$];
       forever begin
         @(posedge rx_clk);
         foreach (sampled[index]) begin
-          if (rx_rst_n === 1'b1 && checking) begin
+          if (rx_rst_n === 1'b1 && checking && !rx_frozen) begin
             register_frame(sampled[index], $realtime);
             rx_start_lanes[sampled[index].start_lane / 4]++;
           end
@@ -2491,22 +2493,28 @@ module dunlin_fxu_tb;
         send_frame(ecpri_frame(0, 16'h7777, 60, 0, 84));
       end
 
-      // An invalid entry with mask 0 would hit every frame. Loading them must
-      // leave the valid bits and masks of the other entries alone.
-      for (int index = 4; index < entry_count; index++)
-        commit_match(index, 0, 16'h0000, 16'h0000, 0, 1);
-      repeat (2) begin
-        bit [15:0] bases[5] = '{STREAM_BOTH, STREAM_LOCAL, STREAM_FORWARD, STREAM_DROP, STREAM_OTHER};
-        foreach (bases[index])
-          send_frame(ecpri_frame(0, stream(bases[index]), 60, random_range(0, 2), 84));
-        send_frame(ecpri_frame(0, 16'h5634, 60, 0, 84));
-        send_frame(ecpri_frame(0, 16'h6155, 60, 0, 84));
-      end
+      // Every entry with its own value and an action other than the default,
+      // then the last one invalidated with mask 0, then all of them
+      // invalidated. Each load must change its own entry only.
+      for (int index = 0; index < entry_count; index++)
+        commit_match(index, 1, 16'h9000 + 16'(index), 16'hFFFF, index % 3 == 1, index % 3 != 2);
+      send_entry_frames();
+      commit_match(entry_count - 1, 0, 16'h0000, 16'h0000, 0, 1);
+      send_entry_frames();
+      for (int index = 0; index < entry_count - 1; index++)
+        commit_match(index, 0, 16'h9000 + 16'(index), 16'hFFFF, index % 3 == 1, index % 3 != 2);
+      send_entry_frames();
       wait_quiet();
       test_capture();
       send_mix(300, 0);
       final_drain();
       check_counters(test_name);
+    endtask
+
+    task send_entry_frames();
+      for (int index = 0; index <= entry_count; index++)
+        send_frame(ecpri_frame(0, 16'h9000 + 16'(index), 60, random_range(0, 2), 84));
+      send_frame(ecpri_frame(0, stream(STREAM_OTHER), 60, 0, 84));
     endtask
 
     // CAPTURE MODE
@@ -2543,6 +2551,8 @@ module dunlin_fxu_tb;
       test_mode_drive = 1;
       note("test_mode high in the middle of a frame");
       previous = {tx_ctrl, tx_data};
+      rx_frozen = 1;
+      send_frame(plain_frame(64));
       repeat (20) begin
         @(posedge tx_clk);
         #3;
@@ -2551,6 +2561,8 @@ module dunlin_fxu_tb;
           frozen_changes++;
         previous = current;
       end
+
+      line_drain();
 
       // scan_en high while scan_clk is low, so only its fall acts
       @(negedge scan_clk);
@@ -2581,6 +2593,7 @@ module dunlin_fxu_tb;
       wait_clocks_low();
       test_mode_drive = 0;
       capture_hold = 0;
+      rx_frozen = 0;
       note("test_mode low");
       wait_quiet();
       commit_timing(HOP_DELAY_MIN);
