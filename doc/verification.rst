@@ -78,11 +78,39 @@ counters                 each counter within the bounds that the bench counts, r
 The latency of a frame is the time from the rx_clk edge that samples its /S/
 word to the tx_clk edge after which ``tx_data`` holds it, in units of
 ``+period_ns`` rounded to the nearest cycle. A design whose stages add up to
-the 16 cycles of the latency budget measures 16 at *H* = 16. It must lie in *H* - 1 to *H* + 1,
-or *H* - 1 to *H* + 2 in the ppm runs. After a hop-delay commit, and for
-frames already in flight at the commit, the bounds are widened to span the old
-and the new delay until the change can have settled (four cycles per cycle of
-change, plus the larger delay, plus 200 cycles).
+the 16 cycles of the latency budget measures 16 at *H* = 16. It must lie in
+*H* - 1 to *H* + 1, or *H* - 1 to *H* + 2 in the ppm runs.
+
+A change of *H* is judged as the specification's section on hop delay and
+latency states it:
+
+- A frame already stored when the change is committed keeps its order and
+  content. Its latency may drop to the new delay and may grow by the raise,
+  so its bounds become the lower of the two delays and its old upper bound
+  plus the raise.
+- A frame sampled after the change is held to the span of the delays in force
+  since the last settled one. The first such frame that leaves within the
+  new window shows that the occupancy has reached the new threshold, and from
+  then on every frame is held to the new window.
+- Every frame sampled after a deadline is held to the new window as well, so
+  a change that never settles fails.
+
+The deadline follows from the read decision and the column deletion:
+
+- A raise by *R* is reached by inserting idle words, one per cycle, from the
+  first word boundary outside a frame that the reader meets. A gap of 36
+  bytes or more keeps such a boundary after the writer's deletions (at most
+  one column per word), and the reader meets it at most the larger delay plus
+  2 cycles after it arrives. The deadline is that gap's arrival plus
+  *R* + the larger delay + 34 cycles.
+- A lowering by *L* needs 4 *L* deleted columns, at most one per rx word. The
+  bench counts the rx words that hold a deletable column (four /I/ outside a
+  frame with at least five bytes of the gap before them) and allows
+  4 *L* + 8 of them, then 16 rx cycles for the writer's pipeline.
+
+After a change that interrupts one still settling, *R* and *L* are taken from
+the span of all delays since the last settled one. The forward FIFO test
+treats a full FIFO the same way, as a lowering from *H* + 512.
 
 A reset makes the frames and messages in flight optional. Depending on the
 reset, a forwarded frame may also end with the abort word or stop with idles,
@@ -107,9 +135,13 @@ ppm_plus       rx_clk 100 ppm fast: 5,000 back-to-back 76-byte frames (exactly
 ppm_minus      The same with rx_clk 100 ppm slow. At least one inserted idle word
                is required.
 hop_mid        *H* = 240 with sparse frames and a burst, then changes to 120 and
-               to 330 while frames are in flight.
+               to 330 while frames are in flight, and a last lowering to 120
+               with gaps long enough to finish it.
 hop_max        *H* = 469 with sparse frames and a burst, then changes to 16 and
-               back to 469 while frames are in flight.
+               back to 469 before the lowering has finished, and a last lowering
+               to 16 with gaps long enough to finish it. After each of the last
+               two changes at least three frames must be held to the new
+               window.
 reset_rx       ``rx_rst_n`` for 1 ns, one cycle and 1 us in mid-frame. A frame
                starts in the first cycle after the longer pulses. During the
                1 us pulse a frame is sent (and must be discarded), RX_FRAMES must
@@ -117,13 +149,20 @@ reset_rx       ``rx_rst_n`` for 1 ns, one cycle and 1 us in mid-frame. A frame
                complete. Frames after recovery use the cleared table until it
                is loaded again.
 reset_tx_dux   ``tx_rst_n`` and ``dux_rst_n``, each for 1 ns, one cycle and 1 us
-               in mid-frame and mid-message.
+               in mid-frame and mid-message. The 1 us ``tx_rst_n`` pulse follows
+               a commit of *H* = 40, and frames after it must leave at 16,
+               because the reset clears the tx shadow.
 reset_axi      ``axi_rst_n`` right after a COMMIT has been answered (1 ns, two
                tx_clk cycles, 1 us), the first access right after the release,
                staging reset values, and an access abandoned by the reset.
 errors         wrong FCS, runts, /E/, /I/ and /S/ inside a frame, /S/ in the
                preamble, Start before Terminate at the minimum gap, one-word
-               fragments, /S/ in a bad lane of a gap, and a full extract FIFO.
+               fragments with /T/ in lanes 4, 10, 13 and 14, /S/ in a bad lane
+               of a gap, a full forward FIFO and a full extract FIFO. The
+               forward FIFO fills while tx_clk is stopped for 1,000 cycles half
+               way through a 1,500-byte frame. Only idle words are discarded,
+               so the frame must leave intact, FWD_OVERFLOWS must lie in 1 to
+               1,000, and the latency must return to *H*.
 tags           0, 1 and 2 VLAN tags and a third TPID, local-only and dropped
                frames between forwarded ones at the minimum gap, every start
                lane, and back-pressure.
@@ -135,8 +174,20 @@ axi            reset values, clamping, reserved bits, byte strobes, AW and W in
                either order, a write and a read of one register in one cycle,
                unmapped addresses, match commits during traffic, a COMMIT while
                busy, entries at or above MATCH_ENTRIES, and counter reads while
-               counting.
+               counting. Every entry is then loaded with its own value and an
+               action other than the default, the last one is invalidated with
+               mask 0, and then all of them are invalidated, with a frame to
+               each entry after each step. A capture phase ends the run (below).
 ============== ====================================================================
+
+The capture phase raises ``test_mode`` with ``scan_en`` low while a stored
+frame is half way out at *H* = 100. For 20 tx_clk cycles ``tx_data`` must hold
+still, and a frame sent on ``rx_data`` meanwhile must never be received.
+``scan_en`` is then raised for 20 ns while ``scan_clk`` is low. After it falls,
+``tx_data`` must change exactly twice, each time at a rising edge of tx_clk,
+and the two words must continue the frame. ``test_mode`` then falls and the
+frame must complete. Modes change only while rx_clk, tx_clk and scan_clk are
+all low, so that no clock mux makes an edge of its own.
 
 The workload run prints the figures that the goals use:
 
@@ -179,6 +230,12 @@ separate start and end maps                         errors (one-word fragments)
 Start before Terminate ends on the previous column  errors
 commit held through ``axi_rst_n``                   reset_axi
 COMMIT while the same kind is busy                  axi
+frames in flight across a hop-delay change          hop_mid, hop_max
+hop delay reached within its deadline               hop_mid, hop_max
+forward FIFO full: words discarded and counted      errors
+each match load changes only its own entry          axi
+tx shadow cleared by ``tx_rst_n``                   reset_tx_dux
+two capture pulses on rising edges, none before     axi
 =================================================== ===============================
 
 Readings of the specification
@@ -199,41 +256,98 @@ The bench relies on these readings where the documents leave room:
   when it ends at least four bytes before the cut, and is otherwise accepted
   with any length up to the message's with ``ext_error`` set. Its RX_BAD_FCS
   and RX_RUNTS events are not expected.
-- RX_BAD_FCS is not judged for frames that carry a control character or fewer
-  than four bytes of frame data.
+- RX_BAD_FCS is not judged for frames that carry a control character. A frame
+  with fewer than four bytes of frame data must count in it, and a frame cut
+  by Start before Terminate must not.
 
 Results
 -------
 
-All twelve runs were run on the RTL with tb/run.sh (Verilator 5.046, about 7 s
-of simulation in all). Nine pass. The three misses are listed in tb/pending:
+All twelve runs pass on the RTL with tb/run.sh (Verilator 5.046, about 5 s of
+simulation in all), so tb/pending is empty and has been removed.
 
-============ ===============================================================
-Run          Miss
-============ ===============================================================
-ppm_plus     The latency rises from 16 to 19 cycles at *H* = 16 (18 allowed).
-             COLUMN_DELETES is 5 after 513 us, where the drift asks for about
-             16. Deleting only while the writer's view is more than 6 words
-             above the threshold, with a view about 3 words early, holds the
-             true occupancy about 3 words above it, not 1.
-hop_max      *H* raised from 16 to 469 while the lowering from 469 is still
-             under way (846 of 1,812 columns deleted). The frame in flight
-             leaves 511 cycles after it arrived. With the lowering complete
-             first, the same sequence passes.
-axi          HOP_DELAY and DEFAULT_ACTION read 0 after ``axi_rst_n``, where the
-             interface gives 16 and forward 1.
-============ ===============================================================
+============ ========= ========= ======================================================
+Run          Forwarded Extracted Notes
+============ ========= ========= ======================================================
+workload     188       78        latency 16 cycles at *H* = 16
+ppm_plus     5,237     2,597     latency 15 to 17, 13 column deletions, 6 idle inserts
+ppm_minus    5,235     2,610     latency 15 to 16, 10 idle inserts
+hop_mid      75        30        every change settles before its deadline
+hop_max      77        26        469 to 16 interrupted by 16 to 469, then 469 to 16
+reset_rx     65        22        3 frames aborted, 3 messages ended by the reset word
+reset_tx_dux 120       42        3 frames cut by idles
+reset_axi    137       51
+errors       107       37        FWD_OVERFLOWS 248, 1 message cut and 3 dropped
+tags         409       201
+cplane       460       330
+axi          553       256
+============ ========= ========= ======================================================
 
 The workload run gives ``latency_cycles`` 16, ``forward_words`` and
 ``forward_cycles`` 5,143 each, ``extract_words`` and ``extract_cycles`` 195
 each, and ``extract_drops`` 0. These rest on the typical-only SRAM model and
 are estimates for the macros' read timing.
 
+We ran ``signoff run signoff/dunlin_fxu.toml --only
+lock,design,bench,coverage,mutants`` on the same sources. No coverage
+exclusion and no kept module was needed.
+
+========= ======= ==========================================================
+Check     Verdict Figures
+========= ======= ==========================================================
+lock      PASS    2 of 2
+design    PASS    14 of 14
+bench     PASS    12 runs, 5.1 s of simulation
+coverage  PASS    lines 99.4% (1,328 of 1,336), branches 97.3% (428 of 440)
+mutants   PASS    26 of 30 over all modules, 19 of 20 in control logic
+========= ======= ==========================================================
+
+The verdict of that run is SIGNOFF PARTIAL, because the other groups were not
+run. What stays uncovered is listed in the coverage report: writes to CPLANE,
+DEFAULT_ACTION, MATCH_INDEX and MATCH_ACTION without the byte strobe of a
+field, the empty default arm of the AXI write decode, the ``cut_before`` arm
+of the extract writer's ACTIVE state, one arm of the FCS check value, and a
+frame that starts in one word and is cut by a /S/ in lane 0 of the next.
+
+Five mutants survive. We found no port-level behaviour that tells them apart
+from the design:
+
+- The test enable of the rx counter copy gate inverted loads the copy in every
+  cycle. A counter read then returns a later value, which is still one the
+  counter held between the read's acceptance and its response.
+- The AXI view of ``rx_rst_n`` without its reset, and the extract writer's
+  write enable without its reset, differ only in the first cycle of a reset,
+  before any output is judged or any word is published.
+- Two stuck inputs of the extract FIFO's reset handshake (``a_flush`` and
+  ``b_seen_sync`` in the clear of ``b_seen``) acknowledge a dux reset one rx
+  cycle early. The rx side is flushed in the same cycle, so both sides still
+  start from empty.
+
+The mutant score sits exactly on the 26 of 30 bar. Because the draw follows the
+RTL's text, an RTL change can move it below the bar without any change to
+the testbench.
+
 Not covered
 -----------
 
-The bench runs in functional mode only. Scan shift and capture are covered by
-their own simulations. The SRAM models are typical-only, so read timing in the
-bench is an estimate of the macro's. Column deletion and idle insertion are
-judged by their outcome (latency, gaps, no loss) and by the counters, not by
-where each deletion falls.
+The bench runs in functional mode apart from the capture phase of the axi run.
+Scan shift through the chains is covered by its own simulation. The SRAM
+models are typical-only, so read timing in the bench is an estimate of the
+macro's. Column deletion and idle insertion are judged by their outcome
+(latency, gaps, no loss) and by the counters, not by where each deletion falls.
+
+Weaknesses we know of:
+
+- The hop-delay deadlines are upper bounds from the read decision and the
+  deletion rule. They are loose after a large raise (about *R* + the larger
+  delay), so a slow but finite settling can pass.
+- The bench counts deletable columns on its own input words. A deletion that
+  the writer could make in a shifted word is not counted separately, which
+  the margin of 8 words covers.
+- A frame in flight across a raise is held only to its old bound plus the
+  raise, and a frame sampled during settling to the span of the delays.
+- FWD_OVERFLOWS is held to 1 to 1,000 words rather than an exact count, because
+  the writer deletes idle columns while the FIFO fills.
+- The capture phase runs on the RTL only, with no scan chains, and judges the
+  tx domain by ``tx_data`` and the rx domain by a frame that must not be
+  received.
