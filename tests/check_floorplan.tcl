@@ -1,6 +1,3 @@
-# usage: openroad -no_init -exit tests/check_floorplan.tcl
-# PLACED_DB and FLOORPLAN_DB name the databases (default: build/flow).
-
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build_dir/3_2_detail_place.odb"}]
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/2_1_floorplan.odb"}]

@@ -1,7 +1,3 @@
-# usage: openroad -no_init -exit tests/check_floorplan_bad_macro.tcl
-# Writes a copy of the placed database with forward macro 1 turned to R0,
-# which check_floorplan.tcl must reject.
-
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 read_db $build_dir/3_2_detail_place.odb
 set inst [[ord::get_db_block] findInst u_fwd_sram.u_macro_1]
