@@ -5,14 +5,14 @@ SHELL := /bin/bash
 BUILD ?= build/flow
 MATCH_ENTRIES ?= 32
 NUM_CORES ?= 8
-SYNTH_OPTIONS ?=
+SYNTH_OPTIONS ?=                     # ORFS variables for a trial synthesis
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 export NUM_CORES
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_VERILOG_FILES ?= $(DESIGN_FILES)
-FLOW_SDC ?= $(firstword $(wildcard constraints/dunlin_fxu.sdc constraints/func.sdc) $(BUILD)/tmp/dunlin_fxu.sdc)
+FLOW_SDC ?= constraints/dunlin_fxu.sdc
 
 MACRO_DIR := $(BUILD)/macros
 ORFS_RESULTS := $(BUILD)/orfs/results/sky130hd/dunlin_fxu/base
