@@ -120,8 +120,8 @@ estimate_parasitics -placement
 # Delay cells ahead of a load pin until the sinks behind it arrive within
 # 0.15 ns of a target at the slow corner
 proc delay_to {load_pin sinks target} {
-  set inst [get_cells -of_objects [get_pins $load_pin]]
-  set location [[[ord::get_db_block] findInst [get_full_name $inst]] getLocation]
+  set inst [[ord::get_db_block] findInst [string range $load_pin 0 [string last / $load_pin]-1]]
+  set location [$inst getLocation]
   set x [ord::dbu_to_microns [lindex $location 0]]
   set y [ord::dbu_to_microns [lindex $location 1]]
   for {set step 0} {$step < 12} {incr step} {
@@ -131,6 +131,35 @@ proc delay_to {load_pin sinks target} {
     set cell [expr {$lag > 0.5 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_4"}]
     insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $cell -location [list $x $y] -buffer_name clock_delay
     estimate_parasitics -placement
+  }
+}
+
+# STRAY SINKS
+# The builder hangs the odd register straight on a branch net of its tree,
+# three or four levels above the leaves (a tx_clk synchronizer arrived at
+# 3.90 ns against 4.19 to 4.71 ns for the rest). Each gets its own delay.
+# Those are the registers on a net that also feeds the builder's own
+# buffers (clkbuf_*). Its dummy loads (clkload) stay as they are.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match "clkbuf_*" [[$iterm getInst] getName]]} {
+      incr buffers
+    } elseif {![$master isBlock] && ![string match "clkload*" [[$iterm getInst] getName]]} {
+      lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} continue
+  foreach pin $registers {
+    set clock [get_name [get_property [get_pins $pin] clocks]]
+    if {![info exists domain_mean($clock)]} {
+      set domain_mean($clock) [mean_arrival $clock]
+    }
+    delay_to $pin [list $pin] $domain_mean($clock)
   }
 }
 
