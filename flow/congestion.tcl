@@ -8,12 +8,17 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# The router writes its congestion report only when a gcell overflows, so an
+# empty report left after a completed route means no overflow.
+set congestion_report $build_dir/3_3_congestion.rpt
+close [open $congestion_report w]
 global_route -allow_congestion -skip_large_fanout_nets 1000 \
-  -congestion_report_file $build_dir/3_3_congestion.rpt
+  -congestion_report_file $congestion_report
 
 # OVERFLOW
 # Each entry of the congestion report is one gcell edge over capacity.
-set channel [open $build_dir/3_3_congestion.rpt]
+set channel [open $congestion_report]
 set gcells 0
 set overflow 0
 while {[gets $channel line] >= 0} {

@@ -3,8 +3,10 @@ load_stage $build_dir/2_3_scan.odb
 
 # GLOBAL PLACEMENT
 # The cells fill little of the free core, so the target density sets how
-# tightly each unit clusters around its macros and pins.
-set density 0.55
+# tightly each unit clusters around its macros and pins. At 0.55 the receive
+# logic packed the middle channel's west mouth and the route estimate
+# overflowed there, and at 0.40 it routed without overflow.
+set density 0.40
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 

@@ -2,7 +2,7 @@ Placement: first runs on the RTL
 ================================
 
 The placed database is build/flow/3_2_detail_place.odb, built with
-constraints/dunlin_fxu.sdc. The current figures are those of run 3.
+constraints/dunlin_fxu.sdc. The current settings are those of run 4.
 
 ``make place`` runs the stages after synthesis: floorplan, power grid, scan
 replacement, global placement with stitching and electrical repair, and
@@ -65,23 +65,24 @@ Fixes
 Run 2
 -----
 
-==========================  =========  =========  =========
-Figure                      Run 1      Run 2      Run 3
-==========================  =========  =========  =========
-middle channel              110 um     110 um     160 um
-synthesized cells           41,980     40,797     40,305
-placed cells                56,566     55,610     54,870
-buffers                     16,152     16,774     16,545
-cell area (um2)             689,681    701,813    696,821
-utilization                 51.89%     52.06%     52.01%
-setup WNS at ss (ns)        +0.901     +1.323     +1.469
-setup TNS at ss (ns)        0          0          0
-hold WNS at ff (ns)         +0.044     +0.050     +0.044
-slew and cap violations     10,434     80         58
-overflowing gcells          2,382      1,144      541
-total overflow              2,507      1,188      573
-setup WNS, route est. (ns)  -1.319     -2.259     +0.120
-==========================  =========  =========  =========
+==========================  =========  =========  =========  =========
+Figure                      Run 1      Run 2      Run 3      Run 4
+==========================  =========  =========  =========  =========
+middle channel              110 um     110 um     160 um     160 um
+target density              0.55       0.55       0.55       0.40
+synthesized cells           41,980     40,797     40,305     40,305
+placed cells                56,566     55,610     54,870     56,709
+buffers                     16,152     16,774     16,545     18,384
+cell area (um2)             689,681    701,813    696,821    718,876
+utilization                 51.89%     52.06%     52.01%     52.44%
+setup WNS at ss (ns)        +0.901     +1.323     +1.469     +1.769
+setup TNS at ss (ns)        0          0          0          0
+hold WNS at ff (ns)         +0.044     +0.050     +0.044     +0.063
+slew and cap violations     10,434     80         58         68
+overflowing gcells          2,382      1,144      541        0
+total overflow              2,507      1,188      573        0
+setup WNS, route est. (ns)  -1.319     -2.259     +0.120     +0.753
+==========================  =========  =========  =========  =========
 
 Run 1's route estimate included the clock nets; runs 2 and 3 leave them out.
 Synthesized and placed cells leave out the eight macros, and placed cells
@@ -128,9 +129,26 @@ the setup slack on global-route parasitics to +0.12 ns::
 What is left lies between x = 500 and 1,000 um and y = 400 and 800 um, at the
 west ends of both macro rows, and 412 of the 541 gcells are again inside the
 west macros. The receive logic still enters the middle channel through a
-mouth that the two westmost macros pinch. The next candidates are a lower
-target density for the receive logic or a forward row that starts further
-east, each to be judged on this estimate. Neither has been run.
+mouth that the two westmost macros pinch.
+
+Run 4
+-----
+
+Run 4 lowered the target density of global placement from 0.55 to 0.40 on
+the same netlist as run 3, so that the receive logic spreads over more of the
+west block instead of packing the mouth. The estimate then routed with no
+overflow, and the setup slack on global-route parasitics rose to +0.75 ns::
+
+    congestion: overflow_gcells              0
+    congestion: overflow_total               0
+    congestion: setup_wns_slow_grt_ns        0.753
+    congestion: setup_tns_slow_grt_ns        0.000
+
+The longer wires cost 1,839 more repair buffers (22,000 um2). The worst setup
+path moved to the forward reader (``u_tx_path.u_reader.read_pointer[1]`` to
+``next_end_lane[2]``, +1.77 ns). The flow keeps 0.40. Run 4 was built in
+build/flow_run4 from a copy of the flow with only the density changed, and
+build/flow is rebuilt with it by the next ``make place``.
 
 Not done
 --------
