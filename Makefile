@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 # SETTINGS
 BUILD ?= build/flow
-MATCH_ENTRIES ?= 32
+MATCH_ENTRIES ?= 16
 NUM_CORES ?= 8
 SYNTH_OPTIONS ?=                     # ORFS variables for a trial synthesis
 export TMPDIR := /tmp
@@ -125,3 +125,32 @@ check-floorplan-fails: $(BUILD)/3_2_detail_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# BENCH AND SIGN-OFF
+SIGNOFF := signoff run signoff/dunlin_fxu.toml
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: bench function early ci signoff own-checks
+
+bench:
+	BUILD_DIR=$(abspath build/tb) JOBS=4 sh tb/run.sh
+
+# Bench, coverage and mutants on the RTL, as sign-off judges them.
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(BUILD)/3_2_detail_place.odb
+	$(SIGNOFF) --early $(BUILD)/3_2_detail_place.odb --out $(SIGNOFF_OUT)/early
+
+ci:
+	sh tests/ci.sh
+
+own-checks: $(BUILD)/6_final.odb
+	tests/scan/run.sh
+	tests/capture/run.sh
+	tests/xcheck/run.sh
+
+signoff: views own-checks check-floorplan
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/dunlin_fxu
+
+-include flow/backend.mk

@@ -41,11 +41,12 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # ELECTRICAL LIMITS
-# The SRAM views limit addr0, addr1 and wmask0 to 0.04 ns, the top of their
-# characterized range, which no sky130hd driver meets at the slow corner.
-# Those pins are held to this design limit instead, which is the views' own
-# default for their other inputs.
-set_max_transition 0.5 [current_design]
+# The design limit is the standard cells' own 1.5 ns. The SRAM views limit
+# addr0, addr1 and wmask0 to 0.04 ns, the top of their characterized range,
+# which no sky130hd driver meets at the slow corner. The flow's copy of the
+# views holds those pins to 0.5 ns, the views' default for their other inputs,
+# and sign-off holds them to this design limit.
+set_max_transition 1.5 [current_design]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -475,9 +475,15 @@ the clock controllers' registers are not scanned.
 Sizing
 ------
 
-``MATCH_ENTRIES`` is the sizing parameter. It is set from the first synthesis
-to bring the placed cell count nearest the 36,000-cell estimate, as recorded
-under runs/.
+``MATCH_ENTRIES`` is the sizing parameter, and it is set to 16. An entry costs
+about 70 cells, so the allowed range of 16 to 64 moves the count by only about
+3,400 cells. Synthesis gave 40,612, 41,320 and 41,723 cells (macros excluded)
+at 16, 24 and 32 entries, all above the 36,000-cell estimate before placement
+adds a single buffer, so the smallest setting is the one nearest the estimate
+(runs/synthesis.rst). The count is above the plan's estimate mainly because
+the forward maps hold nine bits per word rather than one, and because the
+area mapping, chosen for timing, turns the counter carries into more and
+smaller cells. The placed count is in runs/placement.rst.
 
 Unit boundaries
 ---------------

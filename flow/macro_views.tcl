@@ -23,12 +23,13 @@ foreach macro $macros {
   # LIBERTY
   # The 0.04 ns max_transition on the address and mask buses is met by no
   # sky130hd driver at the slow corner and stops repair_design (RSZ-0090).
-  # The SDC holds those pins to their own limit instead.
+  # Repair holds those pins to 0.5 ns, the views' default for other inputs.
   set removed 0
   set lines {}
   foreach line [split [slurp $sram_dir/lib/${macro}_TT_1p8V_25C.lib] "\n"] {
-    if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
+    if {[regexp {^(\s*)max_transition\s*:\s*0\.04\s*;} $line -> indent]} {
       incr removed
+      lappend lines "${indent}max_transition : 0.5;"
       continue
     }
     lappend lines $line

@@ -1,6 +1,6 @@
 // Top level of the fronthaul forward-and-extract unit.
 module dunlin_fxu #(
-  parameter int MATCH_ENTRIES = 32
+  parameter int MATCH_ENTRIES = 16
 ) (
   // UPSTREAM PCS
   input  logic         rx_clk,
