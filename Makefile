@@ -126,6 +126,15 @@ check-floorplan-fails: $(BUILD)/3_2_detail_place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
+# TIMING BY MODE
+# Placed timing of each sign-off mode, with the SDC's case analysis as written.
+.PHONY: mode-timing
+mode-timing: $(BUILD)/3_2_detail_place.odb
+	for mode in func shift capture; do \
+	  $(STAGE_ENV) SIGNOFF_MODE=$$mode TIMING_DB=$(BUILD)/3_2_detail_place.odb \
+	    $(OPENROAD) flow/mode_timing.tcl 2>&1 | tee $(BUILD)/timing_$$mode.log; \
+	done
+
 # BENCH AND SIGN-OFF
 SIGNOFF := signoff run signoff/dunlin_fxu.toml
 SIGNOFF_OUT ?= build/signoff

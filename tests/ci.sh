@@ -21,6 +21,7 @@ step() {
 step function make function
 step place make place
 step early make early
+step mode-timing make mode-timing
 step check-floorplan make check-floorplan
 step check-floorplan-fails make check-floorplan-fails
 
