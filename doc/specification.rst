@@ -309,6 +309,73 @@ macros register. SRAM read data appears after the falling edge on the
 typical-only model, so every macro's ``dout1`` is captured by a register beside
 the macro before it travels.
 
+Floorplan
+---------
+
+The outline is long and narrow and sits in a channel between the up-converter
+array (north) and the control subsystem (south). Frames cross it from west to
+east.
+
+.. code-block:: text
+
+    north: dux_clk, ext_* (each 32-bit slice above its macro)
+   +--------+----------------------------------------------+---------+
+   |        | N channel: dux_clk read capture, skid        |         |
+   |  west  | [E0] [E1] [E2] [E3]  extract, R0             |  east   |
+   |  rx    | M channel: rx_clk write staging, maps, ptrs  |  tx     |
+   |  front | [F0] [F1] [F2] [F3]  forward, MX             |  framer |
+   |  end   | S channel: tx_clk read, AXI slave            |  output |
+   +--------+----------------------------------------------+---------+
+    south: rx_clk, tx_clk, axi_clk, axi_*, resets, scan_*
+    west: rx_data, rx_ctrl           east: tx_data, tx_ctrl
+
+- Port 0 of every macro writes on rx_clk and faces the middle channel, so the
+  forward row is mirrored (MX) and the extract row stands in R0. Port 1 reads
+  toward the south channel (tx_clk) for the forward row and the north channel
+  (dux_clk) for the extract row.
+- The forward row starts 600 um inside the core, and the extract row stands
+  above its west part. Macros are 60 um apart. Soft blockages fill the gaps
+  between macros except a 200 um window at the port 0 edge, where the address,
+  chip-select and clock pins of both neighbours lie, and each macro's read
+  address runs up its east gap. Rows stop 6 um from every macro.
+- The macro pin table is generated from the LEF views (doc/macro_pins.rst),
+  and the floorplan check holds the orientations to it.
+- Signals route on met1 to met4. Power uses met1 rails, met4 and met5 straps,
+  and met5 over the macros joined to their met4 rings. The supply pins are the
+  met4 strap ends on the north and south edges.
+- Each clock enters near the middle of its domain: rx_clk at a third of the
+  south edge, tx_clk and axi_clk side by side near the middle of the tx_clk
+  domain, dux_clk at the middle of the north edge over the extract row.
+
+We define the starting utilization as the synthesized standard-cell area plus
+the macro area, over the core area, and size the width from it. The height is
+fixed by the two macro rows and three channels.
+
+=============================== ================= ===================================
+Item                            Size              Reason
+=============================== ================= ===================================
+south channel                   125 um            tx_clk read capture, read decision,
+                                                  AXI slave
+forward row                     416.54 um         sky130_sram_2kbyte_1rw1r_32x512_8
+middle channel                  160 um            rx_clk write staging, maps, pointers
+extract row                     397.50 um         sky130_sram_1kbyte_1rw1r_32x256_8
+north channel                   90 um             dux_clk read capture and skid
+core height                     1,191.36 um       438 rows, macro edges on the routing grid
+synthesized cells               419,402 um2       ``MATCH_ENTRIES`` = 16
+macros                          1,901,004 um2     4 x 683.10 x 416.54 + 4 x 479.78 x 397.50
+core area at 46%                5,044,576 um2     (419,402 + 1,901,004) / 0.46
+core width                      4,234.3 um        on the 0.46 um site grid
+die                             4,254.54 x        aspect ratio 3.5
+                                1,213.12 um
+=============================== ================= ===================================
+
+The middle channel is the widest because, at its west end, it carries the
+128-bit forward and extract write data, about 40 address and control lines,
+and the forward maps. At 110 um the global-route estimate overflowed there
+(runs/floorplan.rst). The floorplan check allows 0.5 points around 46%, so
+that the outline stands through a netlist change of about 20,000 um2. The die
+is final only at RTL freeze.
+
 Clocks and modes
 ----------------
 
