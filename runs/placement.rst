@@ -163,3 +163,54 @@ Not done
   more. That is beyond the 20 minutes that CI aims at.
 - No timing repair (``repair_timing``) was run, and the design is not routed.
 - Static IR drop and antenna checks have not been run.
+
+Run 5
+-----
+
+Run 5 is the first at ``MATCH_ENTRIES`` = 16 and the first with the design
+held to the standard cells' own 1.5 ns transition limit. The SRAM address and
+mask pins stay at 0.5 ns through the flow's copy of their views. Run 4's
+0.5 ns limit on every net had cost about 14,500 buffers.
+
+The first pass missed setup by 0.67 ns at ss, on one endpoint::
+
+    Startpoint: u_tx_path.u_reader.read_pointer[0]$_DFFE_PN0P_
+    Endpoint: u_tx_path.u_reader.next_end_lane[3]$_DFFE_PN0P_
+     ...  place12111/X (buf_4), place12104/X (buf_2), place12093/X (buf_2), ...
+                                    -0.67   slack (VIOLATED)
+
+The read pointer selects the forward map's 512-to-1 multiplexers, nine bits
+wide, through five levels of repair buffers, which take 5.5 ns of the cycle.
+Repair in global placement fixes slew and capacitance only, so the detailed
+placement stage now runs ``repair_timing -setup`` and legalizes again. It
+resized three cells and removed one buffer.
+
+===============================  =========  =========
+Figure                           Run 4      Run 5
+===============================  =========  =========
+MATCH_ENTRIES                    32         16
+design transition limit          0.5 ns     1.5 ns
+synthesized cells                40,305     37,805
+placed cells                     56,709     41,858
+buffers                          about      6,005
+                                 14,500
+cell area (um2)                  718,876    528,471
+setup WNS at ss, func (ns)       +1.769     +0.281
+setup WNS at ss, capture (ns)    +1.769     +0.281
+setup WNS at ss, shift (ns)      +5.283     +5.440
+hold WNS at ff (ns)              +0.063     +0.064
+route estimate overflow          0          0
+setup WNS on route parasitics    +0.753     -2.099
+===============================  =========  =========
+
+The figures by mode come from ``make mode-timing``, one session for each mode
+with the SDC's case analysis as written, on placement parasitics with ideal
+clocks. Sign-off ``--early`` (``make early``) passes lock, sdc, constrained,
+exceptions and the tap rule on this database, and ``make check-floorplan``
+passes.
+
+Setup on global-route parasitics fell to -2.10 ns (TNS -13.6 ns). Long nets
+now leave repair with slews up to 1.5 ns, which the route estimate's wire
+resistance makes slower. The clock tree stage repairs setup and hold at both
+corners, which is where these paths are to be closed; the run did not list
+them, so their cause is not yet read.

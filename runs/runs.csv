@@ -3,3 +3,7 @@ place_1,detailed placement,0.901,0.000,0.044,2507,not run,689681,56566,first pla
 place_2,detailed placement,1.323,0.000,0.050,1188,not run,701813,55610,scan_en buffered; buf_4 port buffers; overflow without clock nets; WNS -2.259 ns on global-route parasitics
 place_3,detailed placement,1.469,0.000,0.044,573,not run,696821,54870,middle channel 160 um; overflow without clock nets in 541 gcells; WNS +0.120 ns on global-route parasitics
 place_4,detailed placement,1.769,0.000,0.063,0,not run,718876,56709,target density 0.40 (from 0.55) on run 3's netlist; route estimate without clock nets has no overflow; WNS +0.753 ns on global-route parasitics
+cts_1,clock tree and timing repair,0.942,0.000,0.120,not run,not run,734215,57048,place_3; trees on the mux and gate nets; skew at ss rx 0.64 tx 0.51 axi 0.64 dux 0.35 ns; insertion 3.6 to 5.8 ns; placement parasitics
+grt_1,global route trial,not run,not run,not run,585,not run,734215,57048,adjustments 0.45 0.35 0.1 0.1 without trunk rule; with the rule the router had not converged after 50 minutes
+grt_2,global route and repair,-0.018,-0.018,0.040,0,not run,745245,61424,adjustments 0.25 0.15 0.1 0.1; 4351 antenna diodes and 489 jumpers; global-route parasitics
+place_5,detailed placement,0.281,0.000,0.064,0,not run,528471,41858,MATCH_ENTRIES 16; 1.5 ns design transition limit; setup repair after legalization; capture +0.281 shift +5.440 ns; WNS -2.099 ns on global-route parasitics
