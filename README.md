@@ -28,7 +28,7 @@ Liberty view only, so every timing figure through a macro is an estimate.
 | extract drops at 75% local load | 0 | 0 | bench `workload`, abfc8b8 |
 | coverage | 90% of lines and branches | 99.4% and 97.3% | `make function`, 755bd49 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make function`, 755bd49 |
-| gate-level bench on the synthesized netlist | every run, random starts | 12 of 12 runs pass (netlist at 32 entries; the final netlist does not exist yet) | signoff `gatesim`, synthesized from 1acfda0 |
+| gate-level bench on the synthesized netlist | every run, random starts | 12 of 12 runs pass (the final netlist does not exist yet) | signoff `gatesim`, abfc8b8 |
 | setup at ss, placed, `func` / `capture` | within 5% of 12.8 ns (-0.64 ns) | +0.281 / +0.281 ns (placement parasitics, ideal clocks) | runs/placement.rst run 5, abfc8b8 |
 | hold at ff, placed | 0 | +0.064 ns (ideal clocks) | run 5, abfc8b8 |
 | starting utilization | 46% | 46.00% at the floorplan | run 5, abfc8b8 |
