@@ -50,6 +50,17 @@ proc first_stage {inst domain} {
   return 0
 }
 
+# A chain ends on a register with an asynchronous reset or set, so that
+# scan_out is known once reset has acted, even in functional mode.
+proc has_reset {inst} {
+  foreach pin {RESET_B SET_B} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The scan outputs were tied low. A tie cell left with no load is removed.
 proc remove_unused_tie {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -113,11 +124,11 @@ foreach {domain chains} $chain_plan {
     set registers [lrange $walk $first $last]
 
     set end [expr {[llength $registers] - 1}]
-    while {$end >= 0 && [first_stage [lindex $registers $end] $domain]} {
+    while {$end >= 0 && ([first_stage [lindex $registers $end] $domain] || ![has_reset [lindex $registers $end]])} {
       incr end -1
     }
     if {$end < 0} {
-      error "chain $chain in $domain holds only synchronizer first stages"
+      error "chain $chain in $domain has no register with a reset that is not a synchronizer first stage"
     }
     set registers [concat [lreplace $registers $end $end] [list [lindex $registers $end]]]
 
