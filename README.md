@@ -37,6 +37,9 @@ Liberty view only, so every timing figure through a macro is an estimate.
 | insertion delay | 3.5 ns | not measured on a routed database (a trial tree on an earlier placement gave 3.6 to 5.8 ns, runs/cts.rst) | |
 | static IR drop | 3% per rail | not run | |
 | capture mode closed at 78.125 MHz | closed | placed only: +0.281 ns | run 5 |
+| scan shift through every chain | eight chains, one domain each | 28 passed: 4 x 1,923 rx_clk, 620 + 621 tx_clk, 265 axi_clk, 730 dux_clk | tests/scan on the placed netlist, dd0b197 |
+| capture pulses | two functional pulses from each controller | 24 passed on the RTL and the placed netlist | tests/capture, dd0b197 |
+| control outputs known after reset | no X | 13 passed | tests/xcheck on the placed netlist, dd0b197 |
 | sign-off | SIGNOFF PASS | not run in full | |
 
 ## Status
@@ -64,12 +67,10 @@ Open:
   routing on the current placement;
 - the full `signoff` run in every mode and corner, and `make signoff` from a
   clean checkout;
-- on the placed netlist `scan_out` is unknown after reset, because five chains
-  end on registers without a reset (tests/xcheck);
 - setup on global-route parasitics is -2.10 ns at ss on run 5, to be repaired
   after the clock tree;
-- coverage of the netlist checks: the scan shift, capture and reset-X checks
-  ran only on placed netlists (doc/test_checks.rst);
+- the scan shift, capture and reset-X checks have run only on placed
+  netlists, not yet on a routed one (doc/test_checks.rst);
 - RTL freeze and the final die outline.
 
 ## Documents
