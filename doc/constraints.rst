@@ -186,10 +186,12 @@ Derates and limits
   Timing through the macros is therefore an estimate.
 - The SRAM views limit the transition at ``addr0``, ``addr1`` and ``wmask0``
   to 0.04 ns, the top of their characterized range, which no sky130hd driver
-  meets at the slow corner. The SDC sets a design limit of 0.5 ns, the views'
-  default for their other inputs, and the sign-off configuration lists those
-  pins, so they are held to it. The flow places from a copy of the views
-  without the 0.04 ns limit, so its repair works to the same 0.5 ns.
+  meets at the slow corner. The SDC sets a design limit of 1.5 ns, the
+  standard cells' own, and the sign-off configuration lists those pins, so
+  they are held to it. The flow places from a copy of the views in which the
+  0.04 ns limit is replaced by 0.5 ns, the views' default for their other
+  inputs, so its repair works to 0.5 ns on those pins. A design limit of
+  0.5 ns on every net cost about 14,500 buffers (runs/placement.rst).
 
 Flow use
 --------
