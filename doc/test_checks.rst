@@ -160,16 +160,19 @@ must be 0 or 1.
 Netlist                             Passed  Failed  Failed item
 =================================== ======= ======= =====================================
 synthesized (no scan)               13      0
-detail-placed, with scan            12      1       ``scan_out``
+detail-placed, chains as first      12      1       ``scan_out``
+stitched
+detail-placed, chains ending on a   13      0
+register with a reset
 =================================== ======= ======= =====================================
 
-On the placed netlist ``scan_out`` is unknown from the first check, and bit 7
-is still unknown at 8 us. In functional mode each ``scan_out`` shows the last
-register of its chain, and chains 1, 2, 3, 4 and 7 end on registers without a
-reset (the forward maps, the framer's sealed data and the extract skid
-buffer), which hold X until first written. This is a failure of the design
-as it stands. Either the stitch step ends each chain on a register with a
-reset, or ``scan_out`` is gated by ``test_mode``.
+On the first placed netlist ``scan_out`` was unknown from the first check,
+and bit 7 was still unknown at 8 us. In functional mode each ``scan_out``
+shows the last register of its chain, and chains 1, 2, 3, 4 and 7 ended on
+registers without a reset (the forward maps, the framer's sealed data and the
+extract skid buffer), which hold X until first written. The stitch step now
+ends every chain on a register with an asynchronous reset or set, and the
+check passes on placement run 5 (runs/placement.rst).
 
 tests/xcheck/float_output.py moves the driver of one output to a new net. With
 ``ext_valid`` left floating the check fails
