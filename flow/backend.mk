@@ -1,0 +1,89 @@
+# BACK END
+# Clock tree, routing, fill, GDS and the hand-off views, from the detailed
+# placement onwards. Each stage writes its own database and reruns when the
+# key of its inputs changes.
+.PHONY: cts global-route route final gds views
+
+VIEWS_DIR := $(BUILD)/views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+STREAM_FILES := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+  $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(MACRO_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+cts: $(BUILD)/4_2_cts_repair.odb
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(VIEWS_DIR)/.done
+
+# KEYS
+$(BUILD)/keys/cts: $(BUILD)/keys/detail_place FORCE
+	$(call write_key, cat $<; sha256sum flow/setup.tcl flow/cts.tcl flow/clock_report.tcl)
+
+$(BUILD)/keys/cts_repair: $(BUILD)/keys/cts FORCE
+	$(call write_key, cat $<; sha256sum flow/post_cts.tcl flow/cts_repair.tcl $(FLOW_SDC))
+
+$(BUILD)/keys/global_route: $(BUILD)/keys/cts_repair FORCE
+	$(call write_key, cat $<; sha256sum flow/global_route.tcl)
+
+$(BUILD)/keys/detail_route: $(BUILD)/keys/global_route FORCE
+	$(call write_key, cat $<; sha256sum flow/detail_route.tcl)
+
+$(BUILD)/keys/finish: $(BUILD)/keys/detail_route FORCE
+	$(call write_key, cat $<; sha256sum flow/finish.tcl)
+
+$(BUILD)/keys/gds: $(BUILD)/keys/finish FORCE
+	$(call write_key, cat $<; sha256sum flow/stream_gds.py $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_FILES))
+
+$(BUILD)/keys/views: $(BUILD)/keys/finish FORCE
+	$(call write_key, cat $<; sha256sum flow/views.tcl)
+
+# STAGES
+$(BUILD)/4_1_cts.odb: $(BUILD)/keys/cts $(BUILD)/3_2_detail_place.odb
+	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/4_1_cts.log
+
+$(BUILD)/4_2_cts_repair.odb: $(BUILD)/keys/cts_repair $(BUILD)/4_1_cts.odb
+	$(STAGE_ENV) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/4_2_cts_repair.log
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/keys/global_route $(BUILD)/4_2_cts_repair.odb
+	$(STAGE_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_grt.log
+
+$(BUILD)/5_2_route.odb: $(BUILD)/keys/detail_route $(BUILD)/5_1_grt.odb
+	$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log
+
+$(BUILD)/6_final.odb: $(BUILD)/keys/finish $(BUILD)/5_2_route.odb
+	$(STAGE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log
+
+# GDS
+# The .lyt names its LEFs relative to the DEF's folder, so it is written
+# beside the DEF. Streamed from anywhere else the GDS loses its vias.
+$(BUILD)/klayout.lyt: $(BUILD)/keys/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	  --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) --use-relative-paths
+
+$(BUILD)/6_final.gds: $(BUILD)/klayout.lyt $(BUILD)/6_final.odb
+	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/klayout.lyt $(BUILD)/6_final.def $@ $(STREAM_FILES) \
+	  2>&1 | tee $(BUILD)/6_gds.log
+
+# HAND-OFF VIEWS
+# One openroad session per corner and per mode.
+VIEW_SESSION = $(STAGE_ENV) NUM_CORES=$(NUM_CORES) openroad -no_init -exit -threads $(NUM_CORES) flow/views.tcl
+
+$(VIEWS_DIR)/.done: $(BUILD)/keys/views $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_DIR)/timing_model.sdc
+	VIEW=netlist $(VIEW_SESSION) 2>&1 | tee $(VIEWS_DIR)/netlist.log
+	for corner in ss tt ff; do \
+	  VIEW=spef CORNER=$$corner $(VIEW_SESSION) 2>&1 | tee $(VIEWS_DIR)/spef_$$corner.log; \
+	  VIEW=lib CORNER=$$corner $(VIEW_SESSION) 2>&1 | tee $(VIEWS_DIR)/lib_$$corner.log; \
+	done
+	for mode in func shift capture; do \
+	  VIEW=sdc MODE=$$mode $(VIEW_SESSION) 2>&1 | tee $(VIEWS_DIR)/sdc_$$mode.log; \
+	done
+	cp $(BUILD)/6_final.gds $(VIEWS_DIR)/dunlin_fxu.gds
+	touch $@
