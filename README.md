@@ -33,8 +33,8 @@ Liberty view only, so every timing figure through a macro is an estimate.
 | hold at ff, placed | 0 | +0.064 ns (ideal clocks) | run 5, abfc8b8 |
 | starting utilization | 46% | 46.00% at the floorplan | run 5, abfc8b8 |
 | cells | about 36,000 (estimate) | 37,805 synthesized, 41,858 placed at `MATCH_ENTRIES` = 16 | run 5, abfc8b8 |
-| skew within each domain | 0.6 ns | not measured on a routed database | |
-| insertion delay | 3.5 ns | not measured on a routed database (a trial tree on an earlier placement gave 3.6 to 5.8 ns, runs/cts.rst) | |
+| skew within each domain | 0.6 ns | after the tree, placement parasitics, ss: rx 0.53, tx 0.44, axi 0.61, dux 0.49 ns (not yet on a routed database) | runs/runs.csv cts_2, on placement run 5 |
+| insertion delay | 3.5 ns | missed: up to 5.74 (rx), 4.61 (tx), 4.75 (axi), 3.16 (dux) ns at ss after the tree, placement parasitics | runs/runs.csv cts_2 |
 | static IR drop | 3% per rail | not run | |
 | capture mode closed at 78.125 MHz | closed | placed only: +0.281 ns | run 5 |
 | scan shift through every chain | eight chains, one domain each | 28 passed: 4 x 1,923 rx_clk, 620 + 621 tx_clk, 265 axi_clk, 730 dux_clk | tests/scan on the placed netlist, dd0b197 |
@@ -62,13 +62,14 @@ Closed:
 
 Open:
 
-- the clock trees, routing, GDS and hand-off views: stage scripts exist for the
-  tree and global route (runs/cts.rst), but the flow has not reached detailed
-  routing on the current placement;
+- the clock trees meet the skew target in three domains of four but miss the
+  3.5 ns insertion delay by up to 2.2 ns (runs/cts.rst);
+- routing, GDS and hand-off views: stage scripts exist, but the flow has not
+  finished detailed routing on the current placement;
 - the full `signoff` run in every mode and corner, and `make signoff` from a
   clean checkout;
-- setup on global-route parasitics is -2.10 ns at ss on run 5, to be repaired
-  after the clock tree;
+- setup after the tree and its repair is +0.046 ns at ss on placement
+  parasitics, and has not been judged on routed parasitics;
 - the scan shift, capture and reset-X checks have run only on placed
   netlists, not yet on a routed one (doc/test_checks.rst);
 - RTL freeze and the final die outline.
