@@ -162,4 +162,4 @@ own-checks: $(BUILD)/6_final.odb
 signoff: views own-checks check-floorplan
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/dunlin_fxu
 
--include flow/backend.mk
+include flow/backend.mk
