@@ -1,0 +1,167 @@
+Routing: first runs
+===================
+
+``make route`` routes the repaired tree database: global route with antenna
+repair and a timing check on global-route parasitics (flow/global_route.tcl),
+then detailed route (flow/detail_route.tcl). ``make final`` adds fill and
+writes the final database, DEF and netlist, and ``make gds`` streams the GDS.
+Signals use met1 to met4, clocks met3 and met4 between their pins.
+
+Global route
+------------
+
+The first global route used the layer adjustments of the placement's
+estimate (0.45, 0.35, 0.1 and 0.1 on met1 to met4) and put every clock net
+whose loads are all buffers, gates or muxes (171 nets) on a rule of double
+width and spacing. It had not converged after 50 minutes. In each round of
+15 extra iterations the router gave up the rule on one more trunk net::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1__leaf_tx_clock
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_6_20__leaf_rx_clock_regs
+
+Trial routes without the rule, on the same database and with 15 extra
+iterations each, separated the two causes:
+
+=====  ========================  ====================  ==========================
+Trial  Adjustments met1 to met4  Trunk rule            Overflow
+=====  ========================  ====================  ==========================
+A      0.45, 0.35, 0.1, 0.1      none                  585
+B      0.30, 0.25, 0.1, 0.1      none                  8
+C      0.25, 0.20, 0.1, 0.1      none                  1
+D      0.30, 0.25, 0.1, 0.1      171 nets              rule dropped on 3 nets in
+                                                       3 rounds, stopped
+E      0.25, 0.20, 0.1, 0.1      171 nets              rule dropped on 5 nets in
+                                                       5 rounds, stopped
+F      0.25, 0.15, 0.1, 0.1      none                  0
+=====  ========================  ====================  ==========================
+
+In trial A the overflow lay between x = 600 and 1,000 um and y = 400 and
+900 um, at the west ends of both macro rows and the mouth of the middle
+channel. 180 of the 585 overflows were in gcells of zero capacity, over the
+macros, where the router had pushed routes that found no room beside them.
+The channel itself is wide enough once met1 and met2 give up less of their
+tracks. The platform's own adjustment is 0.2 on every layer, so 0.25 and
+0.15 hold back about what the stock flow does.
+
+Fixes
+~~~~~
+
+- The route stage sets 0.25, 0.15, 0.1 and 0.1 on met1 to met4.
+- The trunk rule goes on after global routing, and only on the upper levels
+  of each tree (the port buffers' and muxes' nets and the builder's levels 0
+  to 2). The detailed router honours it within the global guides.
+
+Global route results
+~~~~~~~~~~~~~~~~~~~~
+
+With the new adjustments the route fitted after 15 extra iterations, and the
+repair on global-route parasitics left no overflow either::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            696888        201951           28.98%             0 /  0 /  0
+    met2            705415        150108           21.28%             0 /  0 /  0
+    met3            579931        156476           26.98%             0 /  0 /  0
+    met4            363355         10754            2.96%             0 /  0 /  0
+
+Repair added 25 buffers for 26 capacitance violations, resized two cells on
+the two setup endpoints and added one hold buffer. The antenna check then
+found 1,188 violations. Repair took five rounds, with 489 jumpers and 4,351
+diodes, and left none (``repair_antennas -iterations 5 -ratio_margin 30``).
+40 trunk nets carry the clock rule.
+
+========================  ===============  ===============
+Figure                    Before repair    After repair
+========================  ===============  ===============
+overflow                  0                0
+setup WNS at ss (ns)      -0.109           -0.018
+setup TNS at ss (ns)      -0.198           -0.018
+hold WNS at ss (ns)       +0.314           +0.279
+hold WNS at ff (ns)       +0.045           +0.040
+========================  ===============  ===============
+
+The clock figures on global-route parasitics, in ns:
+
+==================  =======  ========  =========  =========  ========
+Domain              Sinks    ss mean   ss max     ss skew    ff skew
+==================  =======  ========  =========  =========  ========
+rx_clk              8,293    5.32      5.75       0.78       0.30
+tx_clk              1,245    4.39      4.93       0.71       0.33
+axi_clk             265      4.58      4.96       0.64       0.23
+dux_clk             734      3.35      3.58       0.36       0.14
+==================  =======  ========  =========  =========  ========
+
+Detailed route
+--------------
+
+The detailed router started on the global routes above with the trunk rule
+on 40 nets. It was far from converging when it was stopped in the fourth of
+its 64 iterations, 45 minutes in:
+
+=========  ==========  ================  ==============
+Iteration  Violations  met1 shorts       Elapsed (min)
+=========  ==========  ================  ==============
+0          52,266      23,367            10.0
+1          24,864      16,123            11.1
+2          23,207      15,280            10.6
+=========  ==========  ================  ==============
+
+Shorts and spacing on met1 are four fifths of the violations. The router
+laid 1,479 mm of wire on met1 against 1,060 mm on met3 and only 63 mm on
+met4. The global route had cut the met1 adjustment from 0.45 to 0.25 to fit
+the west ends of the macro rows, and the detailed router then had to place
+that extra met1 wiring between the cell pins and rails.
+
+The markers of the end of iteration 1 (16,170 in the router's report) are
+spread over every dense region, not only the west ends: 2,324 in the receive
+front end west of the macros (x below 500 um, y 500 to 750 um), 1,338 to
+1,661 along the middle channel, and 2,800 in the framer east of the forward
+row. The next run should give met1 back its 0.45 and relieve the west ends
+in placement instead, so that met3 and met4 take the long horizontal and
+vertical wiring.
+
+Truncated route and hand-off
+----------------------------
+
+To carry the flow through to its views, a scratch copy of
+flow/detail_route.tcl stopped the router after iteration 2
+(``-droute_end_iter 2``) and skipped the antenna round after it. Everything
+below rests on that database and is not a clean layout.
+
+- ``make -f Makefile -f flow/backend.mk BUILD=build/be views`` ran the fill,
+  final database, GDS and views from it and exited 0. The fill stage placed
+  the fill cells and ``check_placement`` was clean.
+- The GDS holds 500 cells, the router's vias among them, and no layer
+  outside the kit's map.
+- The views directory holds the GDS, the abstract LEF, the netlist, SPEF and
+  Liberty for each of the three corners, and the SDC of each mode.
+- 23,207 routing violations are left, and ``check_antennas`` found 109 nets
+  (122 pins) over the rule after the router moved them.
+
+Sign-off layout checks
+----------------------
+
+``signoff run --only placement,macros,grid,routing,antenna`` on the final
+database from a scratch copy of the configuration whose ``[files]`` point at
+build/be/6_final.odb and build/be/6_final.gds, with the macro LEFs from
+build/be/macros:
+
+=========  =======  ==================================================
+Check      Result   Items
+=========  =======  ==================================================
+placement  PASS     4 of 4
+grid       PASS     7 of 7
+macros     PASS     11 of 11
+antenna    FAIL     109 nets over the rule, up to a ratio of 556 (400)
+routing    see below
+=========  =======  ==================================================
+
+Not done
+--------
+
+- Detailed routing has not converged, so there is no clean layout. DRC,
+  LVS, timing on extracted parasitics and static IR drop were not run.
+- No decap was inserted.
+- Metal density fill was not added.
+- The Liberty views were written on the truncated route and are estimates
+  for the SRAM paths as well, since the SRAMs have a typical view only.
