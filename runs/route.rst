@@ -153,8 +153,15 @@ placement  PASS     4 of 4
 grid       PASS     7 of 7
 macros     PASS     11 of 11
 antenna    FAIL     109 nets over the rule, up to a ratio of 556 (400)
-routing    see below
+routing    FAIL     4 of 17: no opens in 57,090 signal nets, nothing
+                    outside the die or above met4 (signals) and met5
+                    (supplies); 7,376 shorts and 21,465 router markers,
+                    13,759 of them met1 shorts
 =========  =======  ==================================================
+
+The check reports 1,471 mm of signal wire on met1, 1,108 mm on met2,
+1,054 mm on met3 and 63 mm on met4, with 482,242 vias, 61,424 placed cells
+and a utilization of 52.96%.
 
 Not done
 --------

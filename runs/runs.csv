@@ -8,4 +8,4 @@ grt_1,global route trial,not run,not run,not run,585,not run,734215,57048,adjust
 grt_2,global route and repair,-0.018,-0.018,0.040,0,not run,745245,61424,adjustments 0.25 0.15 0.1 0.1; 4351 antenna diodes and 489 jumpers; global-route parasitics
 place_5,detailed placement,0.281,0.000,0.064,0,not run,528471,41858,MATCH_ENTRIES 16; 1.5 ns design transition limit; setup repair after legalization; capture +0.281 shift +5.440 ns; WNS -2.099 ns on global-route parasitics
 cts_2,clock tree and timing repair,0.046,0.000,0.120,not run,not run,567342,44094,place_5; skew at ss rx 0.53 tx 0.44 axi 0.61 dux 0.49 ns; insertion at ss up to 5.74 rx 4.61 tx 4.75 axi 3.16 dux ns; placement parasitics
-drt_1,detailed route (stopped after iteration 2),not run,not run,not run,0,23207,745245,61424,router stopped at 64-iteration budget's 3rd; met1 shorts and spacing 85% of markers; 109 antenna nets left; GDS and views built from it
+drt_1,detailed route (stopped after iteration 2),not run,not run,not run,0,23207,745245,61424,router stopped after iteration 2 of 64; met1 shorts and spacing most of the markers; 109 antenna nets left; sign-off counts 21465 markers; GDS and views built from it
