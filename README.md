@@ -11,8 +11,8 @@ is implemented in sky130hd at 78.125 MHz in three modes (`func`, `shift`,
 
 ![Placed dunlin_fxu](runs/dunlin_fxu_placed.png)
 
-The design is **not signed off**: it is placed, not yet routed, and no full
-`signoff` run has been made (see Status). The test command is `make ci`.
+The design is **not signed off**: it is placed with clock trees, its routing
+is not clean, and no full `signoff` run has been made (see Status). The test command is `make ci`.
 
 ## Targets and results
 
@@ -40,6 +40,8 @@ Liberty view only, so every timing figure through a macro is an estimate.
 | scan shift through every chain | eight chains, one domain each | 28 passed: 4 x 1,923 rx_clk, 620 + 621 tx_clk, 265 axi_clk, 730 dux_clk | tests/scan on the placed netlist, dd0b197 |
 | capture pulses | two functional pulses from each controller | 24 passed on the RTL and the placed netlist | tests/capture, dd0b197 |
 | control outputs known after reset | no X | 13 passed | tests/xcheck on the placed netlist, dd0b197 |
+| routing on met1 to met4 | clean | trial on placement run 3: global route fits; detailed route stopped at 23,207 violations, mostly met1 shorts; 109 antenna nets | runs/route.rst, drt_1 |
+| placement, grid and macros checks on that trial | pass | pass (signoff `--only placement,macros,grid,routing,antenna`); routing and antenna fail | runs/route.rst |
 | sign-off | SIGNOFF PASS | not run in full | |
 
 ## Status
@@ -64,8 +66,10 @@ Open:
 
 - the clock trees meet the skew target in three domains of four but miss the
   3.5 ns insertion delay by up to 2.2 ns (runs/cts.rst);
-- routing, GDS and hand-off views: stage scripts exist, but the flow has not
-  finished detailed routing on the current placement;
+- routing: global route fits, but detailed routing of a trial on an earlier
+  placement stopped at 23,207 violations with met1 overloaded
+  (runs/route.rst); the GDS and hand-off views built from that trial are not
+  clean;
 - the full `signoff` run in every mode and corner, and `make signoff` from a
   clean checkout;
 - setup after the tree and its repair is +0.046 ns at ss on placement
