@@ -49,6 +49,16 @@ if {$overflow == 0} {
   global_connect
 }
 
+# REPORTS
+# They are taken before antenna repair. After it, estimate_parasitics
+# stopped with EST-0005 on placement run 5.
+source flow/clock_report.tcl
+estimate_parasitics -global_routing
+timing_figures $build_dir/5_1_timing.rpt
+clock_report $build_dir/5_1_clock.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  > $build_dir/5_1_setup_paths.rpt
+
 # ANTENNAS
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file $build_dir/5_1_antenna.rpt
@@ -84,11 +94,3 @@ foreach net [$block getNets] {
 puts "clock trunk nets: $trunks"
 
 stage_done $build_dir/5_1_grt.odb
-
-# REPORTS
-source flow/clock_report.tcl
-estimate_parasitics -global_routing
-timing_figures $build_dir/5_1_timing.rpt
-clock_report $build_dir/5_1_clock.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  > $build_dir/5_1_setup_paths.rpt

@@ -9,3 +9,4 @@ grt_2,global route and repair,-0.018,-0.018,0.040,0,not run,745245,61424,adjustm
 place_5,detailed placement,0.281,0.000,0.064,0,not run,528471,41858,MATCH_ENTRIES 16; 1.5 ns design transition limit; setup repair after legalization; capture +0.281 shift +5.440 ns; WNS -2.099 ns on global-route parasitics
 cts_2,clock tree and timing repair,0.046,0.000,0.120,not run,not run,567342,44094,place_5; skew at ss rx 0.53 tx 0.44 axi 0.61 dux 0.49 ns; insertion at ss up to 5.74 rx 4.61 tx 4.75 axi 3.16 dux ns; placement parasitics
 drt_1,detailed route (stopped after iteration 2),not run,not run,not run,0,23207,745245,61424,router stopped after iteration 2 of 64; met1 shorts and spacing most of the markers; 109 antenna nets left; sign-off counts 21465 markers; GDS and views built from it
+grt_3,global route and repair,0.004,0.000,0.088,0,not run,not measured,not measured,cts_2 on place_5; 5 antenna nets left after repair; skew at ss rx 0.51 tx 0.68 axi 0.62 dux 0.46 ns on global-route parasitics
