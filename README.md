@@ -72,8 +72,9 @@ Open:
   clean;
 - the full `signoff` run in every mode and corner, and `make signoff` from a
   clean checkout;
-- setup after the tree and its repair is +0.046 ns at ss on placement
-  parasitics, and has not been judged on routed parasitics;
+- setup after the tree and repair is +0.004 ns at ss on global-route
+  parasitics of placement run 5 (runs/runs.csv grt_3), with five antenna nets
+  left; it has not been judged on extracted parasitics;
 - the scan shift, capture and reset-X checks have run only on placed
   netlists, not yet on a routed one (doc/test_checks.rst);
 - RTL freeze and the final die outline.
