@@ -139,7 +139,7 @@ mode-timing: $(BUILD)/3_2_detail_place.odb
 SIGNOFF := signoff run signoff/dunlin_fxu.toml
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: bench function early ci signoff own-checks
+.PHONY: bench function early ci signoff
 
 bench:
 	BUILD_DIR=$(abspath build/tb) JOBS=4 sh tb/run.sh
@@ -154,12 +154,9 @@ early: $(BUILD)/3_2_detail_place.odb
 ci:
 	sh tests/ci.sh
 
-own-checks: $(BUILD)/6_final.odb
-	tests/scan/run.sh
-	tests/capture/run.sh
-	tests/xcheck/run.sh
-
-signoff: views own-checks check-floorplan
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/dunlin_fxu
+# Own checks on the final database and netlist, then the whole command.
+# Each check runs and is reported even when one before it failed.
+signoff: views
+	SIGNOFF_OUT=$(SIGNOFF_OUT) tests/signoff.sh
 
 include flow/backend.mk

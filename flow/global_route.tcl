@@ -4,49 +4,58 @@ load_clocked_stage $build_dir/4_2_cts_repair.odb -placement
 set block [ord::get_db_block]
 
 # LAYERS
-# Signals stay on met1 to met4, since met5 carries the supply straps. The
-# placement estimate's adjustments (0.45 and 0.35 on met1 and met2) left 585
-# overflows at the west ends of the macro rows, where routes had been pushed
-# over the macros. At 0.25 and 0.15, about the platform's own 0.2, none was.
+# Signals stay on met1 to met4, since met5 carries the supply straps. Over
+# the macros only met4 is free, so the horizontal wiring of the block runs
+# in the channels on met1 and met3. On placement run 5, met1 and met2 held
+# back at 0.45 and 0.35 left 68 overflows after 30 extra iterations, and at
+# 0.40 and 0.30 none. The first detailed route had stalled on met1 shorts
+# at 0.25, so met1 keeps as much in reserve as still fits.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # GLOBAL ROUTE
-# The router runs on one thread, and a round of extra iterations against
-# overflow took minutes, so it stops after 15 and the report shows where.
-file delete $build_dir/5_1_congestion.rpt
-global_route -congestion_iterations 15 -allow_congestion -verbose \
-  -congestion_report_file $build_dir/5_1_congestion.rpt
+# The router runs on one thread and stops after 30 extra iterations, so
+# that a route that cannot fit shows where in its report.
+proc route_and_count {report} {
+  file delete $report
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $report
 
-# The router writes the report only when some gcell overflows.
-set overflow 0
-if {[file exists $build_dir/5_1_congestion.rpt]} {
-  set channel [open $build_dir/5_1_congestion.rpt]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {overflow:(\d+)} $line -> amount]} { incr overflow $amount }
+  # The router writes the report only when some gcell overflows.
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {overflow:(\d+)} $line -> amount]} { incr overflow $amount }
+    }
+    close $channel
   }
-  close $channel
+  puts "global route overflow: $overflow"
+  return $overflow
 }
-puts "global route overflow: $overflow"
+set overflow [route_and_count $build_dir/5_1_congestion.rpt]
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 timing_figures $build_dir/5_1_before_repair.rpt
 
 # Repair on global routes is worth its run time only once the routes fit.
-# The nets that repair touched are routed again around the legalization.
+# The repaired cells are legalized and the whole design is routed again.
+# An incremental route after repair left one overflow on placement run 5,
+# and the detailed router refuses congested guides (DRT-0352).
 if {$overflow == 0} {
   repair_design
   repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100
-  global_route -start_incremental
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build_dir/5_1_congestion_after_repair.rpt
   global_connect
+  set overflow [route_and_count $build_dir/5_1_congestion_after_repair.rpt]
+}
+if {$overflow != 0} {
+  error "global route: $overflow overflows, see $build_dir/5_1_congestion*.rpt"
 }
 
 # REPORTS

@@ -1,0 +1,58 @@
+#!/bin/bash
+# Usage: tests/signoff.sh (from make signoff, once the views are built)
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${SIGNOFF_OUT:-build/signoff}
+logs=build/checks/signoff
+mkdir -p "$logs"
+passed=0
+open=0
+failed=0
+
+# An own check that fails counts as open only while signoff/pending lists
+# its key (a row whose key has no colon).
+listed() {
+  [ -f signoff/pending ] && grep -q -E "^$1([[:space:]]|$)" signoff/pending
+}
+
+step() {
+  local key=$1
+  shift
+  echo "=== $key"
+  if "$@" > "$logs/$key.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $key"
+  elif listed "$key"; then
+    open=$((open + 1))
+    echo "OPEN $key (listed in signoff/pending)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $key"
+  fi
+  grep -E "^(FAIL|[0-9]+ passed)" "$logs/$key.log" | head -20
+}
+
+# OWN CHECKS
+step floorplan make check-floorplan
+step scan_shift tests/scan/run.sh
+step capture_pulses tests/capture/run.sh
+step reset_unknowns tests/xcheck/run.sh
+step clock_tree tests/clock/run.sh
+step workload tests/workload/run.sh
+
+# SIGN-OFF COMMAND
+# OPEN (exit 0) when every failed item is on the pending list.
+echo "=== signoff"
+signoff run signoff/dunlin_fxu.toml --out "$out/dunlin_fxu" > "$logs/signoff.log" 2>&1
+status=$?
+verdict=$(tail -n 1 "$logs/signoff.log")
+echo "$verdict"
+case "$verdict" in
+  "SIGNOFF PASS"*) passed=$((passed + 1)) ;;
+  "SIGNOFF OPEN"*) open=$((open + 1)) ;;
+  *) failed=$((failed + 1)); echo "FAIL signoff (exit $status), see $logs/signoff.log" ;;
+esac
+
+echo "$passed passed, $open open, $failed failed"
+[ "$failed" -eq 0 ]
