@@ -44,7 +44,7 @@ step workload tests/workload/run.sh
 # SIGN-OFF COMMAND
 # OPEN (exit 0) when every failed item is on the pending list.
 echo "=== signoff"
-signoff run signoff/dunlin_fxu.toml --out "$out/dunlin_fxu" > "$logs/signoff.log" 2>&1
+signoff run signoff/dunlin_fxu.toml -j "${SIGNOFF_CORES:-8}" --out "$out/dunlin_fxu" > "$logs/signoff.log" 2>&1
 status=$?
 verdict=$(tail -n 1 "$logs/signoff.log")
 echo "$verdict"
