@@ -5,9 +5,9 @@ The netlist of ``dunlin_fxu`` carries what the RTL does not: eight scan chains
 stitched by location after global placement, scan flops in place of every
 register except the two capture clock controllers' own, and a clock tree
 behind each clock selector. Sign-off does not trace scan chains or simulate
-test modes, so we check these with three scripts of our own. Each reads a
-netlist, prints one PASS or FAIL line per item, ends with ``N passed, N
-failed`` and exits non-zero on any failure. A missing tool, file or result
+test modes, so we check these with scripts of our own, which also measure
+the clock trees and the workload figures. Each prints one PASS or FAIL line
+per item, ends with ``N passed, N failed`` and exits non-zero on any failure. A missing tool, file or result
 line counts as a failure.
 
 Without an argument each script takes the flow's latest database with
@@ -21,6 +21,8 @@ Command                                 Checks
 ``tests/scan/run.sh [NETLIST]``         chain structure and a flush through every chain
 ``tests/capture/run.sh [NETLIST]``      two capture pulses per controller, RTL and netlist
 ``tests/xcheck/run.sh [NETLIST]``       no unknown control output after reset
+``tests/clock/run.sh [ODB]``            skew and insertion delay at every corner
+``tests/workload/run.sh [LOG...]``      latency, rates and loss of the workload runs
 ======================================= ===================================================
 
 Simulation of the netlist
@@ -177,6 +179,73 @@ check passes on placement run 5 (runs/placement.rst).
 tests/xcheck/float_output.py moves the driver of one output to a new net. With
 ``ext_valid`` left floating the check fails
 ``FAIL ext_valid: unknown at 2024 edges, first at 121.6 ns, last z``.
+
+Workload figures
+----------------
+
+tests/workload/run.sh builds the top-level testbench in its own folder, runs
+``workload``, ``ppm_plus`` and ``ppm_minus`` on the RTL and judges the figures
+that the hand-off quotes. Given log files instead, it judges only those.
+
+============ ==============================================================
+Item         Passes when
+============ ==============================================================
+bench        the run ends on ``BENCH PASS`` with no ``ERROR`` line
+clock        the rx_clk period is 0, +100 or -100 ppm off tx_clk, as named
+latency      every recorded frame's latency is at most 17 tx_clk cycles
+forward      ``forward_words`` equals ``forward_cycles`` (workload)
+extract      ``extract_words`` equals ``extract_cycles`` (workload)
+drops        ``extract_drops`` is 0 (workload)
+loss         no extract drop, forward overflow, aborted or cut frame
+deletions    ppm_plus deletes at least three idle columns
+insertions   ppm_minus inserts at least one idle word
+============ ==============================================================
+
+Words and cycles are compared as integers, since a ratio printed as 1.000
+would also pass 5,142 words in 5,143 cycles. The table of figures goes to
+build/checks/workload/figures.txt. The three runs take about 4 s after a
+17 s build.
+
+tests/workload/run_bad.sh runs the check on doctored logs in tests/cases
+(a latency of 18 in ``workload`` and in ``ppm_plus``, a missing
+``extract_cycles`` line, an unparsed ``5,143``, a log cut before its verdict,
+a missing log) and on a top level with a syntax error. It passes only when
+the check fails each of them with the expected line, for example
+``FAIL latency workload 18 > 17 (min 16)``.
+
+Clock trees
+-----------
+
+tests/clock/run.sh measures the clock trees of the routed database against
+the specification's skew (0.6 ns within a domain) and insertion delay (3.5 ns
+from the clock port, the controllers included). It opens one OpenROAD session
+per corner (ss, tt, ff), because with several corners loaded the arrivals mix
+them, and reads the final database, that corner's SPEF from the views stage
+and the ``func`` constraints with clocks propagated. The SRAMs' typical view
+stands in at every corner.
+
+For each functional clock it takes the late arrival of the rising edge at
+every register and SRAM clock pin, counted from the port edge. Clock gates are
+not sinks, and an SRAM pin is kept only under the clock that reaches it. The
+controllers' own registers sit on the port net ahead of the tree and are
+listed on a line of their own.
+
+============ ===========================================================
+Item         Passes when
+============ ===========================================================
+skew         max minus min arrival over the tree sinks is at most 0.6 ns
+insertion    the latest arrival over all sinks is at most 3.5 ns
+parasitics   every pin on a clock net is covered by the SPEF
+============ ===========================================================
+
+Skew here is the spread of late arrivals over the whole domain, with the
+SDC's 5% late derate, not the skew of each launch and capture pair.
+
+tests/clock/run_bad.sh writes a copy of the database with two
+``clkdlybuf4s50_1`` cells ahead of the clock pin of the latest dux_clk
+register, and passes only when the check then fails the dux_clk skew at tt.
+On the routed trial of placement run 3 the copy read
+``FAIL skew dux_clk tt 1.305 > 0.600``, against 0.324 ns on the original.
 
 Not covered
 -----------

@@ -2,7 +2,7 @@
 # Clock tree, routing, fill, GDS and the hand-off views, from the detailed
 # placement onwards. Each stage writes its own database and reruns when the
 # key of its inputs changes.
-.PHONY: cts global-route route final gds views
+.PHONY: cts global-route route eco final gds views
 
 VIEWS_DIR := $(BUILD)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -16,6 +16,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky1
 cts: $(BUILD)/4_2_cts_repair.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS_DIR)/.done
@@ -33,7 +34,10 @@ $(BUILD)/keys/global_route: $(BUILD)/keys/cts_repair FORCE
 $(BUILD)/keys/detail_route: $(BUILD)/keys/global_route FORCE
 	$(call write_key, cat $<; sha256sum flow/detail_route.tcl)
 
-$(BUILD)/keys/finish: $(BUILD)/keys/detail_route FORCE
+$(BUILD)/keys/eco: $(BUILD)/keys/detail_route FORCE
+	$(call write_key, cat $<; sha256sum flow/eco.tcl)
+
+$(BUILD)/keys/finish: $(BUILD)/keys/eco FORCE
 	$(call write_key, cat $<; sha256sum flow/finish.tcl)
 
 $(BUILD)/keys/gds: $(BUILD)/keys/finish FORCE
@@ -55,7 +59,11 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/keys/global_route $(BUILD)/4_2_cts_repair.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/keys/detail_route $(BUILD)/5_1_grt.odb
 	$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log
 
-$(BUILD)/6_final.odb: $(BUILD)/keys/finish $(BUILD)/5_2_route.odb
+# Timing repair on extracted parasitics, with the changed nets routed again
+$(BUILD)/5_3_eco.odb: $(BUILD)/keys/eco $(BUILD)/5_2_route.odb
+	$(STAGE_ENV) PDK_ROOT=$(PDK_ROOT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+
+$(BUILD)/6_final.odb: $(BUILD)/keys/finish $(BUILD)/5_3_eco.odb
 	$(STAGE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # GDS

@@ -19,6 +19,8 @@ step() {
 }
 
 step function make function
+step workload tests/workload/run.sh
+step workload-fails tests/workload/run_bad.sh
 step place make place
 step early make early
 step mode-timing make mode-timing

@@ -39,7 +39,9 @@ step scan_shift tests/scan/run.sh
 step capture_pulses tests/capture/run.sh
 step reset_unknowns tests/xcheck/run.sh
 step clock_tree tests/clock/run.sh
+step clock_tree_fails tests/clock/run_bad.sh
 step workload tests/workload/run.sh
+step workload_fails tests/workload/run_bad.sh
 
 # SIGN-OFF COMMAND
 # OPEN (exit 0) when every failed item is on the pending list.
