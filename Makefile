@@ -109,10 +109,13 @@ $(BUILD)/3_3_congestion_summary.rpt: $(BUILD)/keys/congestion $(BUILD)/3_2_detai
 	$(STAGE_ENV) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(BUILD)/3_3_congestion.log
 
 # PICTURE
-image: runs/dunlin_fxu_placed.png
+image: runs/dunlin_fxu_placed.png runs/dunlin_fxu_routed.png
 
 runs/dunlin_fxu_placed.png: $(BUILD)/3_2_detail_place.odb flow/image.tcl
 	BUILD=$(BUILD) IMAGE=$@ openroad -no_init -exit -threads 1 flow/image.tcl
+
+runs/dunlin_fxu_routed.png: $(BUILD)/6_final.odb flow/image.tcl
+	BUILD=$(BUILD) IMAGE_DB=$(BUILD)/6_final.odb IMAGE=$@ openroad -no_init -exit -threads 1 flow/image.tcl
 
 # CHECKS
 check-floorplan: $(BUILD)/3_2_detail_place.odb

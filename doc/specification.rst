@@ -374,7 +374,7 @@ The middle channel is the widest because, at its west end, it carries the
 and the forward maps. At 110 um the global-route estimate overflowed there
 (runs/floorplan.rst). The floorplan check allows 0.5 points around 46%, so
 that the outline stands through a netlist change of about 20,000 um2. The die
-is final only at RTL freeze.
+is final since RTL freeze (below).
 
 Clocks and modes
 ----------------
@@ -551,6 +551,19 @@ adds a single buffer, so the smallest setting is the one nearest the estimate
 the forward maps hold nine bits per word rather than one, and because the
 area mapping, chosen for timing, turns the counter carries into more and
 smaller cells. The placed count is in runs/placement.rst.
+
+RTL freeze and final outline
+----------------------------
+
+The RTL is frozen at commit 755bd49, the last commit that changed rtl/ (the
+sizing to 16 entries and the 1.5 ns transition limit). From here an RTL
+change needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason.
+
+The die outline is final at 4,254.54 um by 1,213.12 um, with a core of
+4,234.3 um by 1,191.36 um (table in Floorplan). It comes from the frozen
+RTL's synthesized cell area of 419,402 um2 and the eight macros at a starting
+utilization of 46.00%.
 
 Unit boundaries
 ---------------

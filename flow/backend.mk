@@ -35,7 +35,7 @@ $(BUILD)/keys/detail_route: $(BUILD)/keys/global_route FORCE
 	$(call write_key, cat $<; sha256sum flow/detail_route.tcl)
 
 $(BUILD)/keys/eco: $(BUILD)/keys/detail_route FORCE
-	$(call write_key, cat $<; sha256sum flow/eco.tcl)
+	$(call write_key, cat $<; sha256sum flow/routed_timing.tcl flow/extract.tcl flow/eco.tcl)
 
 $(BUILD)/keys/finish: $(BUILD)/keys/eco FORCE
 	$(call write_key, cat $<; sha256sum flow/finish.tcl)
@@ -61,7 +61,11 @@ $(BUILD)/5_2_route.odb: $(BUILD)/keys/detail_route $(BUILD)/5_1_grt.odb
 
 # Timing repair on extracted parasitics, with the changed nets routed again
 $(BUILD)/5_3_eco.odb: $(BUILD)/keys/eco $(BUILD)/5_2_route.odb
-	$(STAGE_ENV) PDK_ROOT=$(PDK_ROOT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+	$(STAGE_ENV) EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_PREFIX=$(BUILD)/5_2_route \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_2_extract.log
+	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+	$(STAGE_ENV) EXTRACT_DB=$@ EXTRACT_PREFIX=$(BUILD)/5_3_eco \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_3_extract.log
 
 $(BUILD)/6_final.odb: $(BUILD)/keys/finish $(BUILD)/5_3_eco.odb
 	$(STAGE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log

@@ -1,54 +1,27 @@
 source flow/setup.tcl
 source flow/post_cts.tcl
+source flow/routed_timing.tcl
 load_stage $build_dir/5_2_route.odb
 set block [ord::get_db_block]
-
-# PARASITICS
-# Extracted from the routed wires with the kit's rules fitted to Calibre,
-# max RC for the slow corner and min RC for the fast one, as sign-off does.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner rc} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
-  write_spef $build_dir/5_3_$corner.spef
-}
-
-proc read_timing {} {
-  global build_dir
-  set_case_analysis 0 [get_ports test_mode]
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  unset_case_analysis [get_ports scan_en]
-  set_propagated_clock [all_clocks]
-  read_spef -corner slow $build_dir/5_3_slow.spef
-  read_spef -corner fast $build_dir/5_3_fast.spef
-}
-read_timing
-timing_figures $build_dir/5_3_before_eco.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  > $build_dir/5_3_setup_paths_before.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
-  > $build_dir/5_3_hold_paths_before.rpt
-
-set setup_slack [sta::worst_slack -max -corner slow]
-set hold_slack [sta::worst_slack -min -corner fast]
+read_extracted_timing $build_dir/5_2_route
 
 # REPAIR
 # Only new and resized cells may move. The others are locked around the
-# legalization, and every net on a cell that changed is routed again.
+# legalization. The margins cover the estimate on the changed nets.
+set setup_slack [sta::worst_slack -max -corner slow]
+set hold_slack [sta::worst_slack -min -corner fast]
 if {$setup_slack < 0 || $hold_slack < 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
-  global_route -start_incremental
-  repair_timing -setup -hold -hold_margin 0.02 -repair_tns 100
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
 
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
       continue
     }
@@ -61,37 +34,37 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   global_connect
 
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
-    }
-  }
-  foreach net $nets {
+  # ROUTE AGAIN
+  # Routing only the changed nets stopped on a register's reset pin with no
+  # access point (DRT-1231): a resized register shares the reset net, whose
+  # wire must then go, and the neighbours' fixed wires covered that pin's
+  # access points. Every signal net is therefore routed again, from a fresh
+  # global route with the route stage's layer settings.
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "eco: [llength $changed] cells new or resized, [llength $nets] nets routed again"
-
-  global_route -end_incremental -congestion_report_file $build_dir/5_3_congestion.rpt
+  set_global_routing_layer_adjustment met1 0.40
+  set_global_routing_layer_adjustment met2 0.30
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
+  set report $build_dir/5_3_congestion.rpt
+  file delete $report
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report
+  if {[file exists $report]} {
+    error "eco: the global route overflows, see $report"
+  }
   detailed_route -output_drc $build_dir/5_3_route_drc.rpt -verbose 1
-  if {[check_antennas -report_file $build_dir/5_3_antenna.rpt]} {
+
+  # ANTENNAS
+  # Two rounds of diodes, each followed by a detailed route
+  for {set round 0} {$round < 2} {incr round} {
+    if {![check_antennas -report_file $build_dir/5_3_antenna.rpt]} break
     repair_antennas sky130_fd_sc_hd__diode_2
     detailed_route -output_drc $build_dir/5_3_route_drc.rpt -verbose 1
-    check_antennas -report_file $build_dir/5_3_antenna.rpt
   }
-
-  # TIMING AFTER REPAIR
-  foreach {corner rc} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
-    write_spef $build_dir/5_3_$corner.spef
-  }
-  read_timing
+  check_antennas -report_file $build_dir/5_3_antenna.rpt
 }
-timing_figures $build_dir/5_3_timing.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  > $build_dir/5_3_setup_paths.rpt
 
 stage_done $build_dir/5_3_eco.odb

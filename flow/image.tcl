@@ -1,8 +1,9 @@
-read_db $::env(BUILD)/3_2_detail_place.odb
+set database [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "$::env(BUILD)/3_2_detail_place.odb"}]
+read_db $database
 
-# The supply straps, their pins and the tap columns would cover the whole
-# die at this width, so they are dropped from this session's copy before the
-# picture is taken. Signal nets have no wires yet.
+# The supply straps, their pins, the tap columns and the fill would cover the
+# whole die at this width, so they are dropped from this session's copy
+# before the picture is taken.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -17,10 +18,18 @@ foreach net [$block getNets] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
     odb::dbInst_destroy $inst
   }
 }
 
-# Single cells are below a pixel, so the cell density map stands for them.
-save_image -width 1600 -display_option [list "Heat Maps/Placement Density" true] $::env(IMAGE)
+# Single cells are below a pixel, so before routing the cell density map
+# stands for them. After routing the wires show where the cells are.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+save_image -width 1600 -display_option [list "Heat Maps/Placement Density" [expr {!$routed}]] $::env(IMAGE)

@@ -118,6 +118,43 @@ hold buffers              0          420
 Repair also resized 38 cells and added 17 buffers for 41 slew and two
 capacitance violations that detailed placement had left.
 
+Larger sink clusters (trial)
+----------------------------
+
+On placement run 5 the builder grouped the 7,643 rx_clk registers into 647
+clusters of up to 20 sinks within 50 um, and then split the domain six times
+until no region held more than 15 clusters::
+
+    [INFO CTS-0206] Best clustering solution was found from clustering size of 20 and clustering diameter of 50.
+    [INFO CTS-0019]  Total number of sinks after clustering: 647.
+    [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+A far register's clock then passes the port buffer (0.60 ns at ss), the mux
+(0.69), the root buffer (0.39) and nine levels of clkbuf_16 of 0.30 to
+0.67 ns each. A trial on a copy of the run 5 placement
+(``-sink_clustering_size 30 -sink_clustering_max_diameter 100``) gave 279
+clusters and one level fewer, but each leaf buffer then drove about twice the
+load:
+
+==========  ============  ============  ============
+Domain      ss max, run   ss max,       ss skew,
+            5 (cts_2)     trial         trial
+==========  ============  ============  ============
+rx_clk      5.74          5.75          0.52
+tx_clk      4.61          4.90          0.59
+axi_clk     4.75          4.75          0.61
+dux_clk     3.16          3.56          0.63
+==========  ============  ============  ============
+
+The insertion delay did not fall, and dux_clk lost 0.4 ns, so the flow keeps
+the builder's own clustering. Three different trees (the stock builder, the
+builder on the mux and gate nets with root buffers and hung SRAM pins, and
+the larger clusters) have now missed the 3.5 ns target. What limits it is the
+depth: about 1.7 ns ahead of the tree's first level, and at least six levels
+of about 0.4 ns each to reach 7,700 registers spread over 2.9 mm of the die.
+The target stays on the pending list with the best figure, 5.70 ns at ss on
+global-route parasitics of run 5 (grt_4).
+
 Not done
 --------
 

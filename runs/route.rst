@@ -163,6 +163,74 @@ The check reports 1,471 mm of signal wire on met1, 1,108 mm on met2,
 1,054 mm on met3 and 63 mm on met4, with 482,242 vias, 61,424 placed cells
 and a utilization of 52.96%.
 
+Placement run 5 to a clean route
+--------------------------------
+
+Global route (grt_4)
+~~~~~~~~~~~~~~~~~~~~
+
+The routing trial above stalled on met1, so we first looked for the
+largest met1 and met2 reserve that still fits placement run 5, which has a
+quarter fewer cells than run 3. Each trial routed the repaired tree
+database (cts_2) with 30 extra iterations:
+
+=====  ========================  ========  ===========  ===========
+Trial  Adjustments met1 to met4  Overflow  met1 demand  met4 demand
+=====  ========================  ========  ===========  ===========
+run 5  0.25, 0.15, 0.1, 0.1      0         200,052      12,265
+G      0.35, 0.25, 0.1, 0.1      0         182,422      16,633
+H      0.40, 0.30, 0.1, 0.1      0         174,005      21,839
+I      0.45, 0.35, 0.1, 0.1      68        162,129      31,416
+=====  ========================  ========  ===========  ===========
+
+The route stage now holds back 0.40 on met1 and 0.30 on met2, which moves
+13% of the met1 wiring to met3 and met4.
+
+The stage of grt_3 had repaired timing and then routed the changed nets
+incrementally, which left one overflow at the top edge of the first extract
+macro. The detailed router then refused to start::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+The stage now routes the whole design again after repair and legalization,
+and stops with an error on any overflow. On run 5 both routes fitted:
+
+========================  ===============  ===============
+Figure                    Before repair    After repair
+========================  ===============  ===============
+overflow                  0                0
+setup WNS at ss (ns)      -0.950           -0.016
+setup TNS at ss (ns)      -14.094          -0.016
+hold WNS at ff (ns)       +0.048           +0.020
+========================  ===============  ===============
+
+Antenna repair found 1,340 violations and left 8 after five rounds, with 569
+jumpers and 9,046 diodes. Most of the diodes sit on the SRAM inputs, whose
+run-time LEF gives a gate area of 0.06 um2 to every input pin.
+
+Detailed route (drt_2)
+~~~~~~~~~~~~~~~~~~~~~~
+
+On these guides the detailed router converged in seven iterations and 21
+minutes on eight threads:
+
+=========  ==========  ==============
+Iteration  Violations  Elapsed (min)
+=========  ==========  ==============
+0          39,296      5.5
+1          17,130      5.3
+2          14,734      4.3
+3          2,099       4.4
+4          316         0.9
+5          20          0.3
+6          0           0.0
+=========  ==========  ==============
+
+The antenna check then found 107 nets. The stage's round of diodes and a
+second detailed route (0 violations) left 8 nets. The router laid
+1,299 mm of wire on met1, 1,088 mm on met2, 1,143 mm on met3 and 136 mm on
+met4 (run 3's trial: 1,479, 63 mm on met4), with 434,404 vias.
+
 Not done
 --------
 
