@@ -26,13 +26,30 @@ if {$mode eq "func"} {
 } else {
   create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
 }
+
+# In shift every register runs on scan_clk through the tree of its own
+# domain, and the four trees differ by up to 2.6 ns at ss. A clock generated
+# at each domain selector, an inner pin, names its tree, so that port budgets
+# count from that domain's registers and paths between domains can be bounded
+# like the functional crossings.
+if {$mode eq "shift"} {
+  foreach {name selector} {
+    shift_rx u_rx_occ.u_test_mux.u_cell/X
+    shift_tx u_tx_occ.u_test_mux.u_cell/X
+    shift_axi u_axi_clk_mux.u_cell/X
+    shift_dux u_dux_clk_mux.u_cell/X
+  } {
+    # The shift clock of one domain's tree, at its selector
+    create_generated_clock -name $name -source [get_ports scan_clk] -combinational [get_pins $selector]
+  }
+}
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Clock of each domain's registers in this mode
 switch $mode {
   func    { array set domain_clock {rx rx_clk tx tx_clk axi axi_clk dux dux_clk} }
-  shift   { array set domain_clock {rx scan_clk tx scan_clk axi scan_clk dux scan_clk} }
+  shift   { array set domain_clock {rx shift_rx tx shift_tx axi shift_axi dux shift_dux} }
   capture { array set domain_clock {rx rx_clk tx tx_clk axi scan_clk dux scan_clk} }
 }
 
@@ -110,7 +127,20 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set chains_stitched [expr {[llength [get_fanout -from $scan_inputs -endpoints_only -flat]] > 0}]
 
-if {$mode ne "func"} {
+if {$mode eq "shift"} {
+  # Chains 0 to 3 are rx_clk's, 4 and 5 tx_clk's, 6 axi_clk's and 7 dux_clk's.
+  foreach {domain chains} {rx {0 1 2 3} tx {4 5} axi {6} dux {7}} {
+    set outside [at_mean_arrival $domain_clock($domain)]
+    set chain_inputs [get_ports [lmap chain $chains {string cat "scan_in\[" $chain "\]"}]]
+    set chain_outputs [get_ports [lmap chain $chains {string cat "scan_out\[" $chain "\]"}]]
+    set_input_delay {*}$outside -max 12.8 $chain_inputs
+    set_input_delay {*}$outside -min 0.0 $chain_inputs
+    set_output_delay {*}$outside -max 12.8 $chain_outputs
+    set_output_delay {*}$outside -min 0.0 $chain_outputs
+  }
+}
+
+if {$mode eq "capture"} {
   set outside [at_mean_arrival scan_clk]
   set_input_delay {*}$outside -max 12.8 $scan_inputs
   set_input_delay {*}$outside -min 0.0 $scan_inputs
@@ -184,4 +214,24 @@ if {$mode eq "capture"} {
   set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks scan_clk]
   set_max_delay 12.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks tx_clk]
   set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks tx_clk]
+}
+
+if {$mode eq "shift"} {
+  # With scan_en high every scan flop loads SCD, and each chain stays inside
+  # one domain (both held by tests/scan/run.sh), so a path from one domain's
+  # registers to another's ends on a D pin that loads nothing in this mode.
+  # It keeps the 12.0 ns bound of the functional crossings and no hold check.
+  # This holds for tx_clk and axi_clk too, whose trees are balanced in func
+  # by delay cells on the axi_clk selector's functional input alone.
+  foreach {from to} {
+    shift_rx shift_tx  shift_tx shift_rx
+    shift_rx shift_dux  shift_dux shift_rx
+    shift_rx shift_axi  shift_axi shift_rx
+    shift_tx shift_axi  shift_axi shift_tx
+  } {
+    # Bound of a path between domains in shift, which loads nothing
+    set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    # No hold check on it, because no register captures it in shift
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
 }

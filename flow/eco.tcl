@@ -6,7 +6,9 @@ set block [ord::get_db_block]
 read_extracted_timing $build_dir/5_2_route
 
 # REPAIR
-# Only new and resized cells may move. The others are locked around the
+# Slew and capacitance first: the diodes and detours of the route put 1,343
+# pins over the slew limit at ss on placement run 5. Only new and resized
+# cells may move. The others are locked around the
 # legalization. The margins cover the estimate on the changed nets.
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [sta::worst_slack -min -corner fast]
@@ -16,6 +18,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
+  # Without the router's incremental mode, repair crashed (signal 11) on its
+  # first buffering move.
+  global_route -start_incremental
+  repair_design
   repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
 
   set changed {}
@@ -33,6 +39,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
   }
   global_connect
+  global_route -end_incremental
 
   # ROUTE AGAIN
   # Routing only the changed nets stopped on a register's reset pin with no
@@ -45,6 +52,17 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+  # The trunk rule is lifted while the guides are built, as in the route
+  # stage. Held, it made the router give up the rule on axi_clock and left
+  # nine overflows at the west ends of the macro rows.
+  set trunks {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend trunks [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
   set_global_routing_layer_adjustment met1 0.40
   set_global_routing_layer_adjustment met2 0.30
   set_global_routing_layer_adjustment met3 0.1
@@ -54,6 +72,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report
   if {[file exists $report]} {
     error "eco: the global route overflows, see $report"
+  }
+  foreach trunk $trunks {
+    lassign $trunk net rule
+    $net setNonDefaultRule $rule
   }
   detailed_route -output_drc $build_dir/5_3_route_drc.rpt -verbose 1
 

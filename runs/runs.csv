@@ -10,3 +10,6 @@ place_5,detailed placement,0.281,0.000,0.064,0,not run,528471,41858,MATCH_ENTRIE
 cts_2,clock tree and timing repair,0.046,0.000,0.120,not run,not run,567342,44094,place_5; skew at ss rx 0.53 tx 0.44 axi 0.61 dux 0.49 ns; insertion at ss up to 5.74 rx 4.61 tx 4.75 axi 3.16 dux ns; placement parasitics
 drt_1,detailed route (stopped after iteration 2),not run,not run,not run,0,23207,745245,61424,router stopped after iteration 2 of 64; met1 shorts and spacing most of the markers; 109 antenna nets left; sign-off counts 21465 markers; GDS and views built from it
 grt_3,global route and repair,0.004,0.000,0.088,0,not run,not measured,not measured,cts_2 on place_5; 5 antenna nets left after repair; skew at ss rx 0.51 tx 0.68 axi 0.62 dux 0.46 ns on global-route parasitics
+cts_3,clock tree trial (sink clusters of 30 within 100 um),not run,not run,not run,not run,not run,not measured,not measured,copy of place_5; 279 rx_clk clusters for 647; insertion at ss up to 5.75 rx 4.90 tx 4.75 axi 3.56 dux ns; skew rx 0.52 tx 0.59 axi 0.61 dux 0.63 ns; not adopted
+grt_4,global route and repair,-0.016,-0.016,0.020,0,not run,592806,53263,cts_2 on place_5; adjustments 0.40 0.30 0.1 0.1; full reroute after repair; 9046 diodes and 569 jumpers; 8 antenna nets left; global-route parasitics
+drt_2,detailed route,-0.207,-0.499,-0.019,0,0,593479,53532,grt_4; 0 violations after 7 iterations (21 min on 8 threads); 8 antenna nets left after one round of diodes; OpenRCX extraction with the kit's Calibre-fitted rules; cells include 9315 diodes

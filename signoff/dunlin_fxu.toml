@@ -156,6 +156,17 @@ from = ["rx_rst_n", "tx_rst_n", "axi_rst_n", "dux_rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode each reset synchronizer passes the raw reset straight to its domain so that the tester controls it, and the tester holds the resets still during shift and capture"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the slave answers every access OKAY, an unmapped address included"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "registers are 4-byte aligned, so address bits 1:0 are ignored, and no register is protected, so the protection types are ignored"
+
 # POWER
 [power]
 workload = "test=workload"
