@@ -8,11 +8,19 @@ without it and gets ``func``. The file sources nothing but the sign-off
 tool's own sdc.tcl (by its absolute path), so it still works when the flow
 copies it into its results folder.
 
-The SDC names ports, clocks and the two SRAM library cells, never an inner
-pin, so it reads the same on the synthesized netlist and on the layout. No
-generated clock is needed, because case analysis on ``test_mode`` and
+The SDC names ports, clocks and the two SRAM library cells, and in shift the
+output pins of the four domain selectors. Case analysis on ``test_mode`` and
 ``scan_en`` leaves exactly one clock live at each clock mux in every mode,
 and that clock passes the mux and the clock gates as itself.
+
+In shift the four domains all run on scan_clk, each through its own tree,
+and the trees differ by up to 2.6 ns at ss. A clock generated at each
+selector output (``shift_rx``, ``shift_tx``, ``shift_axi``, ``shift_dux``, a
+combinational copy of scan_clk) names each tree, so that the port budgets of
+a domain count from its own registers and the paths between domains can be
+bounded. Counted from all scan_clk registers, the ext_* outputs missed hold
+by 2.1 ns at ss on the routed run 5, because the rx_clk tree, with most of
+the registers, arrives 2.6 ns after the dux_clk tree.
 
 Clocks and modes
 ----------------
@@ -21,7 +29,8 @@ Clocks and modes
 Mode    ``test_mode`` ``scan_en`` rx, tx, axi and dux domains run on
 ======= ============= =========== =========================================
 func    0             0           rx_clk, tx_clk, axi_clk, dux_clk
-shift   1             1           scan_clk
+shift   1             1           scan_clk (``shift_rx``, ``shift_tx``,
+                                  ``shift_axi``, ``shift_dux``)
 capture 1             0           rx_clk, tx_clk, scan_clk, scan_clk
 ======= ============= =========== =========================================
 
@@ -75,13 +84,13 @@ included, and every output carries 20 fF. Minimum delays are 0 everywhere.
 =================== ========================================= ============== ============== ==============
 Interface           Ports                                     func           shift          capture
 =================== ========================================= ============== ============== ==============
-Upstream PCS        ``rx_data``, ``rx_ctrl`` (in)             rx_clk 5.1     scan_clk 12.8  rx_clk 5.1
-Downstream PCS      ``tx_data``, ``tx_ctrl`` (out)            tx_clk 5.8     scan_clk 12.8  tx_clk 5.8
-Extract stream      ``ext_ready`` (in), ``ext_valid``,        dux_clk 7.3    scan_clk 12.8  scan_clk 12.8
+Upstream PCS        ``rx_data``, ``rx_ctrl`` (in)             rx_clk 5.1     shift_rx 12.8  rx_clk 5.1
+Downstream PCS      ``tx_data``, ``tx_ctrl`` (out)            tx_clk 5.8     shift_tx 12.8  tx_clk 5.8
+Extract stream      ``ext_ready`` (in), ``ext_valid``,        dux_clk 7.3    shift_dux 12.8 scan_clk 12.8
                     ``ext_data``, ``ext_start``, ``ext_end``,
                     ``ext_error`` (out)
-AXI4-Lite           ``axi_*`` apart from clock and reset      axi_clk 12.8   scan_clk 12.8  scan_clk 12.8
-Scan                ``scan_in`` (in), ``scan_out`` (out)      bound 12.0     scan_clk 12.8  scan_clk 12.8
+AXI4-Lite           ``axi_*`` apart from clock and reset      axi_clk 12.8   shift_axi 12.8 scan_clk 12.8
+Scan                ``scan_in`` (in), ``scan_out`` (out)      bound 12.0     by chain 12.8  scan_clk 12.8
 Resets              ``rx_rst_n``, ``tx_rst_n``, ``dux_rst_n`` bound 12.0     bound 12.0     bound 12.0
 Resets              ``axi_rst_n``                             bound 24.8     bound 24.8     bound 24.8
 =================== ========================================= ============== ============== ==============
@@ -91,7 +100,8 @@ which leaves 37.2 ns of the 50 ns period inside the block.
 
 The scan chains are assigned by domain: ``scan_in[3:0]`` rx_clk,
 ``scan_in[5:4]`` tx_clk, ``scan_in[6]`` axi_clk and ``scan_in[7]`` dux_clk, with
-``scan_out`` alike. The SDC does not depend on this order.
+``scan_out`` alike. In shift each chain's ports count from its own domain's
+clock, so the SDC depends on this order there.
 
 Crossing bounds
 ---------------
@@ -138,6 +148,9 @@ rx_clk, tx_clk to ``scan_out``               capture        24.8   tails of the 
                                                                    catch flop of the FIFO reset handshake in the other FIFO
                                                                    domain, and the reset catch in axi_clk
 ``axi_rst_n``                                all            24.8   reaches only the axi_clk domain
+``shift_rx`` to and from ``shift_tx``,       shift          12.0   paths between domains in shift end on D pins, which load
+``shift_dux`` and ``shift_axi``, ``shift_tx``                      nothing while ``scan_en`` is high, and no chain leaves its
+to and from ``shift_axi``                                          domain (both held by tests/scan/run.sh)
 ============================================ ============== ====== ============================================================
 
 The chain ends and the raw resets start or end at a port, and their bound

@@ -46,7 +46,8 @@ step workload_fails tests/workload/run_bad.sh
 # SIGN-OFF COMMAND
 # OPEN (exit 0) when every failed item is on the pending list.
 echo "=== signoff"
-signoff run signoff/dunlin_fxu.toml -j "${SIGNOFF_CORES:-8}" --out "$out/dunlin_fxu" > "$logs/signoff.log" 2>&1
+# shellcheck disable=SC2086
+signoff run signoff/dunlin_fxu.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_ARGS:-} --out "$out/dunlin_fxu" > "$logs/signoff.log" 2>&1
 status=$?
 verdict=$(tail -n 1 "$logs/signoff.log")
 echo "$verdict"
