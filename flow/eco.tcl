@@ -8,20 +8,19 @@ read_extracted_timing $build_dir/5_2_route
 # FIXED OBJECTS
 # A full reroute after repair moved a forward SRAM read path from +0.23 to
 # -0.80 ns at ss on placement run 5, so only the nets of changed cells are
-# routed again. When a register or the driver of a large net changes, the
-# whole net must be routed again, and on a reset net that left a register's
-# reset pin with no access point (DRT-1231). Registers, and every net of more
-# than 30 pins with its driver, are therefore kept as they are.
+# routed again. When a register or a large net changes, the whole net must be
+# routed again, and on a reset net that left a register's reset pin with no
+# access point (DRT-1231). Registers therefore keep their size, by barring
+# every flip-flop cell from repair, and nets of more than 30 pins are not
+# buffered. Registers cannot be kept whole with dont_touch, because repair
+# then stops when it buffers ahead of one (RSZ-3006).
+set_dont_use {sky130_fd_sc_hd__*df*}
 set fixed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] <= 30} continue
   set_dont_touch [get_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set_dont_touch [get_cells [[$iterm getInst] getName]] }
-  }
   incr fixed_nets
 }
-set_dont_touch [all_registers]
 puts "eco: $fixed_nets nets of more than 30 pins kept"
 
 # REPAIR

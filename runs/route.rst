@@ -231,6 +231,57 @@ second detailed route (0 violations) left 8 nets. The router laid
 1,299 mm of wire on met1, 1,088 mm on met2, 1,143 mm on met3 and 136 mm on
 met4 (run 3's trial: 1,479, 63 mm on met4), with 434,404 vias.
 
+ECO on extracted parasitics (eco_1 to eco_4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/extract.tcl extracts the routed database with OpenRCX and the kit's
+Calibre-fitted rules (max RC for ss, min RC for ff) and reports timing.
+On drt_2 it read::
+
+    setup_wns_slow_ns      -0.207
+    setup_tns_slow_ns      -0.499
+    hold_wns_fast_ns       -0.019
+
+The setup misses are the match compare of the receive pipeline
+(``u_parser.in_data`` to ``u_match_table.hit_low_q``, 18 levels of logic). A
+sign-off run of the timing group on drt_2 also found 1,343 pins over the
+1.5 ns slew limit at ss (up to 3.39 ns) and 88 over their capacitance limit,
+among them ``dout1[3]`` of the first extract macro (64 fF against 27.56 fF).
+The antenna diodes, 9,315 of them, add capacitance that the repair before
+routing had not seen.
+
+The ECO stage (flow/eco.tcl) took four tries:
+
+=====  ===================================  ==========================================
+Try    Routing of the changes               Result
+=====  ===================================  ==========================================
+eco_1  extraction in the ECO session,       detailed route stopped: ``DRT-1010
+       changed nets routed again            Unsupported non-orthogonal wire``
+eco_2  extraction in a session of its own   ``DRT-1231 Pin u_rx_path.u_parser.
+                                            record_2[26]/RESET_B does not have access
+                                            point``, far from any changed cell
+eco_3  every signal net routed again from   routed clean, two antenna nets, but setup
+       a fresh global route                 -0.801 ns at ss
+eco_4  changed nets only, registers and     below
+       nets over 30 pins kept
+=====  ===================================  ==========================================
+
+- eco_1: extraction reorders the wires of the database with joints that the
+  detailed router rejects, so the stage extracts in a session that writes
+  nothing.
+- eco_2: repair had resized one input register (``in_data[23]``, sdfrtp_1 to
+  sdfrtp_2), which sits on the rx_clk reset net. The whole reset net was then
+  routed again among fixed neighbours, and one of its pins had no access
+  point left. Destroying the nets within 10 um of every changed cell did not
+  help, since that pin was 500 um away.
+- eco_3: the fresh route moved wires everywhere. A forward SRAM read path
+  went from +0.23 to -0.80 ns, through a clkbuf_1 that repair had put on a
+  long wire (2.13 ns). The trunk rule had to be lifted during that global
+  route, as in the route stage, or nine gcells overflowed.
+- eco_4 keeps every register and every net of more than 30 pins (the reset,
+  scan enable and clock trees among them) as they are, so only local nets
+  are routed again and the other wires keep their timing.
+
 Not done
 --------
 
