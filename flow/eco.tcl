@@ -8,20 +8,32 @@ read_extracted_timing $build_dir/5_2_route
 # FIXED OBJECTS
 # A full reroute after repair moved a forward SRAM read path from +0.23 to
 # -0.80 ns at ss on placement run 5, so only the nets of changed cells are
-# routed again. When a register or a large net changes, the whole net must be
-# routed again, and on a reset net that left a register's reset pin with no
-# access point (DRT-1231). Registers therefore keep their size, by barring
-# every flip-flop cell from repair, and nets of more than 30 pins are not
-# buffered. Registers cannot be kept whole with dont_touch, because repair
-# then stops when it buffers ahead of one (RSZ-3006).
+# routed again. When a reset net changes, though, the whole net must be
+# routed again among fixed neighbours, and twice that left a register's
+# reset pin with no access point (DRT-1231). Registers therefore keep their
+# size, by barring every flip-flop cell from repair, and the reset and scan
+# enable trees and every net of more than 30 pins keep their wires: repair
+# may not buffer them, and a driver that it resizes gets its old cell back.
+# dont_touch on a cell stopped repair whenever it buffered ahead of one
+# (RSZ-3006).
 set_dont_use {sky130_fd_sc_hd__*df*}
-set fixed_nets 0
+set kept_drivers {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] <= 30} continue
+  if {[$net isSpecial]} continue
+  set tree 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B SCE}} {
+      set tree 1
+      break
+    }
+  }
+  if {!$tree && [llength [$net getITerms]] <= 30} continue
   set_dont_touch [get_nets [$net getName]]
-  incr fixed_nets
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend kept_drivers [$iterm getInst] }
+  }
 }
-puts "eco: $fixed_nets nets of more than 30 pins kept"
+puts "eco: [llength $kept_drivers] drivers of reset, scan enable and large nets kept"
 
 # REPAIR
 # Slew and capacitance first: the diodes and detours of the route put 1,343
@@ -37,6 +49,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+
+set restored 0
+foreach inst $kept_drivers {
+  set master [dict get $before [$inst getName]]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "eco: $restored drivers of kept nets restored to their cells"
 
 set changed {}
 foreach inst [$block getInsts] {
