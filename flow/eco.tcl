@@ -13,11 +13,12 @@ read_extracted_timing $build_dir/5_2_route
 # reset pin with no access point (DRT-1231). Registers therefore keep their
 # size, by barring every flip-flop cell from repair, and the reset and scan
 # enable trees and every net of more than 30 pins keep their wires: repair
-# may not buffer them, and a driver that it resizes gets its old cell back.
+# may not buffer them, and a cell on them that it resizes gets its old cell
+# back.
 # dont_touch on a cell stopped repair whenever it buffered ahead of one
 # (RSZ-3006).
 set_dont_use {sky130_fd_sc_hd__*df*}
-set kept_drivers {}
+set kept_cells [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set tree 0
@@ -30,10 +31,10 @@ foreach net [$block getNets] {
   if {!$tree && [llength [$net getITerms]] <= 30} continue
   set_dont_touch [get_nets [$net getName]]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend kept_drivers [$iterm getInst] }
+    dict set kept_cells [[$iterm getInst] getName] [$iterm getInst]
   }
 }
-puts "eco: [llength $kept_drivers] drivers of reset, scan enable and large nets kept"
+puts "eco: [dict size $kept_cells] cells on reset, scan enable and large nets kept"
 
 # REPAIR
 # Slew and capacitance first: the diodes and detours of the route put 1,343
@@ -51,14 +52,14 @@ repair_design
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
 
 set restored 0
-foreach inst $kept_drivers {
-  set master [dict get $before [$inst getName]]
+dict for {name inst} $kept_cells {
+  set master [dict get $before $name]
   if {[[$inst getMaster] getName] ne $master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
     incr restored
   }
 }
-puts "eco: $restored drivers of kept nets restored to their cells"
+puts "eco: $restored cells on kept nets restored to their cells"
 
 set changed {}
 foreach inst [$block getInsts] {
