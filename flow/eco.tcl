@@ -103,6 +103,7 @@ if {[file exists $report]} {
 if {[catch {detailed_route -output_drc $build_dir/5_3_route_drc.rpt -verbose 1} message]} {
   puts "eco: detailed route of the changed nets stopped ($message), the routed database is kept unrepaired"
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
 }
 

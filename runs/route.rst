@@ -231,7 +231,7 @@ second detailed route (0 violations) left 8 nets. The router laid
 1,299 mm of wire on met1, 1,088 mm on met2, 1,143 mm on met3 and 136 mm on
 met4 (run 3's trial: 1,479, 63 mm on met4), with 434,404 vias.
 
-ECO on extracted parasitics (eco_1 to eco_4)
+ECO on extracted parasitics (eco_1 to eco_5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 flow/extract.tcl extracts the routed database with OpenRCX and the kit's
@@ -250,7 +250,7 @@ among them ``dout1[3]`` of the first extract macro (64 fF against 27.56 fF).
 The antenna diodes, 9,315 of them, add capacitance that the repair before
 routing had not seen.
 
-The ECO stage (flow/eco.tcl) took four tries:
+The ECO stage (flow/eco.tcl) took six tries:
 
 =====  ===================================  ==========================================
 Try    Routing of the changes               Result
@@ -262,25 +262,35 @@ eco_2  extraction in a session of its own   ``DRT-1231 Pin u_rx_path.u_parser.
                                             point``, far from any changed cell
 eco_3  every signal net routed again from   routed clean, two antenna nets, but setup
        a fresh global route                 -0.801 ns at ss
-eco_4  changed nets only, registers and     below
-       nets over 30 pins kept
+eco_4  changed nets only, registers and     repair stopped: ``RSZ-3006 Failed to
+       nets over 30 pins dont_touch         insert buffer before loads``
+eco_5  flip-flops barred from repair,       82 cells changed, 205 nets routed again,
+       reset, scan enable and large nets    and the same ``DRT-1231`` on the same pin
+       kept, their resized cells restored
 =====  ===================================  ==========================================
 
 - eco_1: extraction reorders the wires of the database with joints that the
   detailed router rejects, so the stage extracts in a session that writes
   nothing.
 - eco_2: repair had resized one input register (``in_data[23]``, sdfrtp_1 to
-  sdfrtp_2), which sits on the rx_clk reset net. The whole reset net was then
-  routed again among fixed neighbours, and one of its pins had no access
-  point left. Destroying the nets within 10 um of every changed cell did not
-  help, since that pin was 500 um away.
+  sdfrtp_2) on the rx_clk reset net, so we first took the reset net for the
+  cause. Destroying the nets within 10 um of every changed cell did not help,
+  since the pin was 500 um away.
 - eco_3: the fresh route moved wires everywhere. A forward SRAM read path
   went from +0.23 to -0.80 ns, through a clkbuf_1 that repair had put on a
   long wire (2.13 ns). The trunk rule had to be lifted during that global
   route, as in the route stage, or nine gcells overflowed.
-- eco_4 keeps every register and every net of more than 30 pins (the reset,
-  scan enable and clock trees among them) as they are, so only local nets
-  are routed again and the other wires keep their timing.
+- eco_4: with dont_touch on a register, repair stops as soon as it wants a
+  buffer ahead of it.
+- eco_5 kept every reset, scan enable and large net whole, and still failed
+  on the same reset pin. The pin's access fails in an incremental route
+  whatever is routed again, so the cause is not the reset net.
+
+The stage now keeps the routed database unrepaired when that route stops,
+so the flow reaches GDS and sign-off, and the misses of drt_2 stand. The
+next try is to destroy every signal wire and route again on the guides of
+the route stage, which keeps the wires near their old paths, at the cost of
+a full detailed route (about 40 minutes with the antenna rounds).
 
 Not done
 --------
