@@ -250,9 +250,9 @@ On the routed trial of placement run 3 the copy read
 Not covered
 -----------
 
-- No check has run on a netlist with a clock tree or routing yet, because the
-  flow had reached detailed placement. The capture check's register probes
-  and the race protection matter most there.
+- On the final routed netlist of the first pass (runs/first_pass.rst) the
+  scan, capture and reset checks pass. The tables above are from the
+  detail-placed netlist and were not redrawn for the final one.
 - All simulations have zero cell delay. Pulse widths and spacing are those of
   the testbench clocks, and timing in shift and capture is left to sign-off.
 - The shift check loads and unloads the chains but does not check what the

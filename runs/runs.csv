@@ -13,3 +13,8 @@ grt_3,global route and repair,0.004,0.000,0.088,0,not run,not measured,not measu
 cts_3,clock tree trial (sink clusters of 30 within 100 um),not run,not run,not run,not run,not run,not measured,not measured,copy of place_5; 279 rx_clk clusters for 647; insertion at ss up to 5.75 rx 4.90 tx 4.75 axi 3.56 dux ns; skew rx 0.52 tx 0.59 axi 0.61 dux 0.63 ns; not adopted
 grt_4,global route and repair,-0.016,-0.016,0.020,0,not run,592806,53263,cts_2 on place_5; adjustments 0.40 0.30 0.1 0.1; full reroute after repair; 9046 diodes and 569 jumpers; 8 antenna nets left; global-route parasitics
 drt_2,detailed route,-0.207,-0.499,-0.019,0,0,593479,53532,grt_4; 0 violations after 7 iterations (21 min on 8 threads); 8 antenna nets left after one round of diodes; OpenRCX extraction with the kit's Calibre-fitted rules; cells include 9315 diodes
+eco_1,ECO (extraction in the same session),not run,not run,not run,0,not run,not measured,not measured,drt_2; detailed route stopped with DRT-1010 on non-orthogonal wires left by extraction
+eco_2,ECO (changed nets routed again),not run,not run,not run,0,not run,not measured,not measured,drt_2; DRT-1231 on u_parser.record_2[26]/RESET_B; retry with neighbour nets destroyed failed too
+eco_3,ECO (full reroute from a fresh global route),-0.801,-0.890,0.038,0,0,not measured,not measured,drt_2; repair_design and repair_timing on extracted parasitics then every net routed again; an SRAM read path lost 1 ns; 2 antenna nets; not kept
+eco_4,ECO (registers and nets over 30 pins dont_touch),not run,not run,not run,0,not run,not measured,not measured,drt_2; repair_design stopped with RSZ-3006 when it buffered ahead of a dont_touch register
+eco_5,ECO (changed nets only; registers and large nets kept),-0.208,-0.502,-0.019,0,0,593479,53532,drt_2; DRT-1231 on the same pin; the stage keeps drt_2 unrepaired; these are sign-off's figures on the final database
