@@ -323,6 +323,11 @@ from the design:
   cycle early. The rx side is flushed in the same cycle, so both sides still
   start from empty.
 
+In the first full sign-off run (runs/first_pass.rst) the same checks gave the
+same figures on the frozen RTL, and the bench also passed on the synthesized
+and the final routed netlists, from three random starts and from all ones
+(``gatesim``, 24 of 24).
+
 The mutant score sits exactly on the 26 of 30 bar. Because the draw follows the
 RTL's text, an RTL change can move it below the bar without any change to
 the testbench.

@@ -9,88 +9,111 @@ programs it over AXI4-Lite. The block (`dunlin_fxu`, flat, eight SRAM macros)
 is implemented in sky130hd at 78.125 MHz in three modes (`func`, `shift`,
 `capture`).
 
-![Placed dunlin_fxu](runs/dunlin_fxu_placed.png)
+![Routed dunlin_fxu](runs/dunlin_fxu_routed.png)
 
-The design is **not signed off**: it is placed with clock trees, its routing
-is not clean, and no full `signoff` run has been made (see Status). The test command is `make ci`.
+The design is **not signed off**. It is routed to GDS with no detailed-routing
+violation, and the first full `signoff` run ends SIGNOFF OPEN: 26 checks pass,
+and antenna, slack, clocks and electrical are open, with every miss listed in
+signoff/pending (see Status). The test command is `make ci`.
 
 ## Targets and results
 
-Figures come from the commit named in each row. The SRAMs have a typical
-Liberty view only, so every timing figure through a macro is an estimate.
+Figures come from the run or commit named in each row. The SRAMs have a
+typical Liberty view only, so every timing figure through a macro is an
+estimate.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| first word in to first word out at the minimum hop delay | at most 17 tx_clk cycles | 16 | bench `workload` in `make function` (signoff), abfc8b8 |
-| latency with rx_clk at +100 / -100 ppm | (figure for hand-off) | 15 to 17 / 15 to 16 cycles at H = 16, 13 columns deleted / 10 idle words inserted | bench `ppm_plus`, `ppm_minus`, abfc8b8 |
-| forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | bench `workload`, abfc8b8 |
-| extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | bench `workload`, abfc8b8 |
-| extract drops at 75% local load | 0 | 0 | bench `workload`, abfc8b8 |
-| coverage | 90% of lines and branches | 99.4% and 97.3% | `make function`, 755bd49 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make function`, 755bd49 |
-| gate-level bench on the synthesized netlist | every run, random starts | 12 of 12 runs pass (the final netlist does not exist yet) | signoff `gatesim`, abfc8b8 |
-| setup at ss, placed, `func` / `capture` | within 5% of 12.8 ns (-0.64 ns) | +0.281 / +0.281 ns (placement parasitics, ideal clocks) | runs/placement.rst run 5, abfc8b8 |
-| hold at ff, placed | 0 | +0.064 ns (ideal clocks) | run 5, abfc8b8 |
-| starting utilization | 46% | 46.00% at the floorplan | run 5, abfc8b8 |
-| cells | about 36,000 (estimate) | 37,805 synthesized, 41,858 placed at `MATCH_ENTRIES` = 16 | run 5, abfc8b8 |
-| skew within each domain | 0.6 ns | after the tree, placement parasitics, ss: rx 0.53, tx 0.44, axi 0.61, dux 0.49 ns (not yet on a routed database) | runs/runs.csv cts_2, on placement run 5 |
-| insertion delay | 3.5 ns | missed: up to 5.74 (rx), 4.61 (tx), 4.75 (axi), 3.16 (dux) ns at ss after the tree, placement parasitics | runs/runs.csv cts_2 |
-| static IR drop | 3% per rail | not run | |
-| capture mode closed at 78.125 MHz | closed | placed only: +0.281 ns | run 5 |
-| scan shift through every chain | eight chains, one domain each | 28 passed: 4 x 1,923 rx_clk, 620 + 621 tx_clk, 265 axi_clk, 730 dux_clk | tests/scan on the placed netlist, dd0b197 |
-| capture pulses | two functional pulses from each controller | 24 passed on the RTL and the placed netlist | tests/capture, dd0b197 |
-| control outputs known after reset | no X | 13 passed | tests/xcheck on the placed netlist, dd0b197 |
-| routing on met1 to met4 | clean | trial on placement run 3: global route fits; detailed route stopped at 23,207 violations, mostly met1 shorts; 109 antenna nets | runs/route.rst, drt_1 |
-| placement, grid and macros checks on that trial | pass | pass (signoff `--only placement,macros,grid,routing,antenna`); routing and antenna fail | runs/route.rst |
-| sign-off | SIGNOFF PASS | not run in full | |
+| first word in to first word out at the minimum hop delay | at most 17 tx_clk cycles | 16 | tests/workload on the RTL, first pass |
+| latency with rx_clk at +100 / -100 ppm | (figure for hand-off) | 15 to 17 / 15 to 16 cycles at H = 16, 13 columns deleted / 10 idle words inserted | tests/workload, first pass |
+| forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | tests/workload, first pass |
+| extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | tests/workload, first pass |
+| extract drops at 75% local load | 0 | 0 | tests/workload, first pass |
+| coverage | 90% of lines and branches | pass | signoff `coverage`, first pass |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff `mutants`, first pass |
+| gate-level bench | synthesized and final netlist | 24 of 24 | signoff `gatesim`, first pass |
+| setup at ss, `func` / `capture`, extracted | 0 | -0.208 / -0.208 ns, 6 endpoints (match compare) | signoff `slack`, first pass (drt_2) |
+| hold at ff / tt, every mode | 0 | -0.019 / -0.015 ns, 2 to 4 endpoints | signoff `slack`, first pass |
+| capture mode closed at 78.125 MHz | closed | setup -0.208 ns at ss (same paths as `func`) | signoff `slack`, first pass |
+| slew and capacitance | Liberty and 1.5 ns | 1,343 pins over the slew limit and 88 over capacitance at ss | signoff `electrical`, first pass |
+| skew within each domain | 0.6 ns | ss: rx 0.85, tx 0.88, axi 0.68, dux 0.66 ns; tt and ff within 0.52 | tests/clock on the final database, first pass |
+| insertion delay | 3.5 ns | ss: rx 6.06, tx 4.91, axi 4.86, dux 3.24 ns; tt at most 3.40 | tests/clock, first pass |
+| starting utilization | 46% | 46.00% at the floorplan | tests/check_floorplan.tcl, first pass |
+| die outline | final at RTL freeze | 4,254.54 x 1,213.12 um | doc/specification.rst |
+| cells | about 36,000 (estimate) | 37,797 synthesized; 44,217 placed and routed, plus 9,315 antenna diodes | run 5, drt_2 |
+| routing on met1 to met4 | clean | 0 violations, no open or short | signoff `routing`, first pass |
+| antenna | clean | 8 nets over the rule | signoff `antenna`, first pass |
+| DRC | clean | no marker in 236 rules (density not checked) | signoff `drc`, first pass |
+| LVS | clean | pass | signoff `lvs`, first pass |
+| static IR drop | 3% per rail | 0.07% on VDD and on VSS (estimate: SRAMs at 5 mW each, supplies at every met4 pin shape) | signoff `ir`, first pass |
+| scan shift through every chain | eight chains, one domain each | pass on the final netlist | tests/scan, first pass |
+| capture pulses | two functional pulses from each controller | pass on the RTL and the final netlist | tests/capture, first pass |
+| control outputs known after reset | no X | pass on the final netlist | tests/xcheck, first pass |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; antenna, slack, clocks, electrical open | `make signoff` in a clean checkout, first pass |
+
+"First pass" is the run recorded in runs/first_pass.rst. Its sign-off and own
+checks ran at commit 33966f5 on the layout that the same clean checkout had
+built.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 755bd49. After freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message. The
+final die outline is 4,254.54 um by 1,213.12 um (core 4,234.3 um by
+1,191.36 um), which gives the 46% starting utilization with the frozen RTL's
+synthesized area (doc/specification.rst, RTL freeze and final outline).
 
 ## Status
 
 The specification, interface, design review, reference model, RTL,
-testbench, constraints for the three modes and the flow through detailed
-placement are in place. CI runs the bench, coverage and mutants through
-`signoff`, the flow through placement, `signoff --early` on the placed
-database, placed timing by mode and the floorplan check.
+testbench, constraints for the three modes and the whole flow to GDS and the
+hand-off views are in place. `make signoff` rebuilds everything from a clean
+checkout, runs the own checks and the whole `signoff` command; its first run
+is recorded in runs/first_pass.rst. CI runs the bench, coverage and mutants
+through `signoff`, the workload figures, the flow through placement,
+`signoff --early` on the placed database, placed timing by mode and the
+floorplan check.
 
 Closed:
 
-- the trial netlist of the full-size block placed on the designed floorplan,
-  with placed setup at ss within 5% of the period in `func` and `capture`;
+- the full-size block placed, clock trees built, routed with no detailed
+  routing violation, filled and streamed to GDS, with LEF, Liberty per
+  corner, netlist, SPEF per corner and SDC per mode (`make views`);
+- sign-off in every mode and corner with a recorded verdict, and the misses
+  on the pending list (signoff/pending);
+- the own checks on the final netlist and database: scan shift, capture
+  pulses, reset unknowns, clock trees, utilization, workload figures;
+- RTL freeze and the final outline;
 - the bench with its twelve runs, coverage and mutants;
 - `MATCH_ENTRIES` set to 16 from the cell count (doc/specification.rst,
-  Sizing);
-- the six cases of the second review of the plan (doc/design_review.rst,
-  rows 13 to 18).
+  Sizing).
 
-Open:
+Open (signoff/pending):
 
-- the clock trees meet the skew target in three domains of four but miss the
-  3.5 ns insertion delay by up to 2.2 ns (runs/cts.rst);
-- routing: global route fits, but detailed routing of a trial on an earlier
-  placement stopped at 23,207 violations with met1 overloaded
-  (runs/route.rst); the GDS and hand-off views built from that trial are not
-  clean;
-- the full `signoff` run in every mode and corner, and `make signoff` from a
-  clean checkout;
-- setup after the tree and repair is +0.004 ns at ss on global-route
-  parasitics of placement run 5 (runs/runs.csv grt_3), with five antenna nets
-  left; it has not been judged on extracted parasitics;
-- the scan shift, capture and reset-X checks have run only on placed
-  netlists, not yet on a routed one (doc/test_checks.rst);
-- RTL freeze and the final die outline.
+- setup at ss (-0.208 ns in the receive match compare) and hold at ff
+  (-0.019 ns), slew and capacitance after the antenna diodes, clock pin slew
+  at tt, and 8 antenna nets. The ECO stage repairs them on extracted
+  parasitics, but its detailed route of the changed nets stops on one reset
+  pin (DRT-1231), so the routed database stands unrepaired
+  (runs/route.rst);
+- the clock insertion delay at ss (6.06 ns against 3.5) after three
+  different trees, and the skew at ss (0.66 to 0.88 ns against 0.6);
+- the IR drop is judged with the supplies at every met4 pin shape, since the
+  chip's bump plan is not known here.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | function, stream format, FIFOs, latency, clocks, resets, unit boundaries |
+| doc/specification.rst | function, stream format, FIFOs, latency, floorplan, clocks, resets, unit boundaries, freeze |
 | doc/interface.rst | ports, registers, concurrent requests |
 | doc/design_review.rst | review findings on the plan, their fixes and covering tests |
 | doc/constraints.rst | clocks per mode, port budgets, crossing bounds and exceptions |
 | doc/verification.rst | test plan, bench runs and results |
-| doc/test_checks.rst | scan shift, capture pulse and reset-X checks on netlists |
+| doc/test_checks.rst | own checks: scan shift, capture pulses, reset-X, clock trees, workload figures |
 | doc/macro_pins.rst | SRAM macro pin table (generated by flow/macro_pins.tcl) |
-| runs/ | run table (runs/runs.csv) and run records |
+| runs/ | run table (runs/runs.csv), run records, sign-off record (runs/first_pass.rst) |
+| runs/signoff.csv | figures of the first full run, written by `signoff run --record` |
 
 ## Tools
 
@@ -104,8 +127,11 @@ packages it uses and checks that these tools are present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the workload figures and their bad-input check, the flow through placement, `signoff --early` on the placed database, placed timing by mode, and the floorplan check with its seeded failure |
 | `make bench` | the twelve bench runs on the RTL (tb/run.sh) |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global and detailed placement |
+| `make route` | clock trees, timing repair, global and detailed routing |
+| `make views` | the ECO stage on extracted parasitics, fill, final database, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
-| `make signoff` | rebuilds every result and runs the whole `signoff` command and the own netlist checks |
+| `make image` | the placed and routed layout pictures in runs/ |
+| `make signoff` | rebuilds every result, runs the own checks on the final database and netlist, then the whole `signoff` command, and reports each (tests/signoff.sh) |
