@@ -127,7 +127,8 @@ that replaces rtl/fxu_occ.sv.
 
 On the RTL and on the detail-placed netlist all 24 items pass. The first pulse
 comes 39.9 to 48.9 ns after ``scan_en`` falls (the synchronizer and edge detect),
-and none follows the second. runs/capture_pulses.txt keeps the full output.
+and none follows the second. runs/capture_pulses.txt keeps the full output
+of the first full pass, on the RTL and the final routed netlist.
 
 ========= ====== ============ ======= ======= ======= =====
 Capture   Domain scan_en fall Pulse 1 Pulse 2 Spacing Later
