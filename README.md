@@ -29,7 +29,7 @@ estimate.
 | forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | tests/workload, first pass |
 | extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | tests/workload, first pass |
 | extract drops at 75% local load | 0 | 0 | tests/workload, first pass |
-| coverage | 90% of lines and branches | pass | signoff `coverage`, first pass |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.3% of branches | signoff `coverage`, first pass |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff `mutants`, first pass |
 | gate-level bench | synthesized and final netlist | 24 of 24 | signoff `gatesim`, first pass |
 | setup at ss, `func` / `capture`, extracted | 0 | -0.208 / -0.208 ns, 6 endpoints (match compare) | signoff `slack`, first pass (drt_2) |
@@ -37,6 +37,7 @@ estimate.
 | capture mode closed at 78.125 MHz | closed | setup -0.208 ns at ss (same paths as `func`) | signoff `slack`, first pass |
 | slew and capacitance | Liberty and 1.5 ns | 1,343 pins over the slew limit and 88 over capacitance at ss | signoff `electrical`, first pass |
 | skew within each domain | 0.6 ns | ss: rx 0.85, tx 0.88, axi 0.68, dux 0.66 ns; tt and ff within 0.52 | tests/clock on the final database, first pass |
+| clock pin slew at tt | 150 ps | 449 ps worst, 37 of 9,939 pins over | signoff `clocks`, first pass |
 | insertion delay | 3.5 ns | ss: rx 6.06, tx 4.91, axi 4.86, dux 3.24 ns; tt at most 3.40 | tests/clock, first pass |
 | starting utilization | 46% | 46.00% at the floorplan | tests/check_floorplan.tcl, first pass |
 | die outline | final at RTL freeze | 4,254.54 x 1,213.12 um | doc/specification.rst |
@@ -46,6 +47,7 @@ estimate.
 | DRC | clean | no marker in 236 rules (density not checked) | signoff `drc`, first pass |
 | LVS | clean | pass | signoff `lvs`, first pass |
 | static IR drop | 3% per rail | 0.07% on VDD and on VSS (estimate: SRAMs at 5 mW each, supplies at every met4 pin shape) | signoff `ir`, first pass |
+| power on the workload | (figure for hand-off) | 173.2 mW at tt, SRAMs 68.4 mW (estimate) | signoff `power`, first pass |
 | scan shift through every chain | eight chains, one domain each | pass on the final netlist | tests/scan, first pass |
 | capture pulses | two functional pulses from each controller | pass on the RTL and the final netlist | tests/capture, first pass |
 | control outputs known after reset | no X | pass on the final netlist | tests/xcheck, first pass |
