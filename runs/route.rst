@@ -287,10 +287,26 @@ eco_5  flip-flops barred from repair,       82 cells changed, 205 nets routed ag
   whatever is routed again, so the cause is not the reset net.
 
 The stage now keeps the routed database unrepaired when that route stops,
-so the flow reaches GDS and sign-off, and the misses of drt_2 stand. The
-next try is to destroy every signal wire and route again on the guides of
-the route stage, which keeps the wires near their old paths, at the cost of
-a full detailed route (about 40 minutes with the antenna rounds).
+so the flow reaches GDS and sign-off, and the misses of drt_2 stand.
+
+A trial outside the flow (eco_6, a copy of eco_5's script in a scratch
+folder) destroyed every signal wire after the same repair and routed again
+on the old guides. The detailed route converged to 0 violations in about 20
+minutes, and 67 antenna nets followed. Its first attempt then stopped in
+antenna repair, because a diode cannot join a dont_touch net (ODB-0373), so
+the kept nets must be released first. Extracted before the antenna repair,
+its timing read::
+
+    setup_wns_slow_ns      -0.820
+    hold_wns_fast_ns        0.049
+
+The worst path is the same forward SRAM read path that eco_3 lost, through a
+``clkbuf_1`` that repair_design had put on a long wire (2.13 ns on
+``wire15845`` in eco_3). The loss therefore comes from that repair buffer,
+whose wire repair saw only as an estimate, and not from the fresh routes of
+eco_3. The next ECO should bar the weakest buffers from repair and time the
+changed nets on global-route parasitics before it routes them. The rest of
+the repair held: the match compare and every hold path pass.
 
 Not done
 --------

@@ -18,3 +18,4 @@ eco_2,ECO (changed nets routed again),not run,not run,not run,0,not run,not meas
 eco_3,ECO (full reroute from a fresh global route),-0.801,-0.890,0.038,0,0,not measured,not measured,drt_2; repair_design and repair_timing on extracted parasitics then every net routed again; an SRAM read path lost 1 ns; 2 antenna nets; not kept
 eco_4,ECO (registers and nets over 30 pins dont_touch),not run,not run,not run,0,not run,not measured,not measured,drt_2; repair_design stopped with RSZ-3006 when it buffered ahead of a dont_touch register
 eco_5,ECO (changed nets only; registers and large nets kept),-0.208,-0.502,-0.019,0,0,593479,53532,drt_2; DRT-1231 on the same pin; the stage keeps drt_2 unrepaired; these are sign-off's figures on the final database
+eco_6,ECO trial (every wire routed again on the old guides),-0.820,-0.828,0.049,0,0,not measured,not measured,scratch copy of eco_5's script; 0 router violations after a full detailed route; 67 antenna nets; antenna repair stopped on a dont_touch net (ODB-0373); timing before antenna repair; worst path an SRAM read through a clkbuf_1 from repair_design
