@@ -92,11 +92,12 @@ workload bad inputs    pass       seven doctored logs and a broken build are all
 What the pass found
 -------------------
 
-- The ECO needs a route that keeps the old wires. Routing the changed nets
-  alone stopped on a reset pin every time, and routing everything again from
-  a fresh global route lost 0.8 ns on an SRAM read path. The misses in setup,
-  hold, slew, capacitance and antennas all wait on it, and its repair already
-  met setup on estimates (+0.085 ns).
+- The ECO is the next work. Routing the changed nets alone stopped on a
+  reset pin every time. Routing everything again, on fresh or on the old
+  guides, routed clean but lost 0.8 ns on an SRAM read path, through a
+  clkbuf_1 that the ECO's repair_design had put on a long wire. The misses
+  in setup, hold, slew, capacitance and antennas all wait on it, and its
+  repair met the match compare and every hold path.
 - The clock trees meet every target at tt and ff. At ss the insertion delay is
   about 1.75 times the target and the skew grows with it.
 - Counted from all scan_clk registers, the port budgets in shift failed
