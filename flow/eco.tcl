@@ -5,41 +5,11 @@ load_stage $build_dir/5_2_route.odb
 set block [ord::get_db_block]
 read_extracted_timing $build_dir/5_2_route
 
-# FIXED OBJECTS
-# A full reroute after repair moved a forward SRAM read path from +0.23 to
-# -0.80 ns at ss on placement run 5, so only the nets of changed cells are
-# routed again. When a reset net changes, though, the whole net must be
-# routed again among fixed neighbours, and twice that left a register's
-# reset pin with no access point (DRT-1231). Registers therefore keep their
-# size, by barring every flip-flop cell from repair, and the reset and scan
-# enable trees and every net of more than 30 pins keep their wires: repair
-# may not buffer them, and a cell on them that it resizes gets its old cell
-# back.
-# dont_touch on a cell stopped repair whenever it buffered ahead of one
-# (RSZ-3006).
-set_dont_use {sky130_fd_sc_hd__*df*}
-set kept_cells [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set tree 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] in {RESET_B SET_B SCE}} {
-      set tree 1
-      break
-    }
-  }
-  if {!$tree && [llength [$net getITerms]] <= 30} continue
-  set_dont_touch [get_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    dict set kept_cells [[$iterm getInst] getName] [$iterm getInst]
-  }
-}
-puts "eco: [dict size $kept_cells] cells on reset, scan enable and large nets kept"
+# Every net that repair creates has no parasitics in this session, so a
+# buffer sees no wire. A clkbuf_1 that repair put on a 2 mm wire cost an
+# SRAM read path 2.1 ns once routed, so the weakest buffers are barred.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 
-# REPAIR
-# Slew and capacitance first: the diodes and detours of the route put 1,343
-# pins over the slew limit at ss on placement run 5. Only new and resized
-# cells may move. The margins cover the estimate on the changed nets.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -48,18 +18,62 @@ foreach inst [$block getInsts] {
 # Without the router's incremental mode, repair crashed (signal 11) on its
 # first buffering move.
 global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
 
-set restored 0
-dict for {name inst} $kept_cells {
-  set master [dict get $before $name]
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr restored
+# CLOCK PIN SLEW
+# A few clock pins hang on long wires: the capture controllers' registers on
+# the clock port nets, the read clocks of forward macros 0 and 1 on a leaf
+# 700 um away, and gated branches spread over 500 um. Each group of slow
+# pins within 100 um of one another gets a clock buffer among them. The
+# threshold at ss stands for 150 ps at tt, which is about 1.7 times less.
+# A copy of the driver fed from the driver's input was tried instead, but
+# its long input wire made the forward macros' read clocks 0.7 ns late.
+puts "eco: worst setup slack [format %.3f [sta::worst_slack -max -corner slow]] ns at ss"
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+  if {$slew <= 0.22e-9} continue
+  set db_pin [sta::sta_to_db_pin $pin]
+  lassign [$db_pin getAvgXY] found x y
+  dict lappend slow_pins [[$db_pin getNet] getName] [list [get_full_name $pin] $x $y]
+}
+set clock_buffers 0
+dict for {net pins} $slow_pins {
+  while {[llength $pins] > 0} {
+    lassign [lindex $pins 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $pins {
+      lassign $entry name x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= 100000} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set pins $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set x [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]]
+    set y [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]
+    insert_buffer -load_pins [get_pins [lmap entry $group { lindex $entry 0 }]] \
+      -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list $x $y] -buffer_name clock_slew
+    incr clock_buffers
+    puts "eco: clock buffer at [format {%.0f %.0f} $x $y] for [llength $group] pins of $net"
   }
 }
-puts "eco: $restored cells on kept nets restored to their cells"
+puts "eco: $clock_buffers clock buffers"
+
+# REPAIR
+# Slew and capacitance first: the diodes and detours of the route put 1,343
+# pins over the slew limit at ss on placement run 5. Only new and resized
+# cells may move. The margins cover the missing wire on the changed nets.
+repair_design
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -77,35 +91,26 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# ROUTE THE CHANGED NETS
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set nets [$net getName] $net
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+# ROUTE AGAIN ON THE OLD GUIDES
+# An incremental detailed route of the changed nets stopped every time on
+# placement run 5 with a reset pin far from any change (DRT-1231: no access
+# point), and once failed it leaves the router's state behind, so a second
+# try in the session started with the first one's violations. Every signal
+# wire is therefore routed again on the guides of the route stage, with
+# the changed nets' guides from the incremental global route.
+puts "eco: [llength $changed] cells new or resized"
 set report $build_dir/5_3_congestion.rpt
 file delete $report
 global_route -end_incremental -congestion_report_file $report
 if {[file exists $report]} {
   error "eco: the global route overflows, see $report"
 }
-# On placement run 5 this route stopped every time on one register's reset
-# pin far from any change (DRT-1231), whatever was kept. The stage then
-# keeps the routed database as it was, and the misses stand unrepaired.
-if {[catch {detailed_route -output_drc $build_dir/5_3_route_drc.rpt -verbose 1} message]} {
-  puts "eco: detailed route of the changed nets stopped ($message), the routed database is kept unrepaired"
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
-  file mtime $build_dir/5_3_eco.odb [clock seconds]
-  exit
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+detailed_route -output_drc $build_dir/5_3_route_drc.rpt -verbose 1
 
 # ANTENNAS
 # Two rounds of diodes, each followed by a detailed route. The diodes'
