@@ -25,8 +25,10 @@ global_route -start_incremental
 # 700 um away, and gated branches spread over 500 um. Each group of slow
 # pins within 100 um of one another gets a clock buffer among them. The
 # threshold at ss stands for 150 ps at tt, which is about 1.7 times less.
-# A copy of the driver fed from the driver's input was tried instead, but
-# its long input wire made the forward macros' read clocks 0.7 ns late.
+# A buffer at a macro's read clock made it 0.38 ns later and its read path
+# missed setup, so a macro pin gets a copy of its leaf buffer instead,
+# placed beside the leaf and fed from the same net. A copy placed at the pin
+# hung 700 um of wire on the tree's level above and slowed it.
 puts "eco: worst setup slack [format %.3f [sta::worst_slack -max -corner slow]] ns at ss"
 set slow_pins [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -60,6 +62,31 @@ dict for {net pins} $slow_pins {
     }
     set x [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]]
     set y [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]
+    set macro_pins {}
+    foreach entry $group {
+      set db_pin [sta::sta_to_db_pin [get_pins [lindex $entry 0]]]
+      if {[[[$db_pin getInst] getMaster] isBlock]} { lappend macro_pins [lindex $entry 0] }
+    }
+    if {[llength $macro_pins] > 0} {
+      set driver [[[$block findNet $net] getFirstOutput] getInst]
+      set input_net [[$driver findITerm A] getNet]
+      set box [$driver getBBox]
+      set copy [odb::dbInst_create $block [$driver getMaster] clock_copy_$clock_buffers]
+      $copy setLocation [$box xMin] [$box yMin]
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block clock_copy_net_$clock_buffers]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm X] connect $copy_net
+      foreach name $macro_pins {
+        set pin [sta::sta_to_db_pin [get_pins $name]]
+        $pin disconnect
+        $pin connect $copy_net
+      }
+      incr clock_buffers
+      puts "eco: copy of [$driver getName] beside it for $macro_pins"
+      continue
+    }
     insert_buffer -load_pins [get_pins [lmap entry $group { lindex $entry 0 }]] \
       -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list $x $y] -buffer_name clock_slew
     incr clock_buffers
@@ -71,8 +98,11 @@ puts "eco: $clock_buffers clock buffers"
 # REPAIR
 # Slew and capacitance first: the diodes and detours of the route put 1,343
 # pins over the slew limit at ss on placement run 5. Only new and resized
-# cells may move. The margins cover the missing wire on the changed nets.
-repair_design
+# cells may move. The antenna rounds below add diodes after this repair,
+# and without a margin they put 95 pins back over the limit, so repair
+# leaves half the slew limit free. The setup and hold margins cover the
+# missing wire on the changed nets.
+repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
 
 set changed {}
