@@ -31,6 +31,17 @@ The working build's full run, made before the pending list existed, ended
 (``--record``). The clean run's ``record`` check then held its figures
 within 2% of that file.
 
+A second clean checkout then ran ``make signoff`` once, uninterrupted, at
+commit fd427f5: a fresh clone with an empty build folder and an empty
+``HOME`` folder, on 8 threads, in 1 hour 58 minutes (runs/clean_checkout_fd427f5.txt).
+It built the same layout and gave the same figures, with the own checks 7
+passed, 2 open and 0 failed::
+
+    SIGNOFF OPEN dunlin_fxu (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+In that checkout ``lock`` reported not applicable, where the working build
+passes it.
+
 Result by class
 ---------------
 

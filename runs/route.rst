@@ -286,8 +286,10 @@ eco_5  flip-flops barred from repair,       82 cells changed, 205 nets routed ag
   on the same reset pin. The pin's access fails in an incremental route
   whatever is routed again, so the cause is not the reset net.
 
-The stage now keeps the routed database unrepaired when that route stops,
-so the flow reaches GDS and sign-off, and the misses of drt_2 stand.
+At the first full pass the stage kept the routed database unrepaired when
+that route stopped, so the flow reached GDS and sign-off, and the misses of
+drt_2 stood. The second round, which routes every wire again, is recorded in
+runs/eco.rst.
 
 A trial outside the flow (eco_6, a copy of eco_5's script in a scratch
 folder) destroyed every signal wire after the same repair and routed again

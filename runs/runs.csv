@@ -19,3 +19,8 @@ eco_3,ECO (full reroute from a fresh global route),-0.801,-0.890,0.038,0,0,not m
 eco_4,ECO (registers and nets over 30 pins dont_touch),not run,not run,not run,0,not run,not measured,not measured,drt_2; repair_design stopped with RSZ-3006 when it buffered ahead of a dont_touch register
 eco_5,ECO (changed nets only; registers and large nets kept),-0.208,-0.502,-0.019,0,0,593479,53532,drt_2; DRT-1231 on the same pin; the stage keeps drt_2 unrepaired; these are sign-off's figures on the final database
 eco_6,ECO trial (every wire routed again on the old guides),-0.820,-0.828,0.049,0,0,not measured,not measured,scratch copy of eco_5's script; 0 router violations after a full detailed route; 67 antenna nets; antenna repair stopped on a dont_touch net (ODB-0373); timing before antenna repair; worst path an SRAM read through a clkbuf_1 from repair_design
+eco_7,ECO (changed nets; retry after DRT-1231 in the same session),not run,not run,not run,0,4189,not measured,not measured,drt_2; two retries each stopped on another reset pin; the third started from the failed routes' violations and ended at 4189 after 64 iterations; stopped
+eco_8,ECO (every signal wire routed again on the old guides),-0.123,-0.131,0.047,0,0,not measured,not measured,drt_2; 18 clock buffers among slow clock pins; buf_1/buf_2/clkbuf_1/clkbuf_2 barred; 141 cells new or resized; 0 antenna nets after two rounds; 51 min on 7 threads; misses are forward macro 0 reads (read clock 0.38 ns later through its new buffer)
+eco_9,ECO trial (copies of the clock drivers at the slow pins),-0.557,-2.961,-0.126,0,0,not measured,not measured,drt_2; the copy for forward macro 0's read clock hung on a level-4 tx_clk net through 700 um and took 1.71 ns; other leaves of that net slowed; not kept
+eco_10,ECO trial (copy of the leaf buffer beside it for each SRAM read clock),-0.026,-0.026,0.040,0,0,not measured,not measured,drt_2; as eco_8 but forward macros 0 and 1 read clocks on copies of their leaf buffer; 137 cells new or resized; 1 antenna net after two rounds; 4 threads
+eco_11,ECO (eco_10 with repair_design -slew_margin 50 -cap_margin 20),0.095,0.000,0.046,0,0,not measured,not measured,drt_2; 3080 cells resized and 499 buffers; 3600 cells new or resized; 106 antenna nets after the full route then 11 and 7 after two rounds; 49 min on 8 threads; the database of the sign-off below

@@ -12,50 +12,52 @@ is implemented in sky130hd at 78.125 MHz in three modes (`func`, `shift`,
 ![Routed dunlin_fxu](runs/dunlin_fxu_routed.png)
 
 The design is **not signed off**. It is routed to GDS with no detailed-routing
-violation, and the first full `signoff` run ends SIGNOFF OPEN: 26 checks pass,
-and antenna, slack, clocks and electrical are open, with every miss listed in
-signoff/pending (see Status). The test command is `make ci`.
+violation. The latest full `signoff` run, on the database of ECO eco_11,
+ends SIGNOFF OPEN: 26 checks pass, and antenna (7 nets), slack (hold in
+`capture` only) and electrical (SRAM output capacitance) are open, with every
+miss listed in signoff/pending (see Status). The test command is `make ci`.
 
 ## Targets and results
 
-Figures come from the run or commit named in each row. The SRAMs have a
-typical Liberty view only, so every timing figure through a macro is an
-estimate.
+Figures come from the run named in each row. "eco_11" is the working build
+at commit 95a6a75: its final database is the ECO stage's output (eco_11 in
+runs/eco.rst), and the own checks and the full `signoff` run (recorded in
+runs/signoff.csv and runs/signoff_eco11.txt) ran on it. "First pass" is the
+run of runs/first_pass.rst. The SRAMs have a typical Liberty view only, so
+every timing figure through a macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| first word in to first word out at the minimum hop delay | at most 17 tx_clk cycles | 16 | tests/workload on the RTL, first pass |
+| first word in to first word out at the minimum hop delay | at most 17 tx_clk cycles | 16 | tests/workload on the RTL, eco_11 |
 | latency with rx_clk at +100 / -100 ppm | (figure for hand-off) | 15 to 17 / 15 to 16 cycles at H = 16, 13 columns deleted / 10 idle words inserted | tests/workload, first pass |
-| forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | tests/workload, first pass |
-| extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | tests/workload, first pass |
-| extract drops at 75% local load | 0 | 0 | tests/workload, first pass |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.3% of branches | signoff `coverage`, first pass |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff `mutants`, first pass |
-| gate-level bench | synthesized and final netlist | 24 of 24 | signoff `gatesim`, first pass |
-| setup at ss, `func` / `capture`, extracted | 0 | -0.208 / -0.208 ns, 6 endpoints (match compare) | signoff `slack`, first pass (drt_2) |
-| hold at ff / tt, every mode | 0 | -0.019 / -0.015 ns, 2 to 4 endpoints | signoff `slack`, first pass |
-| capture mode closed at 78.125 MHz | closed | setup -0.208 ns at ss (same paths as `func`) | signoff `slack`, first pass |
-| slew and capacitance | Liberty and 1.5 ns | 1,343 pins over the slew limit and 88 over capacitance at ss | signoff `electrical`, first pass |
-| skew within each domain | 0.6 ns | ss: rx 0.85, tx 0.88, axi 0.68, dux 0.66 ns; tt and ff within 0.52 | tests/clock on the final database, first pass |
-| clock pin slew at tt | 150 ps | 449 ps worst, 37 of 9,939 pins over | signoff `clocks`, first pass |
-| insertion delay | 3.5 ns | ss: rx 6.06, tx 4.91, axi 4.86, dux 3.24 ns; tt at most 3.40 | tests/clock, first pass |
-| starting utilization | 46% | 46.00% at the floorplan | tests/check_floorplan.tcl, first pass |
+| forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | signoff `bench`, eco_11 |
+| extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | signoff `bench`, eco_11 |
+| extract drops at 75% local load | 0 | 0 | signoff `bench`, eco_11 |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.3% of branches | signoff `coverage`, eco_11 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff `mutants`, eco_11 |
+| gate-level bench | synthesized and final netlist | 24 of 24 | signoff `gatesim`, eco_11 |
+| setup at ss, `func` / `capture`, extracted | 0 | +0.093 / +0.186 ns | signoff `slack`, eco_11 |
+| hold at ff / tt, `func` and `shift` | 0 | +0.046 / +0.100 ns or more | signoff `slack`, eco_11 |
+| hold in `capture` | 0 | -0.169 ns at ss, -0.110 at tt, -0.059 at ff (one scan input); output hold -0.024 ns at ff (AXI read data) | signoff `slack`, eco_11 |
+| capture mode closed at 78.125 MHz | closed | setup met (+0.186 ns at ss); hold missed as above | signoff `slack`, eco_11 |
+| slew and capacitance | Liberty and 1.5 ns | slew met; 7 SRAM output pins over their capacitance limit at ss (65.6 fF against 27.56) | signoff `electrical`, eco_11 |
+| skew within each domain | 0.6 ns | ss: rx 0.82, tx 1.02, axi 1.01, dux 0.91 ns; tt and ff within 0.58 | tests/clock on the final database, eco_11 |
+| clock pin slew at tt | 150 ps | 145 ps worst, every pin within | signoff `clocks`, eco_11 |
+| insertion delay | 3.5 ns | ss: rx 6.08, tx 5.00, axi 5.20, dux 3.51 ns; tt at most 3.41 | tests/clock, eco_11 |
+| starting utilization | 46% | 46.00% at the floorplan | tests/check_floorplan.tcl, eco_11 |
 | die outline | final at RTL freeze | 4,254.54 x 1,213.12 um | doc/specification.rst |
-| cells | about 36,000 (estimate) | 37,797 synthesized; 44,217 placed and routed, plus 9,315 antenna diodes | run 5, drt_2 |
-| routing on met1 to met4 | clean | 0 violations, no open or short | signoff `routing`, first pass |
-| antenna | clean | 8 nets over the rule | signoff `antenna`, first pass |
-| DRC | clean | no marker in 236 rules (density not checked) | signoff `drc`, first pass |
-| LVS | clean | pass | signoff `lvs`, first pass |
-| static IR drop | 3% per rail | 0.07% on VDD and on VSS (estimate: SRAMs at 5 mW each, supplies at every met4 pin shape) | signoff `ir`, first pass |
-| power on the workload | (figure for hand-off) | 173.2 mW at tt, SRAMs 68.4 mW (estimate) | signoff `power`, first pass |
-| scan shift through every chain | eight chains, one domain each | pass on the final netlist | tests/scan, first pass |
-| capture pulses | two functional pulses from each controller | pass on the RTL and the final netlist | tests/capture, first pass |
-| control outputs known after reset | no X | pass on the final netlist | tests/xcheck, first pass |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; antenna, slack, clocks, electrical open | `make signoff` in a clean checkout, first pass |
-
-"First pass" is the run recorded in runs/first_pass.rst. Its sign-off and own
-checks ran at commit 33966f5 on the layout that the same clean checkout had
-built.
+| cells | about 36,000 (estimate) | 37,797 synthesized (35,802 without buffers and ties); 54,397 placed and routed, antenna diodes included | signoff `size` and figures, eco_11 |
+| routing on met1 to met4 | clean | 0 violations, no open or short | signoff `routing`, eco_11 |
+| antenna | clean | 7 nets over the rule | signoff `antenna`, eco_11 |
+| DRC | clean | no marker in 236 rules (density not checked) | signoff `drc`, eco_11 |
+| LVS | clean | pass | signoff `lvs`, eco_11 |
+| static IR drop | 3% per rail | 0.074% on VDD and 0.071% on VSS (estimate: SRAMs at 5 mW each, supplies at every met4 pin shape) | signoff `ir`, eco_11 |
+| power on the workload | (figure for hand-off) | 174.6 mW at tt (estimate) | signoff `power`, eco_11 |
+| scan shift through every chain | eight chains, one domain each | pass on the final netlist | tests/scan, eco_11 |
+| capture pulses | two functional pulses from each controller | pass on the RTL and the final netlist | tests/capture, eco_11 |
+| control outputs known after reset | no X | pass on the final netlist | tests/xcheck, eco_11 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; antenna, slack, electrical open | full `signoff`, eco_11 |
+| sign-off from a clean checkout | `make signoff` | SIGNOFF OPEN at fd427f5 (first-pass layout, before the ECO repaired it): 25 checks pass; antenna, slack, clocks, electrical open | runs/clean_checkout_fd427f5.txt |
 
 ## RTL freeze and outline
 
@@ -70,17 +72,22 @@ synthesized area (doc/specification.rst, RTL freeze and final outline).
 The specification, interface, design review, reference model, RTL,
 testbench, constraints for the three modes and the whole flow to GDS and the
 hand-off views are in place. `make signoff` rebuilds everything from a clean
-checkout, runs the own checks and the whole `signoff` command; its first run
-is recorded in runs/first_pass.rst. CI runs the bench, coverage and mutants
-through `signoff`, the workload figures, the flow through placement,
-`signoff --early` on the placed database, placed timing by mode and the
-floorplan check.
+checkout, runs the own checks and the whole `signoff` command. One
+uninterrupted clean-checkout run at fd427f5 is recorded in
+runs/clean_checkout_fd427f5.txt. The ECO stage has changed since (runs/eco.rst),
+and no clean checkout has yet run it: its figures come from the working
+build (eco_11). CI runs the bench, coverage and mutants through `signoff`,
+the workload figures, the flow through placement, `signoff --early` on the
+placed database, placed timing by mode and the floorplan check.
 
 Closed:
 
 - the full-size block placed, clock trees built, routed with no detailed
-  routing violation, filled and streamed to GDS, with LEF, Liberty per
-  corner, netlist, SPEF per corner and SDC per mode (`make views`);
+  routing violation, repaired on extracted parasitics by the ECO stage,
+  filled and streamed to GDS, with LEF, Liberty per corner, netlist, SPEF
+  per corner and SDC per mode (`make views`);
+- setup in every mode and corner, hold in `func` and `shift`, slew, and
+  clock pin slew, after the ECO stage (eco_11);
 - sign-off in every mode and corner with a recorded verdict, and the misses
   on the pending list (signoff/pending);
 - the own checks on the final netlist and database: scan shift, capture
@@ -92,14 +99,15 @@ Closed:
 
 Open (signoff/pending):
 
-- setup at ss (-0.208 ns in the receive match compare) and hold at ff
-  (-0.019 ns), slew and capacitance after the antenna diodes, clock pin slew
-  at tt, and 8 antenna nets. The ECO stage repairs them on extracted
-  parasitics, but its detailed route of the changed nets stops on one reset
-  pin (DRT-1231), so the routed database stands unrepaired
-  (runs/route.rst);
-- the clock insertion delay at ss (6.06 ns against 3.5) after three
-  different trees, and the skew at ss (0.66 to 0.88 ns against 0.6);
+- hold in `capture` only: one scan input (-0.169 ns at ss) and AXI read data
+  outputs (-0.024 ns at ff). The ECO's clock buffers made those registers
+  later, and the ECO repairs hold with the functional constraints only;
+- 7 SRAM output pins over their capacitance limit (65.6 fF against 27.56 at
+  worst), which the ECO's repair leaves, for a cause not yet found;
+- 7 antenna nets after the ECO's two rounds of diodes;
+- the clock insertion delay at ss (6.08 ns against 3.5) after three
+  different trees, and the skew at ss (0.82 to 1.02 ns against 0.6), which
+  the ECO's clock buffers made worse on tx_clk, axi_clk and dux_clk;
 - the IR drop is judged with the supplies at every met4 pin shape, since the
   chip's bump plan is not known here.
 
@@ -114,8 +122,8 @@ Open (signoff/pending):
 | doc/verification.rst | test plan, bench runs and results |
 | doc/test_checks.rst | own checks: scan shift, capture pulses, reset-X, clock trees, workload figures |
 | doc/macro_pins.rst | SRAM macro pin table (generated by flow/macro_pins.tcl) |
-| runs/ | run table (runs/runs.csv), run records, sign-off record (runs/first_pass.rst) |
-| runs/signoff.csv | figures of the first full run, written by `signoff run --record` |
+| runs/ | run table (runs/runs.csv), run records (runs/route.rst, runs/eco.rst), sign-off records (runs/first_pass.rst, runs/signoff_eco11.txt, runs/clean_checkout_fd427f5.txt) |
+| runs/signoff.csv | figures of the full run on eco_11, written by `signoff run --record` |
 
 ## Tools
 
@@ -133,7 +141,7 @@ packages it uses and checks that these tools are present.
 | `make bench` | the twelve bench runs on the RTL (tb/run.sh) |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global and detailed placement |
 | `make route` | clock trees, timing repair, global and detailed routing |
-| `make views` | the ECO stage on extracted parasitics, fill, final database, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
+| `make views` | the ECO stage on extracted parasitics (clock buffers at slow clock pins, repair, every wire routed again, antenna rounds), fill, final database, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make image` | the placed and routed layout pictures in runs/ |
 | `make signoff` | rebuilds every result, runs the own checks on the final database and netlist, then the whole `signoff` command, and reports each (tests/signoff.sh) |
