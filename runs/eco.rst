@@ -159,14 +159,26 @@ antenna nets after the stage   8           0           1           7
 cells new or resized           (none)      141         137         3,600
 =============================  ==========  ==========  ==========  ==========
 
-The stage is now eco_11.
+The stage is now eco_11, signed off in full below (runs/signoff_eco11.txt).
+
+Two more rounds of diodes (eco_12)
+----------------------------------
+
+eco_12 ran eco_11's script with up to four rounds of diodes in place of two.
+The third and fourth rounds left 3 and then 2 nets (``ext_wr_data[73]`` at
+an extract macro's data input, ratio 906 against 400 on met1, and
+``net13944``), and the added diodes took setup at ss from +0.095 to +0.055
+ns on extracted parasitics, with hold at ff unchanged at +0.046 ns. The
+stage now runs up to four rounds. The full sign-off figures in the README
+are still eco_11's, since eco_12 was not signed off.
 
 Not done
 --------
 
 - Forward macro 0's read clock still reads 0.41 ns of slew at ss on the
   copy's 700 um wire, over 150 ps at tt.
-- Seven antenna nets are left after two rounds of diodes in eco_11.
+- Seven antenna nets are left after two rounds of diodes in eco_11, and
+  two after four rounds in eco_12.
 - The skew at ss grew on tx_clk and axi_clk with the clock buffers (the own
   clock check stays open).
 - The trials ran in scratch folders on 4 to 8 threads. ``make eco`` runs the
