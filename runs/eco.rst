@@ -77,8 +77,8 @@ routing violations             0             0
 The match compare now passes. The two misses left are reads of forward
 macro 0 (``u_macro_0`` to ``rd_data[27]`` and ``rd_data[18]``), which launch
 on the falling edge of the macro's read clock. Its new clock buffer sits
-700 um from the leaf that drives it, and the read clock now arrives at
-5.04 ns at ss against 4.91 ns before. The data path is a chain of 13
+700 um from the leaf that drives it, and the read clock now arrives 5.04 ns
+after the falling edge at ss, against 4.66 ns on drt_2. The data path is a chain of 13
 buffers, one every 130 um, over the 1.7 mm from the macro's pin to the read
 register.
 
@@ -159,7 +159,23 @@ antenna nets after the stage   8           0           1           7
 cells new or resized           (none)      141         137         3,600
 =============================  ==========  ==========  ==========  ==========
 
-The stage is now eco_11, signed off in full below (runs/signoff_eco11.txt).
+The stage became eco_11. Its full sign-off (``signoff run --record`` in the
+working build at 95a6a75 with eco_11's database, runs/signoff_eco11.txt)
+read::
+
+    SIGNOFF OPEN dunlin_fxu (not signed off): 26 passed; open: antenna, slack, electrical
+    slack hold/capture/ss_100C_1v60 fail -0.16872 ns (at least 0), scan_in[7] to u_dux_reset_sync.meta$_DFF_PN0_/SCD; 1 of 25768 endpoints miss
+    slack output_hold/capture/ff_n40C_1v95 fail -0.023777 ns (at least 0), u_control.u_axi_regs.axi_rdata[27]$_DFFE_PN0P_/Q to axi_rdata[27]; 6 of 315 endpoints miss
+    electrical capacitance/func/ss_100C_1v60 fail 7 pins over; worst u_ext_sram.u_macro_0/dout1[3] 65.61 fF (at most 27.56)
+
+Setup passes in every mode (+0.093 ns at ss in ``func``, +0.186 ns in
+``capture``), hold passes in ``func`` and ``shift`` (+0.046 ns at ff), and
+``clocks`` passes, with 145 ps at tt on the worst clock pin. The hold misses
+are in ``capture`` only. The clock buffer at ``u_dux_reset_sync`` made that
+register later, and the stage repairs hold with the functional constraints
+only, where the scan inputs are not timed as in ``capture``. The own clock
+check read skew at ss of 0.82 ns on rx_clk, 1.02 on tx_clk, 1.01 on axi_clk
+and 0.91 on dux_clk, and insertion of 6.08, 5.00, 5.20 and 3.51 ns.
 
 Two more rounds of diodes (eco_12)
 ----------------------------------
@@ -175,8 +191,10 @@ are still eco_11's, since eco_12 was not signed off.
 Not done
 --------
 
-- Forward macro 0's read clock still reads 0.41 ns of slew at ss on the
-  copy's 700 um wire, over 150 ps at tt.
+- Forward macro 0's read clock reads 0.41 ns of slew at ss on the copy's
+  700 um wire. It is within 150 ps at tt, where sign-off judges clock pins,
+  with little to spare.
+- Hold in ``capture`` is not repaired by the stage.
 - Seven antenna nets are left after two rounds of diodes in eco_11, and
   two after four rounds in eco_12.
 - The skew at ss grew on tx_clk and axi_clk with the clock buffers (the own
