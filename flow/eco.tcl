@@ -143,10 +143,10 @@ foreach net [$block getNets] {
 detailed_route -output_drc $build_dir/5_3_route_drc.rpt -verbose 1
 
 # ANTENNAS
-# Up to four rounds of diodes, each followed by a detailed route. The
-# diodes' supply pins are connected at once. On eco_11's repair the rounds
-# left 11, 7, 3 and 2 nets.
-for {set round 0} {$round < 4} {incr round} {
+# Two rounds of diodes, each followed by a detailed route. The diodes'
+# supply pins are connected at once. Four rounds left 2 nets in place of 7,
+# but their diodes put 24 pins over the slew limit at ss.
+for {set round 0} {$round < 2} {incr round} {
   if {![check_antennas -report_file $build_dir/5_3_antenna.rpt]} break
   repair_antennas sky130_fd_sc_hd__diode_2
   global_connect

@@ -184,9 +184,17 @@ eco_12 ran eco_11's script with up to four rounds of diodes in place of two.
 The third and fourth rounds left 3 and then 2 nets (``ext_wr_data[73]`` at
 an extract macro's data input, ratio 906 against 400 on met1, and
 ``net13944``), and the added diodes took setup at ss from +0.095 to +0.055
-ns on extracted parasitics, with hold at ff unchanged at +0.046 ns. The
-stage now runs up to four rounds. The full sign-off figures in the README
-are still eco_11's, since eco_12 was not signed off.
+ns on extracted parasitics, with hold at ff unchanged at +0.046 ns. ``make signoff`` in the working build then ran the stage with four rounds
+(same result, 2 antenna nets) and the whole sign-off::
+
+    SIGNOFF FAIL dunlin_fxu (not signed off): 26 passed; failed: electrical; open: antenna, slack
+    electrical slew/func/ss_100C_1v60 fail 24 pins over; worst ANTENNA_9679/DIODE 1.534 ns (at most 1.5), ANTENNA_9642/DIODE 1.534 ns (at most 1.5)
+
+The diodes of the third and fourth rounds put 24 pins just over the slew
+limit, after the repair's margin was spent. The stage went back to two
+rounds, so its output is eco_11 again, and the last antenna nets need a fix
+that does not add load after repair (a jumper to a higher layer, or repair
+again after the diodes).
 
 Not done
 --------
@@ -195,8 +203,8 @@ Not done
   700 um wire. It is within 150 ps at tt, where sign-off judges clock pins,
   with little to spare.
 - Hold in ``capture`` is not repaired by the stage.
-- Seven antenna nets are left after two rounds of diodes in eco_11, and
-  two after four rounds in eco_12.
+- Seven antenna nets are left after two rounds of diodes in eco_11. Four
+  rounds (eco_12) left two but broke the slew limit on 24 pins.
 - The skew at ss grew on tx_clk and axi_clk with the clock buffers (the own
   clock check stays open).
 - The trials ran in scratch folders on 4 to 8 threads. ``make eco`` runs the

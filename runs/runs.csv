@@ -24,4 +24,4 @@ eco_8,ECO (every signal wire routed again on the old guides),-0.123,-0.131,0.047
 eco_9,ECO trial (copies of the clock drivers at the slow pins),-0.557,-2.961,-0.126,0,0,not measured,not measured,drt_2; the copy for forward macro 0's read clock hung on a level-4 tx_clk net through 700 um and took 1.71 ns; other leaves of that net slowed; not kept
 eco_10,ECO trial (copy of the leaf buffer beside it for each SRAM read clock),-0.026,-0.026,0.040,0,0,not measured,not measured,drt_2; as eco_8 but forward macros 0 and 1 read clocks on copies of their leaf buffer; 137 cells new or resized; 1 antenna net after two rounds; 4 threads
 eco_11,ECO (eco_10 with repair_design -slew_margin 50 -cap_margin 20),0.095,0.000,0.046,0,0,not measured,not measured,drt_2; 3080 cells resized and 499 buffers; 3600 cells new or resized; 106 antenna nets after the full route then 11 and 7 after two rounds; 49 min on 8 threads; the database of the sign-off below
-eco_12,ECO (eco_11 with up to four antenna rounds),0.055,0.000,0.046,0,0,not measured,not measured,drt_2; antenna nets 106 then 11 7 3 2; 6 threads; extracted timing only; not signed off
+eco_12,ECO trial (eco_11 with up to four antenna rounds),0.055,0.000,0.046,0,0,not measured,54454,drt_2; antenna nets 106 then 11 7 3 2; full sign-off through make signoff: SIGNOFF FAIL on 24 pins over the slew limit at ss (1.534 ns on new diodes); not kept

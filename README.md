@@ -76,9 +76,9 @@ checkout, runs the own checks and the whole `signoff` command. One
 uninterrupted clean-checkout run at fd427f5 is recorded in
 runs/clean_checkout_fd427f5.txt. The ECO stage has changed since (runs/eco.rst),
 and no clean checkout has yet run it: its figures come from the working
-build (eco_11). The stage now runs up to four rounds of diodes; that
-version (eco_12) left 2 antenna nets in a trial, and has extracted timing
-only (setup +0.055 ns at ss, hold +0.046 ns at ff) and no full sign-off. CI runs the bench, coverage and mutants through `signoff`,
+build (eco_11). A trial with four rounds of diodes in place of two
+(eco_12) left 2 antenna nets, but its diodes put 24 pins over the slew limit
+and its full sign-off failed, so the stage keeps two rounds (runs/eco.rst). CI runs the bench, coverage and mutants through `signoff`,
 the workload figures, the flow through placement, `signoff --early` on the
 placed database, placed timing by mode and the floorplan check.
 
