@@ -200,11 +200,17 @@ Derates and limits
 - The SRAM views limit the transition at ``addr0``, ``addr1`` and ``wmask0``
   to 0.04 ns, the top of their characterized range, which no sky130hd driver
   meets at the slow corner. The SDC sets a design limit of 1.5 ns, the
-  standard cells' own, and the sign-off configuration lists those pins, so
-  they are held to it. The flow places from a copy of the views in which the
-  0.04 ns limit is replaced by 0.5 ns, the views' default for their other
-  inputs, so its repair works to 0.5 ns on those pins. A design limit of
-  0.5 ns on every net cost about 14,500 buffers (runs/placement.rst).
+  standard cells' own, and holds those three buses to 0.5 ns, the views'
+  default for their other inputs. The flow places from a copy of the views in
+  which the 0.04 ns limit is replaced by the same 0.5 ns, so its repair and
+  sign-off work to one figure on those pins; the sign-off configuration lists
+  them, so they are held to the SDC's limit and not to the views'. A design
+  limit of 0.5 ns on every net cost about 14,500 buffers
+  (runs/placement.rst).
+- The views' input slew tables end at 0.04 ns. Every figure that passes
+  through ``addr0``, ``addr1`` or ``wmask0`` (setup and hold at the macro,
+  its internal power) is read off an input slew beyond the tables' range and
+  is an extrapolated estimate, on top of the typical-only caveat above.
 
 Flow use
 --------

@@ -130,3 +130,7 @@ min = 1.0
 [[goal]]
 figure = "bench_extract_drops"       # local messages lost at 75% local load
 max = 0
+
+[[goal]]
+figure = "die_area_um2"              # the outline at RTL freeze, 4,254.54 x 1,213.12 um, from 46% starting utilization
+max = 5161268
