@@ -58,21 +58,14 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # ELECTRICAL LIMITS
-# The design limit is the standard cells' own 1.5 ns.
+# The design limit is the standard cells' own 1.5 ns. The SRAM views limit
+# addr0, addr1 and wmask0 to 0.04 ns, the top of their characterized range,
+# which no sky130hd driver meets at the slow corner. The flow's copy of the
+# views holds those pins to 0.5 ns, the views' default for their other
+# inputs. OpenSTA takes set_max_transition on ports, clocks and the design
+# only (STA-0100 on a pin), so the 0.5 ns cannot be set on the pins here;
+# tests/sram_slew checks it on the final database instead.
 set_max_transition 1.5 [current_design]
-
-# The SRAM views limit addr0, addr1 and wmask0 to 0.04 ns, the top of their
-# characterized range, which no sky130hd driver meets at the slow corner. The
-# flow's copy of the views holds those pins to 0.5 ns, the views' default for
-# their other inputs, and repairs them to it; sign-off holds them to the same
-# 0.5 ns here. The views' input slew tables end at 0.04 ns, so every delay
-# through these pins is extrapolated from the tables' last point.
-foreach macro {u_fwd_sram.u_macro_* u_ext_sram.u_macro_*} {
-  foreach bus {addr0 addr1 wmask0} {
-    # SRAM address and mask pins: the flow's repair target
-    set_max_transition 0.5 [get_pins $macro/$bus*]
-  }
-}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -199,13 +199,15 @@ Derates and limits
   Timing through the macros is therefore an estimate.
 - The SRAM views limit the transition at ``addr0``, ``addr1`` and ``wmask0``
   to 0.04 ns, the top of their characterized range, which no sky130hd driver
-  meets at the slow corner. The SDC sets a design limit of 1.5 ns, the
-  standard cells' own, and holds those three buses to 0.5 ns, the views'
-  default for their other inputs. The flow places from a copy of the views in
-  which the 0.04 ns limit is replaced by the same 0.5 ns, so its repair and
-  sign-off work to one figure on those pins; the sign-off configuration lists
-  them, so they are held to the SDC's limit and not to the views'. A design
-  limit of 0.5 ns on every net cost about 14,500 buffers
+  meets at the slow corner. The flow places from a copy of the views in
+  which the 0.04 ns limit is replaced by 0.5 ns, the views' default for
+  their other inputs, so its repair works to 0.5 ns on those pins. The SDC
+  cannot carry that figure, because OpenSTA takes ``set_max_transition`` on
+  ports, clocks and the design only and stops on a pin (STA-0100). The SDC
+  therefore sets the standard cells' 1.5 ns as the design limit, the
+  sign-off configuration lists the three buses so that they are held to it,
+  and tests/sram_slew checks the 0.5 ns on the final database at every
+  corner. A design limit of 0.5 ns on every net cost about 14,500 buffers
   (runs/placement.rst).
 - The views' input slew tables end at 0.04 ns. Every figure that passes
   through ``addr0``, ``addr1`` or ``wmask0`` (setup and hold at the macro,

@@ -46,7 +46,7 @@ name = [
   "u_ext_sram.u_macro_*/addr1*",
   "u_ext_sram.u_macro_*/wmask0*",
 ]
-reason = "the views limit the address and mask buses to 0.04 ns, the top of their characterized range, which no sky130hd driver meets at the slow corner; the flow repairs them to 0.5 ns, the views' default for their other inputs, and the SDC holds them to the same 0.5 ns"
+reason = "the views limit the address and mask buses to 0.04 ns, the top of their characterized range, which no sky130hd driver meets at the slow corner; the flow repairs them to 0.5 ns, the views' default for their other inputs, and tests/sram_slew checks that figure; the SDC can set a limit on ports and the design only, so it holds them to the standard cells' 1.5 ns"
 
 # SCAN
 [[inserted]]
