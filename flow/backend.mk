@@ -35,7 +35,8 @@ $(BUILD)/keys/detail_route: $(BUILD)/keys/global_route FORCE
 	$(call write_key, cat $<; sha256sum flow/detail_route.tcl)
 
 $(BUILD)/keys/eco: $(BUILD)/keys/detail_route FORCE
-	$(call write_key, cat $<; sha256sum flow/routed_timing.tcl flow/extract.tcl flow/eco.tcl)
+	$(call write_key, cat $<; sha256sum flow/routed_timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl \
+	  flow/mode_timing.tcl $(FLOW_SDC))
 
 $(BUILD)/keys/finish: $(BUILD)/keys/eco FORCE
 	$(call write_key, cat $<; sha256sum flow/finish.tcl)
@@ -59,13 +60,22 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/keys/global_route $(BUILD)/4_2_cts_repair.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/keys/detail_route $(BUILD)/5_1_grt.odb
 	$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log
 
-# Timing repair on extracted parasitics, with the changed nets routed again
+# Timing repair on extracted parasitics, hold repair in each test mode, and
+# every signal net routed again
 $(BUILD)/5_3_eco.odb: $(BUILD)/keys/eco $(BUILD)/5_2_route.odb
 	$(STAGE_ENV) EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_PREFIX=$(BUILD)/5_2_route \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_2_extract.log
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+	for mode in capture shift; do \
+	  $(STAGE_ENV) ECO_MODE=$$mode $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/5_3_hold_$$mode.log; \
+	done
+	$(STAGE_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/5_3_route.log
 	$(STAGE_ENV) EXTRACT_DB=$@ EXTRACT_PREFIX=$(BUILD)/5_3_eco \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_3_extract.log
+	for mode in func shift capture; do \
+	  $(STAGE_ENV) SIGNOFF_MODE=$$mode TIMING_DB=$@ TIMING_SPEF=$(BUILD)/5_3_eco \
+	    $(OPENROAD) flow/mode_timing.tcl 2>&1 | tee $(BUILD)/5_3_timing_$$mode.log; \
+	done
 
 $(BUILD)/6_final.odb: $(BUILD)/keys/finish $(BUILD)/5_3_eco.odb
 	$(STAGE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log

@@ -5,11 +5,24 @@ source flow/setup.tcl
 set mode $::env(SIGNOFF_MODE)
 set odb $::env(TIMING_DB)
 read_db $odb
-read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
-set report [open $build_dir/timing_$mode.rpt w]
+# A routed stage is read with the tree built and its extracted parasitics,
+# a placed one with the placement estimate.
+if {[info exists ::env(TIMING_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $::env(TIMING_SPEF)_slow.spef
+  read_spef -corner fast $::env(TIMING_SPEF)_fast.spef
+  set prefix $::env(TIMING_SPEF)_
+} else {
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  set prefix $build_dir/
+}
+
+set report [open ${prefix}timing_$mode.rpt w]
 foreach {figure value} [list \
     setup_wns_slow_ns [sta::worst_slack -max -corner slow] \
     setup_tns_slow_ns [sta::total_negative_slack -max -corner slow] \
@@ -19,4 +32,5 @@ foreach {figure value} [list \
   puts [format "timing: %-10s %-18s %.3f" $mode $figure $value]
 }
 close $report
-report_checks -path_delay max -corner slow -group_path_count 5 > $build_dir/timing_${mode}_setup_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 > ${prefix}timing_${mode}_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > ${prefix}timing_${mode}_hold_paths.rpt

@@ -42,6 +42,8 @@ step clock_tree tests/clock/run.sh
 step clock_tree_fails tests/clock/run_bad.sh
 step workload tests/workload/run.sh
 step workload_fails tests/workload/run_bad.sh
+step sram_slew tests/sram_slew/run.sh
+step sram_slew_fails tests/sram_slew/run_bad.sh
 
 # SIGN-OFF COMMAND
 # OPEN (exit 0) when every failed item is on the pending list.
