@@ -7,10 +7,12 @@ set block [ord::get_db_block]
 # A scan flop 260 um from an SRAM data pin drove its wire with six diodes,
 # since the views give each input a gate area of 0.06 um2, and a macro output
 # drove 80 um of wire to 65 fF against its 27.56 fF limit. Every SRAM pin
-# whose far end lies more than 50 um away gets a buffer 4 um outside the
-# macro edge, so the macro sees a short stub on either side.
+# whose far end lies more than 50 um away gets a buffer 12 um outside the
+# macro edge, so the macro sees a short stub on either side. At 4 um the
+# buffers filled the gcell row on the edge, which has little vertical room
+# left beside the macro, and the global route overflowed there.
 proc sram_pin_location {macro_box x y} {
-  set offset [ord::microns_to_dbu 4.0]
+  set offset [ord::microns_to_dbu 12.0]
   set distances [list \
     [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $x}] \
     [expr {$y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $y}]]
