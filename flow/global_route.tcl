@@ -7,25 +7,30 @@ set block [ord::get_db_block]
 # A scan flop 260 um from an SRAM data pin drove its wire with six diodes,
 # since the views give each input a gate area of 0.06 um2, and a macro output
 # drove 80 um of wire to 65 fF against its 27.56 fF limit. Every SRAM pin
-# whose far end lies more than 50 um away gets a buffer 12 um outside the
-# macro edge, so the macro sees a short stub on either side. At 4 um the
-# buffers filled the gcell row on the edge, which has little vertical room
-# left beside the macro, and the global route overflowed there.
+# whose far end lies more than 50 um away gets a buffer in the first free
+# row or column outside the macro edge, so the macro sees a short stub on
+# either side. The gcells on a macro edge have almost no room across the
+# edge, and buffers 4 or 12 um out made the nets that arrive along the edge
+# turn across it, which overflowed the global route by 5 to 7.
 proc sram_pin_location {macro_box x y} {
-  set offset [ord::microns_to_dbu 12.0]
+  set gap [ord::microns_to_dbu 1.0]
+  set width [ord::microns_to_dbu 2.76]
+  set height [ord::microns_to_dbu 2.72]
   set distances [list \
     [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $x}] \
     [expr {$y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $y}]]
   set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  set x [expr {$x - $width / 2}]
+  set y [expr {$y - $height / 2}]
   switch $nearest {
-    0 { set x [expr {[$macro_box xMin] - $offset}] }
-    1 { set x [expr {[$macro_box xMax] + $offset}] }
-    2 { set y [expr {[$macro_box yMin] - $offset}] }
-    3 { set y [expr {[$macro_box yMax] + $offset}] }
+    0 { set x [expr {[$macro_box xMin] - $gap - $width}] }
+    1 { set x [expr {[$macro_box xMax] + $gap}] }
+    2 { set y [expr {[$macro_box yMin] - $gap - $height}] }
+    3 { set y [expr {[$macro_box yMax] + $gap}] }
   }
   set core [[ord::get_db_block] getCoreArea]
-  set x [expr {min(max($x, [$core xMin] + $offset), [$core xMax] - $offset)}]
-  set y [expr {min(max($y, [$core yMin] + $offset), [$core yMax] - $offset)}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
