@@ -84,6 +84,25 @@ set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# The gcell row on a macro's north or south edge can be crossed only at the
+# macro's own pins. Nets that ran along it and turned out of it overflowed
+# the route once the SRAM pin buffers stood above the pins, so its
+# horizontal layers are held nearly full and the nets keep away from it.
+set gcell [ord::microns_to_dbu 6.9]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach edge [list [$box yMin] [$box yMax]] {
+    set row_bottom [expr {$gcell * ($edge / $gcell)}]
+    set region [lmap value [list [$box xMin] $row_bottom [$box xMax] [expr {$row_bottom + $gcell}]] {
+      ord::dbu_to_microns $value
+    }]
+    foreach layer {met1 met3} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.9
+    }
+  }
+}
+
 # GLOBAL ROUTE
 # The router runs on one thread and stops after 30 extra iterations, so
 # that a route that cannot fit shows where in its report.
