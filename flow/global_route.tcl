@@ -67,6 +67,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM pin buffers: $sram_inputs inputs, $sram_outputs outputs"
+
+# LONG WIRES
+# On the earlier route 7,800 of the 9,046 antenna diodes sat on 767 nets
+# that are not SRAM nets, up to 55 on one net. The worst are single wires
+# of 700 to 1,100 um from a buffer to a flop's D or SCD pin. No wire is
+# left longer than 400 um, so none needs a string of diodes.
+repair_design -max_wire_length 400
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
@@ -131,31 +138,26 @@ set overflow [route_and_count $build_dir/5_1_congestion.rpt]
 # in on the first global route, and the design is routed again with them,
 # so that repair sees their load. The jumpers of this round are lost to the
 # next route, and a last round after repair puts back what is still needed.
-if {$overflow == 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  global_connect
-  set overflow [route_and_count $build_dir/5_1_congestion_diodes.rpt]
-}
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_connect
+set overflow [route_and_count $build_dir/5_1_congestion_diodes.rpt]
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 timing_figures $build_dir/5_1_before_repair.rpt
 
-# Repair on global routes is worth its run time only once the routes fit.
 # The repaired cells are legalized and the whole design is routed again.
 # An incremental route after repair left one overflow on placement run 5,
-# and the detailed router refuses congested guides (DRT-0352). The routed
-# database of run 5 had 1,343 pins over the slew limit at ss that the
-# global-route estimate did not show, so repair keeps a fifth of each limit
-# free.
-if {$overflow == 0} {
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  global_connect
-  set overflow [route_and_count $build_dir/5_1_congestion_after_repair.rpt]
-}
+# and the detailed router refuses congested guides (DRT-0352), so only the
+# last route must fit. The routed database of run 5 had 1,343 pins over the
+# slew limit at ss that the global-route estimate did not show, so repair
+# keeps a fifth of each limit free.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_connect
+set overflow [route_and_count $build_dir/5_1_congestion_after_repair.rpt]
 if {$overflow != 0} {
   error "global route: $overflow overflows, see $build_dir/5_1_congestion*.rpt"
 }
