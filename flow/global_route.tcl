@@ -68,12 +68,6 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM pin buffers: $sram_inputs inputs, $sram_outputs outputs"
 
-# LONG WIRES
-# On the earlier route 7,800 of the 9,046 antenna diodes sat on 767 nets
-# that are not SRAM nets, up to 55 on one net. The worst are single wires
-# of 700 to 1,100 um from a buffer to a flop's D or SCD pin. No wire is
-# left longer than 400 um, so none needs a string of diodes.
-repair_design -max_wire_length 400
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
@@ -93,8 +87,9 @@ set_global_routing_layer_adjustment met4 0.1
 
 # The gcell row on a macro's north or south edge can be crossed only at the
 # macro's own pins. Nets that ran along it and turned out of it overflowed
-# the route once the SRAM pin buffers stood above the pins, so its
-# horizontal layers are held nearly full and the nets keep away from it.
+# the route once the SRAM pin buffers stood above the pins, by 4 with the
+# row's horizontal layers held at 0.9, so they are closed along the macro
+# and a net enters the row only to reach a pin in it.
 set gcell [ord::microns_to_dbu 6.9]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -105,7 +100,7 @@ foreach inst [$block getInsts] {
       ord::dbu_to_microns $value
     }]
     foreach layer {met1 met3} {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.9
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
     }
   }
 }
