@@ -19,6 +19,45 @@ foreach inst [$block getInsts] {
 # first buffering move.
 global_route -start_incremental
 
+# SRAM OUTPUTS
+# The gcell row on a macro edge can be crossed only at the macro's pins, so
+# global routing takes some output nets along the edge to a far crossing.
+# dout1[3] of the first extract macro drove 62 fF of wire to a buffer 83 um
+# away, against its 27.56 fF limit, and repair left it: a buffer put on a
+# macro's output pin can only go where the resizer's placement finds room,
+# which is not beside the pin. Each SRAM output over 80% of its limit gets a
+# buffer here, placed in the first free row outside the macro at the pin.
+set sram_outputs 0
+set margin_limit [expr {0.8 * 0.02756}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    with_output_to_variable net_report { report_net -digits 5 [[$iterm getNet] getName] }
+    if {![regexp {Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
+      error "eco: no capacitance in the report of [[$iterm getNet] getName]"
+    }
+    set load [expr {$high eq "" ? $low : max($low, $high)}]
+    if {$load <= $margin_limit} continue
+    lassign [$iterm getAvgXY] found x y
+    set gap [ord::microns_to_dbu 1.0]
+    set height [ord::microns_to_dbu 2.72]
+    set x [expr {$x - [ord::microns_to_dbu 1.38]}]
+    if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+      set y [expr {[$macro_box yMin] - $gap - $height}]
+    } else {
+      set y [expr {[$macro_box yMax] + $gap}]
+    }
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_output
+    incr sram_outputs
+    puts "eco: buffer at [get_full_name $pin], [format %.1f [expr {$load * 1e3}]] fF"
+  }
+}
+puts "eco: $sram_outputs SRAM output buffers"
+
 # CLOCK PIN SLEW
 # A few clock pins hang on long wires: the capture controllers' registers on
 # the clock port nets, the read clocks of forward macros 0 and 1 on a leaf
