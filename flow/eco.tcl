@@ -34,10 +34,12 @@ foreach inst [$block getInsts] {
   set macro_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] < 2} continue
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    with_output_to_variable net_report { report_net -digits 5 [[$iterm getNet] getName] }
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    with_output_to_variable net_report { report_net -digits 5 $net_name }
     if {![regexp {Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
-      error "eco: no capacitance in the report of [[$iterm getNet] getName]"
+      error "eco: no capacitance in the report of $net_name"
     }
     set load [expr {$high eq "" ? $low : max($low, $high)}]
     if {$load <= $margin_limit} continue
