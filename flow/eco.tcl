@@ -37,7 +37,9 @@ foreach inst [$block getInsts] {
     if {[llength [[$iterm getNet] getITerms]] < 2} continue
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     set net_name [get_full_name [get_nets -of_objects $pin]]
-    with_output_to_variable net_report { report_net -digits 5 $net_name }
+    sta::redirect_string_begin
+    report_net -digits 5 $net_name
+    set net_report [sta::redirect_string_end]
     if {![regexp {Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
       error "eco: no capacitance in the report of $net_name"
     }
