@@ -25,3 +25,14 @@ eco_9,ECO trial (copies of the clock drivers at the slow pins),-0.557,-2.961,-0.
 eco_10,ECO trial (copy of the leaf buffer beside it for each SRAM read clock),-0.026,-0.026,0.040,0,0,not measured,not measured,drt_2; as eco_8 but forward macros 0 and 1 read clocks on copies of their leaf buffer; 137 cells new or resized; 1 antenna net after two rounds; 4 threads
 eco_11,ECO (eco_10 with repair_design -slew_margin 50 -cap_margin 20),0.095,0.000,0.046,0,0,not measured,not measured,drt_2; 3080 cells resized and 499 buffers; 3600 cells new or resized; 106 antenna nets after the full route then 11 and 7 after two rounds; 49 min on 8 threads; the database of the sign-off below
 eco_12,ECO trial (eco_11 with up to four antenna rounds),0.055,0.000,0.046,0,0,not measured,54454,drt_2; antenna nets 106 then 11 7 3 2; full sign-off through make signoff: SIGNOFF FAIL on 24 pins over the slew limit at ss (1.534 ns on new diodes); not kept
+cts_4,clock tree trial (own trunk; clkbuf_16 at the mean of each driver's children),not run,not run,not run,not run,not run,not measured,not measured,copy of place_5; insertion at ss up to 5.59 rx 4.71 tx 3.32 axi 2.88 dux ns; skew rx 1.07 tx 1.60 axi 0.66 dux 0.34 ns; not adopted; branch trial/cts-trunk
+cts_5,clock tree trial (clkinv_16 pairs; gates off the taps),not run,not run,not run,not run,not run,not measured,not measured,copy of place_5; insertion at ss up to 4.36 rx 4.17 tx 2.44 axi 2.47 dux ns; skew rx 0.93 tx 1.44 axi 0.65 dux 0.30 ns; not adopted
+cts_6,clock tree trial (drivers at the median branch point),not run,not run,not run,not run,not run,not measured,not measured,copy of place_5; insertion at ss up to 3.64 rx 4.22 tx 2.52 axi 2.45 dux ns; skew rx 0.84 tx 1.57 axi 0.89 dux 0.30 ns; not adopted
+cts_7,clock tree trial (gates hung after the tree; sparse taps halved),0.128,0.000,0.121,not run,not run,not measured,not measured,copy of place_5; insertion at ss up to 3.62 rx 3.14 tx 2.54 axi 2.36 dux ns; skew rx 0.98 tx 0.65 axi 0.90 dux 0.29 ns; 401 hold buffers; 178 clock pins over 150 ps at tt; placement parasitics
+cts_8,clock tree trial (taps sized towards the mean),not run,not run,not run,not run,not run,not measured,not measured,copy of place_5; insertion at ss up to 3.75 rx 3.12 tx 2.54 axi 2.37 dux ns; skew rx 1.21 tx 0.62 axi 0.91 dux 0.28 ns; weaker taps sped their branches; not adopted
+cts_9,clock tree trial (early branches downsized),not run,not run,not run,not run,not run,not measured,not measured,copy of place_5; insertion at ss up to 4.16 rx 3.15 tx 2.68 axi 2.36 dux ns; skew rx 1.20 tx 0.43 axi 1.04 dux 0.29 ns; not adopted
+cts_10,clock tree trial (leaf nets split; clkinv_4 rx taps),0.084,0.000,0.120,not run,not run,not measured,not measured,copy of place_5; insertion at ss up to 3.71 rx 3.41 tx 2.70 axi 2.57 dux ns; skew rx 1.12 tx 0.92 axi 1.07 dux 0.50 ns; 467 hold buffers; 7 clock pins over 150 ps at tt; placement parasitics
+cts_11,clock tree and timing repair (designed trunk; branches held to 1200 um),0.092,0.000,0.120,not run,not run,574468,44360,copy of place_5; insertion at ss up to 3.72 rx 3.22 tx 2.70 axi 2.53 dux ns; skew rx 0.95 tx 0.75 axi 1.07 dux 0.57 ns; 424 hold buffers; 1394 clock buffers and 131 trunk inverters; 1 clock pin over 150 ps at tt; placement parasitics; branch trial/cts-trunk d92efab; not adopted
+grt_5,global route measurement (cts_2),-0.950,-13.722,0.048,0,not run,567342,44094,stage layers and adjustments 0.40 0.30 0.1 0.1; 30 extra iterations; no repair; insertion at ss up to 5.82 rx 4.76 tx 4.84 axi 3.21 dux ns; skew rx 0.67 tx 0.69 axi 0.63 dux 0.56 ns; 35 clock pins over 150 ps at tt; global-route parasitics
+grt_6,global route measurement (cts_10),-1.519,-47.730,-0.706,0,not run,not measured,not measured,as grt_5; insertion at ss up to 4.63 rx 3.65 tx 2.70 axi 2.49 dux ns; skew rx 1.99 tx 1.17 axi 1.03 dux 0.42 ns; 47 clock pins over 150 ps at tt
+grt_7,global route measurement (cts_11),-1.307,-24.634,0.001,2,not run,574468,44360,as grt_5; insertion at ss up to 4.14 rx 3.44 tx 2.70 axi 2.48 dux ns; skew rx 1.29 tx 0.95 axi 1.03 dux 0.50 ns; 37 clock pins over 150 ps at tt (287 ps worst)
