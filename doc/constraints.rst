@@ -149,8 +149,8 @@ rx_clk, tx_clk to ``scan_out``               capture        24.8   tails of the 
                                                                    domain, and the reset catch in axi_clk
 ``axi_rst_n``                                all            24.8   reaches only the axi_clk domain
 ``shift_rx`` to and from ``shift_tx``,       shift          12.0   paths between domains in shift end on D pins, which load
-``shift_dux`` and ``shift_axi``, ``shift_tx``                      nothing while ``scan_en`` is high, and no chain leaves its
-to and from ``shift_axi``                                          domain (both held by tests/scan/run.sh)
+``shift_dux`` and ``shift_axi``,                                   nothing while ``scan_en`` is high, and no chain leaves its
+``shift_tx`` to and from ``shift_axi``                             domain (both held by tests/scan/run.sh)
 ============================================ ============== ====== ============================================================
 
 The chain ends and the raw resets start or end at a port, and their bound

@@ -298,7 +298,7 @@ read decision, address into the macro                     1
 SRAM read, captured beside the macro                      1
 transport east to the framer                              1
 framer (FCS lookahead and insertion)                      2
-output register at the east edge                         1
+output register at the east edge                          1
 total                                                     16
 ========================================================= ======
 
