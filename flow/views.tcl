@@ -30,6 +30,11 @@ switch $view {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc($corner).calibre
     write_spef $views_dir/dunlin_fxu_$library($corner).spef
+
+    # write_spef returns quietly when nothing was extracted.
+    if {![file exists $views_dir/dunlin_fxu_$library($corner).spef]} {
+      error "views.tcl: no SPEF written at $corner"
+    }
   }
   lib {
     # The view is written from an SDC without set_driving_cell, so that its
@@ -38,8 +43,35 @@ switch $view {
     set ::clock_tree_built 1
     read_sdc $views_dir/timing_model.sdc
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name dunlin_fxu_$library($corner) -cell_name dunlin_fxu \
-      $views_dir/dunlin_fxu_$library($corner).lib
+    set lib_path $views_dir/dunlin_fxu_$library($corner).lib
+    write_timing_model -library_name dunlin_fxu_$library($corner) -cell_name dunlin_fxu $lib_path
+
+    # The model lists the supply pins as plain inputs, which a chip netlist
+    # never drives. They are rewritten as pg_pins at the corner's voltage.
+    set channel [open $lib_path r]
+    set text [read $channel]
+    close $channel
+    if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+      error "views.tcl: no nom_voltage in $lib_path"
+    }
+    set voltage_maps ""
+    foreach net [[ord::get_db_block] getNets] {
+      set type [$net getSigType]
+      if {$type ni {POWER GROUND} || [llength [$net getBTerms]] == 0} continue
+      set name [$net getName]
+      set pin_pattern [format {pin\("%s"\) \{\s*direction : \w+;\s*capacitance : [0-9.]+;\s*\}} $name]
+      set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+      set pg_pin [format "pg_pin(\"%s\") \{\n      pg_type : %s;\n      voltage_name : \"%s\";\n    \}" \
+        $name $pg_type $name]
+      if {[regsub $pin_pattern $text $pg_pin text] != 1} {
+        error "views.tcl: supply pin $name not found once in $lib_path"
+      }
+      append voltage_maps [format "  voltage_map(\"%s\", %s);\n" $name [expr {$type eq "POWER" ? $voltage : "0.0"}]]
+    }
+    regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1$voltage_maps" text
+    set channel [open $lib_path w]
+    puts -nonewline $channel $text
+    close $channel
   }
   sdc {
     # Each mode's constraints as the timer reads them on this layout, with

@@ -44,6 +44,8 @@ step workload tests/workload/run.sh
 step workload_fails tests/workload/run_bad.sh
 step sram_slew tests/sram_slew/run.sh
 step sram_slew_fails tests/sram_slew/run_bad.sh
+step views tests/views/run.sh
+step views_fails tests/views/run_bad.sh
 
 # SIGN-OFF COMMAND
 # OPEN (exit 0) when every failed item is on the pending list.
