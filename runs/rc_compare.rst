@@ -322,12 +322,42 @@ diodes is pushed over the limit by them alone. A ``repair_design`` after
 the stage's antenna rounds, on the final global routes, would cover those
 nets, where a margin cannot.
 
+The proposed figures in the flow (rc_1)
+---------------------------------------
+
+A fresh clone with the proposed lines sourced after setRC.tcl in every
+stage (flow/wire_rc.tcl on that clone) and ``repair_design -slew_margin 20
+-cap_margin 10`` in the global-route stage ran from synthesis on 6 threads.
+Placement and the trees repaired more on the resistive estimate (3,363
+buffers in placement, 2,088 after the trees), and the tree stage closed
+setup at ss (+0.002 ns). The first global route then overflowed:
+
+===========================  ==============  ===============
+Figure                       A0              rc_1
+===========================  ==============  ===============
+setup WNS at ss, trees       +0.046 ns       +0.002 ns
+global route overflow        0               101
+setup WNS at ss, global      -0.950 ns       -3.657 ns
+route (before repair)
+setup TNS at ss, global      -14.1 ns        -101.0 ns
+route (before repair)
+===========================  ==============  ===============
+
+The overflow (71 horizontal, 20 vertical) lies in the middle channel
+between x = 500 and 1,500 um, where the west ends of the macro rows meet
+the datapath. The stage repairs only a route that fits, so it stopped, and
+no routed figures exist for the proposed set. The flow keeps the
+platform's figures. A next try should keep the fitted resistance for the
+long and SRAM nets that it was fitted on, rather than for every net, since
+the global route of a short net is longer than its routed wire and the
+whole-design setup estimate went 3.4 ns pessimistic.
+
 Not checked
 -----------
 
-- No stage has run with the proposed figures. Placement, the clock trees
-  and the global route will change with them, and the trials above only
-  estimated A0's global-route database again.
+- No routed database exists with the proposed figures (rc_1 overflowed at
+  the global route). Placement, the clock trees and the global route
+  changed with them.
 - The proposed figures make setup at ss on global-route parasitics 0.35 ns
   more pessimistic than extraction (-0.557 against -0.207 ns, TNS -19.7
   against -0.5 ns), so ``repair_timing`` will do more work before routing.

@@ -36,3 +36,11 @@ cts_11,clock tree and timing repair (designed trunk; branches held to 1200 um),0
 grt_5,global route measurement (cts_2),-0.950,-13.722,0.048,0,not run,567342,44094,stage layers and adjustments 0.40 0.30 0.1 0.1; 30 extra iterations; no repair; insertion at ss up to 5.82 rx 4.76 tx 4.84 axi 3.21 dux ns; skew rx 0.67 tx 0.69 axi 0.63 dux 0.56 ns; 35 clock pins over 150 ps at tt; global-route parasitics
 grt_6,global route measurement (cts_10),-1.519,-47.730,-0.706,0,not run,not measured,not measured,as grt_5; insertion at ss up to 4.63 rx 3.65 tx 2.70 axi 2.49 dux ns; skew rx 1.99 tx 1.17 axi 1.03 dux 0.42 ns; 47 clock pins over 150 ps at tt
 grt_7,global route measurement (cts_11),-1.307,-24.634,0.001,2,not run,574468,44360,as grt_5; insertion at ss up to 4.14 rx 3.44 tx 2.70 axi 2.48 dux ns; skew rx 1.29 tx 0.95 axi 1.03 dux 0.50 ns; 37 clock pins over 150 ps at tt (287 ps worst)
+grt_8,global route trial (SRAM pin buffers 4 um outside the macro edge),-1.339,-26.432,0.029,7,not run,not measured,not measured,A0 tree database; 355 input and 153 output buffers; overflow on the north edge rows of forward and extract macro 0; stage stopped
+grt_9,global route trial (SRAM pin buffers 12 um outside),-1.977,-29.584,0.053,5,not run,not measured,not measured,A0 tree database; overflow on forward macro 0's north edge row; stage stopped
+grt_10,global route trial (SRAM pin buffers in the first free row at the pin),-1.465,-27.715,0.069,6,not run,not measured,not measured,A0 tree database; stage stopped
+grt_11,global route trial (grt_10 with the edge rows' met1 and met3 at 0.9),-1.848,-36.312,0.032,4,not run,not measured,not measured,A0 tree database; stage stopped
+grt_12,global route trial (grt_11 with repair_design -max_wire_length 400 first),not run,not run,not run,2386,not run,not measured,not measured,A0 tree database; 2003 repeaters in 1560 nets placed across the macros and legalized up to 218 um away; stopped
+grt_13,global route trial (grt_10 with the edge rows at 1.0),not run,not run,not run,6,not run,not measured,not measured,A0 tree database; the adjustment had no effect; antenna repair stopped on GRT-0232; not adopted
+rc_1,flow trial from synthesis (extraction-fitted layer and wire RC in every stage),-3.657,-100.994,0.003,101,not run,not measured,not measured,fresh clone at f38a634 with flow/wire_rc.tcl; setup +0.002 ns after the trees; first global route overflowed in the middle channel at x 500 to 1500 um; stage stopped; runs/rc_compare.rst
+A0,clean checkout make signoff at b49f951 (every stage from synthesis),0.095,0.000,0.046,0,0,614208,54397,fresh clone; empty build folder and HOME; 8 threads; 2 h 43 min; every stage repeats place_5 to eco_11; SIGNOFF OPEN with 26 checks passing; runs/clean_checkout_b49f951.txt
