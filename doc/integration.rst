@@ -9,10 +9,11 @@ PCS from its east edge. These notes give what the chip needs beyond the
 ports and registers (doc/interface.rst), the constraints
 (doc/constraints.rst) and the function (doc/specification.rst).
 
-Every figure below names the run that made it. eco_11 is the ECO stage's
-output and the latest full sign-off (runs/eco.rst, runs/signoff_eco11.txt).
-The first pass is the run of runs/first_pass.rst, on the database drt_2
-before the ECO. Figures through the SRAMs rest on a typical-only model and
+Every figure below names the run that made it. eco_13 is the ECO stage of
+this flow on the routed database of the clean checkout at b49f951, with its
+final database, own checks and full sign-off (runs/closure.rst). eco_11 is
+the ECO before it (runs/eco.rst). The first pass is the run of
+runs/first_pass.rst, on the database drt_2 before the ECO. Figures through the SRAMs rest on a typical-only model and
 are estimates (see SRAM views).
 
 Hand-off views
@@ -125,10 +126,10 @@ The chip must:
 ===================== ============== ============================================
 Figure                Value          Run and assumption
 ===================== ============== ============================================
-static IR drop        0.074% on VDD, signoff ``ir``, eco_11, against 3% per rail;
+static IR drop        0.074% on VDD, signoff ``ir``, eco_13, against 3% per rail;
                       0.071% on VSS  ideal sources at every met4 pin shape of the
                                      north and south edges, SRAMs at 5 mW each
-power on the workload 174.6 mW at tt signoff ``power``, eco_11; estimate
+power on the workload 174.7 mW at tt signoff ``power``, eco_13; estimate
 ===================== ============== ============================================
 
 The drop covers the block alone. The chip's own drop up to the strap ends
@@ -157,23 +158,21 @@ or inserting idle words. Further apart, the latency leaves its bounds.
 
 Each clock drives its own tree inside the block. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin, counted
-from the clock pin, with the SDC's 5% late derate (tests/clock/run.sh). These
-figures will be replaced by those of the final database.
+from the clock pin, with the SDC's 5% late derate (tests/clock/run.sh on
+eco_13's final database). The mean arrival, which the port budgets count
+from, is given beside it.
 
-====== ======= ======= ======= ======= ===========================================
-Corner rx_clk  tx_clk  axi_clk dux_clk Run
-====== ======= ======= ======= ======= ===========================================
-ss     6.08 ns 5.00 ns 5.20 ns 3.51 ns eco_11, tests/clock/run.sh (runs/eco.rst)
-tt     3.40 ns 2.76 ns 2.69 ns 1.81 ns first pass, runs/clock_tree_first_pass.txt;
-                                       eco_11 at most 3.41 ns in every domain
-ff     2.22 ns 1.81 ns 1.79 ns 1.19 ns first pass, runs/clock_tree_first_pass.txt
-====== ======= ======= ======= ======= ===========================================
+====== ================ ================ ================ ================
+Corner rx_clk           tx_clk           axi_clk          dux_clk
+       latest (mean)    latest (mean)    latest (mean)    latest (mean)
+====== ================ ================ ================ ================
+ss     6.06 (5.50) ns   5.08 (4.29) ns   5.19 (4.50) ns   3.53 (2.77) ns
+tt     3.40 (3.07) ns   2.83 (2.39) ns   2.87 (2.48) ns   1.97 (1.54) ns
+ff     2.22 (2.02) ns   1.83 (1.56) ns   1.90 (1.65) ns   1.29 (1.03) ns
+====== ================ ================ ================ ================
 
-The ECO's clock buffers among slow clock pins added up to 0.4 ns to their
-groups after the first pass (runs/eco.rst), so eco_11's tt and ff figures
-can be higher than the first pass's in tx_clk, axi_clk and dux_clk. The
-capture controllers' own registers sit ahead of the trees, at 0.62 to
-0.76 ns at ss (first pass).
+The capture controllers' own registers sit ahead of the trees, at 1.32 ns
+(rx_clk) and 1.12 ns (tx_clk) at ss.
 
 Resets
 ------
@@ -279,7 +278,7 @@ Scan
 The eight chains each stay inside one domain. Their lengths are those that
 tests/scan/run.sh traced on the detail-placed database of placement run 5
 (doc/test_checks.rst). The chains are stitched after global placement, and
-the shift check passes on eco_11's final netlist.
+the shift check passes on eco_13's final netlist.
 
 ===== =============================== ======= ======
 Chain Ports                           Domain  Length
@@ -324,7 +323,7 @@ as follows:
    tx_clk domain. In the capture check the first pulse came 39.9 to 48.9 ns
    after ``scan_en`` fell, and no pulse followed the second
    (tests/capture/run.sh on the RTL and the final netlist of the first pass,
-   runs/capture_pulses.txt). The check passes on eco_11 as well.
+   runs/capture_pulses.txt). The check passes on eco_13 as well.
 4. Give one scan_clk pulse after the second functional pulse. It captures the
    axi_clk and dux_clk domains, which run on scan_clk in this mode. The check
    gives it near the end of a 400 ns window after the fall of ``scan_en``.
@@ -355,29 +354,30 @@ macro.
 Open items
 ----------
 
-The design is not signed off. eco_11's full sign-off ends SIGNOFF OPEN, and
-these misses are on the pending list (signoff/pending).
+The design is not signed off. These misses of eco_13 are on the pending list
+(signoff/pending), each with its cause.
 
 ========================== ================================================================ ======
 Item                       Figure                                                           Run
 ========================== ================================================================ ======
-hold in ``capture``        -0.169 ns at ss, -0.110 at tt, -0.059 at ff, one endpoint        eco_11
-                           (``scan_in[7]`` to the ``SCD`` pin of ``u_dux_reset_sync.meta``)
-output hold in ``capture`` -0.024 ns at ff and -0.012 at tt, 3 to 6 AXI read data           eco_11
+output hold in ``capture`` -0.028 ns at ff and -0.013 at tt, 3 to 7 AXI read data           eco_13
                            outputs (``axi_rdata[27]`` worst)
-SRAM output capacitance    7 pins over their limit at ss, 5 at tt, 3 at ff, all SRAM        eco_11
-                           outputs; worst ``dout1[3]`` of extract macro 0, 65.6 fF
-                           against 27.56 fF at ss
-antenna                    7 nets over the rule after two rounds of diodes (worst           eco_11
-                           ratio 10,002 against 6,960 on met3)
-clock trees                insertion at ss 6.08, 5.00, 5.20 and 3.51 ns against             eco_11
-                           3.5 ns, skew at ss 0.82, 1.02, 1.01 and 0.91 ns against
+SRAM output capacitance    2 pins over their limit at ss, 1 at tt and ff; worst             eco_13
+                           ``dout1[15]`` of forward macro 3, 32.1 fF against 27.56 fF
+slew                       ss only: 24 diode pins of one net at 1.529 ns against 1.5 ns     eco_13
+antenna                    5 nets over the rule after two rounds of diodes (worst           eco_13
+                           ratio 11,522 against 6,743 on met3)
+SRAM address slew          23 of 168 address and mask pins over the flow's 0.5 ns at ss     eco_13
+                           (0.820 ns worst), 2 at tt (0.526 ns); every delay through these
+                           pins is extrapolated beyond the views' 0.04 ns slew tables
+clock trees                insertion at ss 6.06, 5.08, 5.19 and 3.53 ns against             eco_13
+                           3.5 ns, skew at ss 0.84, 1.04, 1.01 and 0.92 ns against
                            0.6 ns (rx, tx, axi, dux); tt and ff pass
 ========================== ================================================================ ======
 
-Until the two hold misses in ``capture`` are repaired, a test that drives
-``scan_in[7]`` or strobes ``axi_rdata`` on scan_clk needs 0.169 ns and
-0.024 ns more hold margin at those ports than the budgets give.
+Until the output hold miss in ``capture`` is repaired, a test that strobes
+``axi_rdata`` on scan_clk needs 0.028 ns more hold margin at those ports
+than the budgets give.
 
 The IR drop is judged with ideal supplies at every strap end, since the
 chip's bump plan is not known here.

@@ -23,6 +23,8 @@ Command                                 Checks
 ``tests/xcheck/run.sh [NETLIST]``       no unknown control output after reset
 ``tests/clock/run.sh [ODB]``            skew and insertion delay at every corner
 ``tests/workload/run.sh [LOG...]``      latency, rates and loss of the workload runs
+``tests/sram_slew/run.sh [ODB]``        SRAM address and mask slew at every corner
+``tests/views/run.sh [VIEWS_DIR]``      every hand-off view read alone in a fresh sta
 ======================================= ===================================================
 
 Simulation of the netlist
@@ -247,6 +249,34 @@ tests/clock/run_bad.sh writes a copy of the database with two
 register, and passes only when the check then fails the dux_clk skew at tt.
 On the routed trial of placement run 3 the copy read
 ``FAIL skew dux_clk tt 1.305 > 0.600``, against 0.324 ns on the original.
+
+SRAM address slew
+-----------------
+
+The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, and the
+flow repairs them to 0.5 ns from a copy of the views. The SDC cannot set a
+limit on a pin (doc/constraints.rst), so tests/sram_slew/run.sh holds the
+168 pins to 0.5 ns on the final database. One OpenROAD session per corner
+reads the database, that corner's SPEF from the views stage and the ``func``
+constraints, and takes the worst rise or fall slew at each pin. A pin on a
+net that the SPEF does not cover fails, and so does a corner that measures
+fewer than 160 pins.
+
+tests/sram_slew/run_bad.sh copies the ss SPEF with one ground capacitance of
+the net into the first address pin raised to 1 pF, and passes only when the
+check then fails the slew at ss.
+
+Hand-off views
+--------------
+
+tests/views/run.sh reads the views of ``make views`` back in fresh OpenSTA
+sessions, with the kit's standard-cell and SRAM Liberty views as the only
+other input: the netlist, each corner's SPEF and each mode's SDC (no error,
+no name outside plain SDC, the mode's clocks), the block's Liberty view at
+each corner, and the abstract LEF (outline, pins, supply pins and
+obstructions). tests/views/run_bad.sh builds a copy whose SDC sources the
+sign-off command's helper, whose LEF has no obstruction and which lacks the
+ss SPEF, and passes only when the check fails all three (runs/views.txt).
 
 Not covered
 -----------

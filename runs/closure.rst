@@ -152,3 +152,54 @@ shift      +0.165 / -0.001 ns          +0.318 / +0.051 ns          2
 Setup at ss stayed at +0.141 ns in capture and +3.097 ns in shift. These
 figures rest on the routed parasitics of the unchanged nets, since the
 nets that the ECO changed have none in these sessions.
+
+After the route (eco_13)
+------------------------
+
+The ECO of this round ran from A0's routed database on 8 threads in 57
+minutes: 42 SRAM output buffers, 18 clock buffers, 3,631 cells new or
+resized by the functional repair, 3 in capture and 2 in shift. The full
+detailed route reached 0 violations, and the antenna check then found 111
+nets, 12 after the first round of diodes and 5 after the second.
+
+========================================  ==================  ==================
+Sign-off item (full run)                  A0 (eco_11's ECO)   eco_13
+========================================  ==================  ==================
+setup at ss, ``func``                     +0.093 ns           met
+hold in ``capture`` (scan_in[7])          -0.169 ns at ss     met
+output hold in ``capture``                -0.024 ns at ff     -0.028 ns at ff
+SRAM outputs over their capacitance       7 at ss             1 at ss
+other pins over their capacitance         0                   1 (333.4 fF
+                                                              against 330.5)
+pins over the slew limit at ss            0                   24 (1.529 ns)
+antenna nets                              7                   5
+SRAM address slew over 0.5 ns at ss       not checked         23 of 168
+clock pin slew, lvs, routing, ir          pass                pass
+========================================  ==================  ==================
+
+Three findings from this run:
+
+- The output hold at ``axi_rdata`` stays. The SDC's port budgets count from
+  the register nearest the mean clock arrival, chosen when the SDC is read
+  (``at_mean_arrival``). The ECO's capture session read the SDC before the
+  parasitics, so it chose another register than sign-off does, and
+  repaired against it. The timing by mode after the ECO, read the same way,
+  showed -0.137 ns of capture hold at ss where sign-off passes. Read with
+  the parasitics first, the same database gives +0.099 ns at ss and
+  -0.024 ns at ff on ``axi_rdata[27]``, within 4 ps of sign-off, with the
+  scan_clk reference at ``u_control.u_axi_regs.match_hold_value[2]``.
+  eco_14 repeats the ECO with the parasitics read first in the hold
+  sessions.
+- The 24 slew pins are the diodes of one net, from the ECO's repair buffer
+  ``wire15972`` (clkbuf_4) to ``u_fwd_sram.rd_data[4]``, which took 22 diodes
+  in the two antenna rounds and still breaks the rule on met3 (ratio 11,522
+  against 6,743). The rounds add load after the last slew repair.
+- dout1[15] of forward macro 3 was under the 80% trigger on the routed
+  database before the ECO, and its net came out at 32.1 fF after every
+  wire was routed again.
+
+The SRAM address slew (tests/sram_slew) ran for the first time here. Its
+worst pins sit on extract macro 0 (addr0[5] at 0.820 ns at ss) and forward
+macro 0, the two macros at the west end where the address nets arrive from
+the middle of the block. The flow repairs those pins to 0.5 ns on
+estimated parasitics, and no stage checks them on the routed wires.
