@@ -209,3 +209,15 @@ Not done
   clock check stays open).
 - The trials ran in scratch folders on 4 to 8 threads. ``make eco`` runs the
   same script on ``NUM_CORES`` threads (8 by default), as eco_11 did.
+
+Next round
+----------
+
+The stage now also buffers the SRAM outputs and repairs hold in
+``capture`` and ``shift`` (eco_13, runs/closure.rst). It still routes every
+signal wire again after repair, because the incremental detailed route of
+the changed nets stopped on unchanged pins (DRT-1231) in every try of the
+first round, and a failed route leaves its violations in the session
+(eco_7). A full route of the 44,700 nets takes about 25 minutes on 8
+threads and has converged every time since eco_8, so the cost is
+accepted.
