@@ -203,3 +203,33 @@ worst pins sit on extract macro 0 (addr0[5] at 0.820 ns at ss) and forward
 macro 0, the two macros at the west end where the address nets arrive from
 the middle of the block. The flow repairs those pins to 0.5 ns on
 estimated parasitics, and no stage checks them on the routed wires.
+
+Parasitics first in the hold sessions (eco_14)
+----------------------------------------------
+
+eco_14 repeats eco_13 with the capture and shift sessions reading the
+parasitics before the SDC, so that they choose the same reference
+registers as sign-off. The capture session then saw less to repair
+(before: +0.054 ns at ss and -0.030 ns at ff, against -0.128 and -0.090 in
+eco_13) and changed 2 cells. Sign-off on its final database:
+
+============================================  ==================  ==================
+Item                                          eco_13              eco_14
+============================================  ==================  ==================
+hold in ``capture``, scan_in[7] to            met                 -0.168 ns at ss,
+u_dux_reset_sync.meta SCD                                         -0.057 at ff
+output hold in ``capture`` (axi_rdata[27])    -0.028 ns at ff     -0.028 ns at ff
+pins over the slew limit at ss                24 (1.529 ns)       48 (1.543 ns)
+pins over their capacitance limit at ss       2                   4
+antenna nets                                  5                   4
+============================================  ==================  ==================
+
+The reference registers were not the cause that mattered. Both hold
+sessions time a database on which the nets changed by the functional
+repair, the 18 new clock buffers among them, have no parasitics, so the
+clock arrivals of the registers behind those buffers are early by their
+wire. eco_13 fixed the scan input only because its reference register made
+that path fail in the session as well. Hold repair in the test modes needs
+the changed nets' parasitics: an estimate from the incremental global
+route, or a second repair after the route on extracted parasitics. eco_14
+is not kept, and the flow stays at eco_13.

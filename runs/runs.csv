@@ -45,3 +45,4 @@ grt_13,global route trial (grt_10 with the edge rows at 1.0),not run,not run,not
 rc_1,flow trial from synthesis (extraction-fitted layer and wire RC in every stage),-3.657,-100.994,0.003,101,not run,not measured,not measured,fresh clone at f38a634 with flow/wire_rc.tcl; setup +0.002 ns after the trees; first global route overflowed in the middle channel at x 500 to 1500 um; stage stopped; runs/rc_compare.rst
 A0,clean checkout make signoff at b49f951 (every stage from synthesis),0.095,0.000,0.046,0,0,614208,54397,fresh clone; empty build folder and HOME; 8 threads; 2 h 43 min; every stage repeats place_5 to eco_11; SIGNOFF OPEN with 26 checks passing; runs/clean_checkout_b49f951.txt
 eco_13,ECO (SRAM output buffers; hold repair in capture and shift; every wire routed again),0.067,0.000,-0.028,0,0,614541,54475,drt_2 of A0; 42 SRAM output buffers; 18 clock buffers; 3631 cells new or resized then 3 in capture and 2 in shift; antenna nets 111 then 12 then 5; 57 min on 8 threads; full sign-off: capture register hold met; output hold -0.028 ns at ff; 24 diode pins at 1.529 ns at ss; 2 capacitance pins; runs/signoff_eco13.txt
+eco_14,ECO trial (eco_13 with the hold sessions reading the parasitics first),not measured,not measured,-0.168,0,0,not measured,not measured,drt_2 of A0; 6 threads; capture before repair +0.054 ns at ss; sign-off: scan_in[7] hold -0.168 ns at ss; output hold -0.028 ns at ff; 48 slew pins at 1.543 ns; 4 capacitance pins; 4 antenna nets; not kept

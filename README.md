@@ -117,10 +117,10 @@ Closed:
 Open (signoff/pending, figures of eco_13):
 
 - output hold in `capture` on AXI read data (-0.028 ns at ff). The ECO's
-  capture session chose the port budgets' reference register before it
-  read the parasitics, and so repaired against another register than
-  sign-off uses. Read with the parasitics first, the same database gives
-  -0.024 ns, close to sign-off's figure (runs/closure.rst);
+  capture session times the nets that its functional repair changed,
+  18 new clock buffers among them, without parasitics, so it repairs
+  against other clock arrivals than sign-off sees. Reading the parasitics
+  first (eco_14) did not close it (runs/closure.rst);
 - 2 pins over their capacitance limit (dout1[15] of forward macro 3 at
   32.1 fF, under the ECO's trigger before the reroute, and a repair buffer
   at 333.4 fF against 330.5). The ECO's buffers at the SRAM outputs cleared
