@@ -233,3 +233,36 @@ that path fail in the session as well. Hold repair in the test modes needs
 the changed nets' parasitics: an estimate from the incremental global
 route, or a second repair after the route on extracted parasitics. eco_14
 is not kept, and the flow stays at eco_13.
+
+Buffers at the SRAM address pins (eco_15)
+-----------------------------------------
+
+eco_15 adds to eco_14 a buf_4 at every SRAM address or mask pin whose slew
+at ss exceeds 0.4 ns on the routed parasitics, placed in the first free
+row or column outside the macro, the same way as the output buffers. On
+A0's database that is 52 pins. The incremental global route fitted, and
+the detailed route and two antenna rounds ran as before (114, 11 and 3
+antenna nets). Sign-off (slack, electrical, antenna) and tests/sram_slew
+on its final database:
+
+============================================  ==================  ==================
+Item                                          eco_13              eco_15
+============================================  ==================  ==================
+SRAM address slew over 0.5 ns                 23 at ss, 2 at tt   4 at ss (0.604 ns)
+pins over the slew limit at ss                24 (1.529 ns)       0
+pins over their capacitance limit at ss       2                   2 (dout1[15] and
+                                                                  [26] of forward
+                                                                  macro 3, 30.9 fF)
+antenna nets                                  5                   3
+setup at ss                                   +0.067 ns           +0.130 ns
+hold in ``capture``, scan_in[7]               met                 -0.154 ns at ss
+output hold in ``capture``                    -0.028 ns at ff     -0.028 ns at ff
+============================================  ==================  ==================
+
+The address buffers work: the SRAM address slew fell from 0.820 to
+0.604 ns at ss, and the slew and antenna misses went down with the changed
+routes. The capture scan input misses again because eco_15 carries the
+hold sessions of eco_14. The next ECO combines the address buffers with a
+hold repair that sees the changed nets' parasitics, and puts the SRAM
+output trigger lower, since dout1[15] and dout1[26] of forward macro 3 grew
+from under the 80% trigger to 31 fF in the new route.
