@@ -29,10 +29,10 @@ The test command is `make ci`.
 
 ## Targets and results
 
-Figures come from the run named in each row. "eco_13" is the flow of this
-commit run in a working build from the routed database of run A0: its ECO
-stage, final database, hand-off views, own checks and full `signoff` run
-(runs/closure.rst). Every stage before the ECO is that of A0, the clean
+Figures come from the run named in each row. "eco_13" is the flow of
+commit 8b60da9 (unchanged since) run in a working build from the routed
+database of run A0: its ECO stage, final database, hand-off views, own
+checks and full `signoff` run (runs/closure.rst). Every stage before the ECO is that of A0, the clean
 checkout at b49f951 (runs/clean_checkout_b49f951.txt), which repeated the
 earlier runs to the picosecond. The SRAMs have a typical Liberty view
 only, so every figure through a macro is an estimate.
