@@ -47,3 +47,4 @@ A0,clean checkout make signoff at b49f951 (every stage from synthesis),0.095,0.0
 eco_13,ECO (SRAM output buffers; hold repair in capture and shift; every wire routed again),0.067,0.000,-0.028,0,0,614541,54475,drt_2 of A0; 42 SRAM output buffers; 18 clock buffers; 3631 cells new or resized then 3 in capture and 2 in shift; antenna nets 111 then 12 then 5; 57 min on 8 threads; full sign-off: capture register hold met; output hold -0.028 ns at ff; 24 diode pins at 1.529 ns at ss; 2 capacitance pins; runs/signoff_eco13.txt
 eco_14,ECO trial (eco_13 with the hold sessions reading the parasitics first),not measured,not measured,-0.168,0,0,not measured,not measured,drt_2 of A0; 6 threads; capture before repair +0.054 ns at ss; sign-off: scan_in[7] hold -0.168 ns at ss; output hold -0.028 ns at ff; 48 slew pins at 1.543 ns; 4 capacitance pins; 4 antenna nets; not kept
 eco_15,ECO trial (eco_14 with a buffer at each SRAM address or mask pin over 0.4 ns),0.130,not measured,-0.154,0,0,not measured,not measured,drt_2 of A0; 6 threads; 52 address buffers and 42 output buffers; antenna nets 114 then 11 then 3; sign-off slack/electrical/antenna: 0 slew pins; 2 capacitance pins (30.9 fF); scan_in[7] hold -0.154 ns at ss; output hold -0.028 ns at ff; tests/sram_slew 4 of 168 over at ss (0.604 ns); not kept
+R,clean checkout make signoff at 8b60da9 (every stage from synthesis),0.067,0.000,-0.028,0,0,614541,54475,fresh clone; empty build folder and HOME; 8 threads; 2 h 47 min; every figure equals eco_13; own checks 10 passed 3 open 0 failed; SIGNOFF OPEN with 26 checks passing; runs/clean_checkout_8b60da9.txt
