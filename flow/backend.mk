@@ -36,6 +36,7 @@ $(BUILD)/keys/detail_route: $(BUILD)/keys/global_route FORCE
 
 $(BUILD)/keys/eco: $(BUILD)/keys/detail_route FORCE
 	$(call write_key, cat $<; sha256sum flow/routed_timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl \
+	  flow/eco_nets.tcl flow/spef_filter.py \
 	  flow/mode_timing.tcl $(FLOW_SDC))
 
 $(BUILD)/keys/finish: $(BUILD)/keys/eco FORCE
@@ -66,9 +67,12 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/keys/eco $(BUILD)/5_2_route.odb
 	$(STAGE_ENV) EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_PREFIX=$(BUILD)/5_2_route \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_2_extract.log
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
-	for mode in capture shift; do \
-	  $(STAGE_ENV) ECO_MODE=$$mode $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/5_3_hold_$$mode.log; \
-	done
+	input=5_3_repair.odb; \
+	for mode in capture shift; do for corner in ff tt ss; do \
+	  $(STAGE_ENV) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input \
+	    $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/5_3_hold_$${mode}_$$corner.log; \
+	  input=5_3_hold_$${mode}_$$corner.odb; \
+	done; done
 	$(STAGE_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/5_3_route.log
 	$(STAGE_ENV) EXTRACT_DB=$@ EXTRACT_PREFIX=$(BUILD)/5_3_eco \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_3_extract.log

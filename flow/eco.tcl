@@ -5,6 +5,11 @@ load_stage $build_dir/5_2_route.odb
 set block [ord::get_db_block]
 read_extracted_timing $build_dir/5_2_route
 
+# The hold sessions after this one read the route's extraction for every net
+# that is as it was here, and estimate the rest.
+source flow/eco_nets.tcl
+write_net_signatures $build_dir/5_3_route_nets.txt
+
 # Every net that repair creates has no parasitics in this session, so a
 # buffer sees no wire. A clkbuf_1 that repair put on a 2 mm wire cost an
 # SRAM read path 2.1 ns once routed, so the weakest buffers are barred.
@@ -27,8 +32,11 @@ global_route -start_incremental
 # macro's output pin can only go where the resizer's placement finds room,
 # which is not beside the pin. Each SRAM output over 80% of its limit gets a
 # buffer here, placed in the first free row outside the macro at the pin.
+# The wires are all drawn again after this stage: on eco_13 two outputs of
+# forward macro 3 under the trigger of 80% came out at 32 fF, so the trigger
+# is 60%.
 set sram_outputs 0
-set margin_limit [expr {0.8 * 0.02756}]
+set margin_limit [expr {0.6 * 0.02756}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set macro_box [$inst getBBox]
@@ -61,6 +69,48 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $sram_outputs SRAM output buffers"
+
+# SRAM ADDRESS PINS
+# The flow repairs the address and mask pins to 0.5 ns on estimated wires,
+# and on the routed wires 23 of 168 came out over it at ss (0.82 ns worst).
+# Each one over 0.25 ns here gets a buffer just outside the macro edge: with
+# 0.4 ns as the trigger (eco_15), the 52 pins buffered came to 0.04 to
+# 0.26 ns, but 4 others went from under 0.4 ns here to 0.52 to 0.60 ns
+# once every wire was drawn again.
+set sram_inputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^(addr0|addr1|wmask0)\[} $name] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/$name]
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+    if {$slew <= 0.25e-9} continue
+    lassign [$iterm getAvgXY] found x y
+    set gap [ord::microns_to_dbu 1.0]
+    set width [ord::microns_to_dbu 2.76]
+    set height [ord::microns_to_dbu 2.72]
+    set distances [list \
+      [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $x}] \
+      [expr {$y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $y}]]
+    set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    set x [expr {$x - $width / 2}]
+    set y [expr {$y - $height / 2}]
+    switch $nearest {
+      0 { set x [expr {[$macro_box xMin] - $gap - $width}] }
+      1 { set x [expr {[$macro_box xMax] + $gap}] }
+      2 { set y [expr {[$macro_box yMin] - $gap - $height}] }
+      3 { set y [expr {[$macro_box yMax] + $gap}] }
+    }
+    insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_input
+    incr sram_inputs
+    puts "eco: buffer at [get_full_name $pin], [format %.3f [expr {$slew * 1e9}]] ns"
+  }
+}
+puts "eco: $sram_inputs SRAM address buffers"
 
 # CLOCK PIN SLEW
 # A few clock pins hang on long wires: the capture controllers' registers on

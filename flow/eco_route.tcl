@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage $build_dir/5_3_hold_shift.odb
+load_stage $build_dir/5_3_hold_shift_ss.odb
 set block [ord::get_db_block]
 
 # ROUTE AGAIN ON THE OLD GUIDES
@@ -17,10 +17,13 @@ foreach net [$block getNets] {
 detailed_route -output_drc $build_dir/5_3_route_drc.rpt -verbose 1
 
 # ANTENNAS
-# Two rounds of diodes, each followed by a detailed route. The diodes'
-# supply pins are connected at once. Four rounds left 2 nets in place of 7,
-# but their diodes put 24 pins over the slew limit at ss.
-for {set round 0} {$round < 2} {incr round} {
+# Three rounds of diodes, each followed by a detailed route. The diodes'
+# supply pins are connected at once. Two rounds left 5 nets on eco_13 and 3
+# on eco_15. Four rounds on an earlier database left 2 nets in place of 7,
+# but their diodes put 24 pins over the slew limit at ss; that net, an SRAM
+# data input behind a weak repair buffer, was cleared on eco_15 by the
+# SRAM pin buffers, and repair leaves half the slew limit free for diodes.
+for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file $build_dir/5_3_antenna.rpt]} break
   repair_antennas sky130_fd_sc_hd__diode_2
   global_connect

@@ -8,13 +8,15 @@ read_db $odb
 source $platform_dir/setRC.tcl
 
 # A routed stage is read with the tree built and its extracted parasitics,
-# a placed one with the placement estimate.
+# a placed one with the placement estimate. The parasitics go first, as in
+# sign-off; with both corners loaded, the SDC's reference register for the
+# port budgets is one for both corners, where sign-off picks one a corner.
 if {[info exists ::env(TIMING_SPEF)]} {
+  read_spef -corner slow $::env(TIMING_SPEF)_slow.spef
+  read_spef -corner fast $::env(TIMING_SPEF)_fast.spef
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  read_spef -corner slow $::env(TIMING_SPEF)_slow.spef
-  read_spef -corner fast $::env(TIMING_SPEF)_fast.spef
   set prefix $::env(TIMING_SPEF)_
 } else {
   read_sdc $::env(FLOW_SDC)
