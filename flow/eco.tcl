@@ -198,6 +198,44 @@ puts "eco: $clock_buffers clock buffers"
 repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
 
+# CLOCK ENTRY BUFFERS
+# Repair buffers long wires with the data buffers it has, clock wires ahead
+# of the trees too. On eco_15 a buf_4 on the scan_clk wire to the dux clock
+# mux drove 270 fF at 1.16 ns slew at ss, and the wire drawn again by the
+# route below moved its delay by 0.3 ns, which broke a capture hold check
+# (scan_in[7], -0.154 ns) that the hold sessions had seen met. Every data
+# buffer between a clock port and the first cell that is not a buffer becomes
+# a clkbuf_16, so that no weak cell drives a long clock wire there.
+set clock_ports {rx_clk tx_clk axi_clk dux_clk scan_clk}
+set entry_nets {}
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { error "eco: no clock port $port" }
+  lappend entry_nets [$bterm getNet]
+}
+set entry_buffers 0
+set visited [dict create]
+while {[llength $entry_nets] > 0} {
+  set net [lindex $entry_nets 0]
+  set entry_nets [lrange $entry_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $master]} continue
+    if {[dict exists $visited [$inst getName]]} continue
+    dict set visited [$inst getName] 1
+    if {[regexp {^sky130_fd_sc_hd__buf_[0-9]+$} $master]} {
+      replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__clkbuf_16
+      incr entry_buffers
+      puts "eco: [$inst getName] $master made a clkbuf_16"
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] ne "NULL"} { lappend entry_nets [$output getNet] }
+  }
+}
+puts "eco: $entry_buffers clock entry buffers resized"
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

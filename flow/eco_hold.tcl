@@ -20,7 +20,7 @@ source flow/eco_nets.tcl
 
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
-set name ${mode}_$corner
+set eco_name ${mode}_$corner
 array set library {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
 # The route stage is extracted with the max RC rules (slow) and the min RC
 # rules (fast) only; tt reads the max RC.
@@ -46,25 +46,27 @@ set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clk
 # clock buffers had no wire behind them, the clock arrivals came out early,
 # and the capture scan-input fix of eco_13 was lost.
 set changed [changed_nets $build_dir/5_3_route_nets.txt]
-set names $build_dir/5_3_hold_${name}_nets.txt
-set channel [open $names w]
+set eco_names $build_dir/5_3_hold_${eco_name}_nets.txt
+set channel [open $eco_names w]
 puts $channel [join $changed \n]
 close $channel
-set spef $build_dir/5_3_hold_$name.spef
-puts [exec python3 flow/spef_filter.py $build_dir/5_2_route_$extraction($corner).spef $names $spef]
+set spef $build_dir/5_3_hold_$eco_name.spef
+puts [exec python3 flow/spef_filter.py $build_dir/5_2_route_$extraction($corner).spef $eco_names $spef]
 estimate_parasitics -placement
 read_spef $spef
 file delete $spef
-puts "eco $name: [llength $changed] nets estimated from placement"
+puts "eco $eco_name: [llength $changed] nets estimated from placement"
 
 # MODE CONSTRAINTS
+# The SDC sets variables of its own (name, mode, domain, ...) in this scope,
+# so the session's own names carry a prefix.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 proc hold_figures {label} {
-  puts [format "eco %s %s: setup %.3f ns, hold %.3f ns" $::name $label \
+  puts [format "eco %s %s: setup %.3f ns, hold %.3f ns" $::eco_name $label \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 hold_figures before
@@ -97,13 +99,13 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
 global_connect
-puts "eco $name: $changed_cells cells new or resized"
+puts "eco $eco_name: $changed_cells cells new or resized"
 
-set report $build_dir/5_3_congestion_$name.rpt
+set report $build_dir/5_3_congestion_$eco_name.rpt
 file delete $report
 global_route -end_incremental -congestion_report_file $report
 if {[file exists $report]} {
-  error "eco $name: the global route overflows, see $report"
+  error "eco $eco_name: the global route overflows, see $report"
 }
-write_db $build_dir/5_3_hold_$name.odb
-puts "wrote $build_dir/5_3_hold_$name.odb"
+write_db $build_dir/5_3_hold_$eco_name.odb
+puts "wrote $build_dir/5_3_hold_$eco_name.odb"
