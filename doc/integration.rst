@@ -9,8 +9,8 @@ PCS from its east edge. These notes give what the chip needs beyond the
 ports and registers (doc/interface.rst), the constraints
 (doc/constraints.rst) and the function (doc/specification.rst).
 
-Every figure below names the run that made it. eco_13 is the ECO stage of
-this flow on the routed database of the clean checkout at b49f951, with its
+Every figure below names the run that made it. eco_16 is the ECO stage of
+this flow on the routed database of the clean checkout at 8b60da9, with its
 final database, own checks and full sign-off (runs/closure.rst). eco_11 is
 the ECO before it (runs/eco.rst). The first pass is the run of
 runs/first_pass.rst, on the database drt_2 before the ECO. Figures through the SRAMs rest on a typical-only model and
@@ -126,10 +126,10 @@ The chip must:
 ===================== ============== ============================================
 Figure                Value          Run and assumption
 ===================== ============== ============================================
-static IR drop        0.074% on VDD, signoff ``ir``, eco_13, against 3% per rail;
+static IR drop        0.074% on VDD, signoff ``ir``, eco_16, against 3% per rail;
                       0.071% on VSS  ideal sources at every met4 pin shape of the
                                      north and south edges, SRAMs at 5 mW each
-power on the workload 174.7 mW at tt signoff ``power``, eco_13; estimate
+power on the workload 174.9 mW at tt signoff ``power``, eco_16; estimate
 ===================== ============== ============================================
 
 The drop covers the block alone. The chip's own drop up to the strap ends
@@ -159,20 +159,20 @@ or inserting idle words. Further apart, the latency leaves its bounds.
 Each clock drives its own tree inside the block. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin, counted
 from the clock pin, with the SDC's 5% late derate (tests/clock/run.sh on
-eco_13's final database). The mean arrival, which the port budgets count
+eco_16's final database). The mean arrival, which the port budgets count
 from, is given beside it.
 
 ====== ================ ================ ================ ================
 Corner rx_clk           tx_clk           axi_clk          dux_clk
        latest (mean)    latest (mean)    latest (mean)    latest (mean)
 ====== ================ ================ ================ ================
-ss     6.06 (5.50) ns   5.08 (4.29) ns   5.19 (4.50) ns   3.53 (2.77) ns
-tt     3.40 (3.07) ns   2.83 (2.39) ns   2.87 (2.48) ns   1.97 (1.54) ns
-ff     2.22 (2.02) ns   1.83 (1.56) ns   1.90 (1.65) ns   1.29 (1.03) ns
+ss     6.05 (5.49) ns   5.06 (4.27) ns   5.18 (4.49) ns   3.50 (2.76) ns
+tt     3.39 (3.06) ns   2.82 (2.37) ns   2.86 (2.48) ns   1.95 (1.54) ns
+ff     2.21 (2.02) ns   1.83 (1.55) ns   1.90 (1.65) ns   1.29 (1.03) ns
 ====== ================ ================ ================ ================
 
-The capture controllers' own registers sit ahead of the trees, at 1.32 ns
-(rx_clk) and 1.12 ns (tx_clk) at ss.
+The capture controllers' own registers sit ahead of the trees, at 1.31 ns
+(rx_clk) and 1.13 ns (tx_clk) at ss.
 
 Resets
 ------
@@ -278,7 +278,7 @@ Scan
 The eight chains each stay inside one domain. Their lengths are those that
 tests/scan/run.sh traced on the detail-placed database of placement run 5
 (doc/test_checks.rst). The chains are stitched after global placement, and
-the shift check passes on eco_13's final netlist.
+the shift check passes on eco_16's final netlist.
 
 ===== =============================== ======= ======
 Chain Ports                           Domain  Length
@@ -323,7 +323,7 @@ as follows:
    tx_clk domain. In the capture check the first pulse came 39.9 to 48.9 ns
    after ``scan_en`` fell, and no pulse followed the second
    (tests/capture/run.sh on the RTL and the final netlist of the first pass,
-   runs/capture_pulses.txt). The check passes on eco_13 as well.
+   runs/capture_pulses.txt). The check passes on eco_16 as well.
 4. Give one scan_clk pulse after the second functional pulse. It captures the
    axi_clk and dux_clk domains, which run on scan_clk in this mode. The check
    gives it near the end of a 400 ns window after the fall of ``scan_en``.
@@ -354,30 +354,25 @@ macro.
 Open items
 ----------
 
-The design is not signed off. These misses of eco_13 are on the pending list
-(signoff/pending), each with its cause.
+The design is not signed off. These misses of eco_16 are on the pending list
+(signoff/pending). Setup and hold are met in every mode at every corner, and
+slew and capacitance everywhere.
 
 ========================== ================================================================ ======
 Item                       Figure                                                           Run
 ========================== ================================================================ ======
-output hold in ``capture`` -0.028 ns at ff and -0.013 at tt, 3 to 7 AXI read data           eco_13
-                           outputs (``axi_rdata[27]`` worst)
-SRAM output capacitance    2 pins over their limit at ss, 1 at tt and ff; worst             eco_13
-                           ``dout1[15]`` of forward macro 3, 32.1 fF against 27.56 fF
-slew                       ss only: 24 diode pins of one net at 1.529 ns against 1.5 ns     eco_13
-antenna                    5 nets over the rule after two rounds of diodes (worst           eco_13
-                           ratio 11,522 against 6,743 on met3)
-SRAM address slew          23 of 168 address and mask pins over the flow's 0.5 ns at ss     eco_13
-                           (0.820 ns worst), 2 at tt (0.526 ns); every delay through these
-                           pins is extrapolated beyond the views' 0.04 ns slew tables
-clock trees                insertion at ss 6.06, 5.08, 5.19 and 3.53 ns against             eco_13
-                           3.5 ns, skew at ss 0.84, 1.04, 1.01 and 0.92 ns against
+antenna                    2 nets over the rule on met3 after three rounds of diodes        eco_16
+                           (net13944 at a match-table register's scan input, ratio 9,585
+                           against 7,482; net16135 at ``u_fwd_sram.rd_data[22]``, 10,626
+                           against 9,568)
+clock trees                insertion at ss 6.05, 5.06, 5.18 and 3.50 ns against             eco_16
+                           3.5 ns, skew at ss 0.84, 1.04, 1.00 and 0.90 ns against
                            0.6 ns (rx, tx, axi, dux); tt and ff pass
 ========================== ================================================================ ======
 
-Until the output hold miss in ``capture`` is repaired, a test that strobes
-``axi_rdata`` on scan_clk needs 0.028 ns more hold margin at those ports
-than the budgets give.
+The SRAM address and mask pins meet the flow's 0.5 ns at every corner
+(0.232 ns worst at ss, tests/sram_slew on eco_16), but every delay through
+them is still extrapolated beyond the views' 0.04 ns slew tables.
 
 The IR drop is judged with ideal supplies at every strap end, since the
 chip's bump plan is not known here.

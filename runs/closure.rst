@@ -266,3 +266,99 @@ hold sessions of eco_14. The next ECO combines the address buffers with a
 hold repair that sees the changed nets' parasitics, and puts the SRAM
 output trigger lower, since dout1[15] and dout1[26] of forward macro 3 grew
 from under the 80% trigger to 31 fF in the new route.
+
+Hold at each corner alone, address buffers and clock entry (eco_16)
+--------------------------------------------------------------------
+
+Three causes made the hold sessions of eco_13 to eco_15 see other hold
+figures than sign-off:
+
+- Sign-off times each corner in a session of its own, and the SDC's helper
+  picks the register nearest the mean clock arrival at that corner as the
+  reference of the port budgets. With two corners loaded it picks one
+  register for both. On eco_13's final database the reference of the
+  ``capture`` output budgets at ff is ``match_hold_value[10]`` behind a
+  gated branch and an ECO clock buffer, at 1.244 ns, against 0.938 ns at the
+  launching ``axi_rdata`` registers: -0.028 ns at sign-off, met in the
+  two-corner session. tt was not loaded at all, and sign-off's -0.013 ns at
+  tt (an rx input) was not seen.
+- The nets that the functional repair changed were timed with their old
+  extracted wires or none (eco_14).
+- The full route after the sessions drew the wires again. On eco_15 the
+  scan_clk wire to the dux clock mux, driven by a buf_4 that the ECO's
+  repair put there, grew from 194 to 270 fF; its slew reached 1.16 ns at
+  ss and the mux's delay moved by 0.4 ns. A session on eco_15's last
+  database with the estimate below saw scan_in[7] met by 0.13 ns at ss;
+  sign-off on the routed result failed it by 0.154 ns.
+
+eco_16 (commit 7ea093c, 8 threads, from R's routed database) changes the
+ECO stage accordingly:
+
+- flow/eco_hold.tcl runs once for each mode (``capture``, ``shift``) and
+  corner (ff, tt, ss) with one corner's Liberty loaded. It reads the
+  route's extraction for every net whose pins sit where they sat at the
+  route (flow/eco_nets.tcl compares each net's pins and their cells'
+  places with the route's, and flow/spef_filter.py leaves the changed ones
+  out of the SPEF), the placement estimate for the rest, and then the SDC,
+  in sign-off's order. tt reads the max-RC extraction, since the route is
+  extracted at max and min only. Its hold margin is 0.1 ns.
+- Data buffers between a clock port and the first cell that is not a
+  buffer become clkbuf_16: on eco_16 the buf_4 on the scan_clk wire to the
+  dux mux and the buf_12 on the one to the axi mux and the capture
+  controllers' scan muxes.
+- The SRAM address buffers of eco_15, from 0.25 ns at ss on the route's
+  parasitics (82 pins), and the SRAM output buffers from 60% of the pin's
+  limit (92 pins; eco_13: 42 from 80%).
+- Three antenna rounds in place of two.
+
+The first start stopped in the second ``shift`` session: the SDC's own loop
+variable ``name`` had renamed the first session's database. The session's
+names now carry a prefix.
+
+The stage's own lines:
+
+============================  ======================================================
+Step                          eco_16
+============================  ======================================================
+functional repair             3,315 slew and 73 capacitance violations; 3,080
+                              resized, 417 buffers; 3 hold buffers; 18 clock
+                              buffers; 3,693 cells new or resized
+capture at ff                 hold +0.017 ns before, 77 cells
+capture at tt, ss             +0.141 and +0.331 ns, nothing to do
+shift at ff                   hold +0.032 ns before, 2 cells
+shift at tt, ss               +0.141 and +0.331 ns, nothing to do
+route                         0 violations; antenna nets 103, 12, 4, then 2
+                              (267, 82 and 37 diodes); 53 minutes
+six hold sessions             5 minutes
+============================  ======================================================
+
+Sign-off and own checks on its final database (runs/signoff_eco16.txt):
+
+============================================  ==================  ==================
+Item                                          eco_13              eco_16
+============================================  ==================  ==================
+setup at ss, ``func`` / ``capture``           +0.067 / +0.133 ns  +0.166 / +0.166 ns
+hold at ff, ``func`` / ``capture``            +0.037 / -0.028 ns  +0.093 / +0.087 ns
+hold in ``capture`` at tt                     -0.013 ns           +0.159 ns
+pins over the slew limit at ss                24 (1.529 ns)       0
+pins over their capacitance limit at ss       2                   0
+antenna nets                                  5                   2
+SRAM address slew at ss                       0.820 ns (23 over)  0.232 ns (0 over)
+dux_clk insertion at ss                       3.53 ns             3.50 ns
+clock pin slew at tt                          148.8 ps            146.4 ps
+placed cells / cell area                      54,475 / 614,541    54,609 / 615,562
+power at tt                                   174.7 mW            174.9 mW
+============================================  ==================  ==================
+
+Slack and electrical are met at every corner in every mode, and the pending
+rows of output hold, capacitance, slew and the SRAM address slew had
+nothing left under them. The run ended SIGNOFF FAIL only because those rows
+and the recorded endpoint count (17,246 against 17,218 excepted) were still
+eco_13's; the list and record were renewed from it (``signoff run --only
+placement,routing,power,slack,constrained,exceptions --record``). Two
+antenna nets remain: net13944, at the scan input of
+``u_rx_path.u_match_table.entry_mask[0][42]``, has been over the rule on
+met3 on every ECO database so far, and net16135 at
+``u_fwd_sram.rd_data[22]`` D. Why the diode rounds leave them is not yet
+traced. The skew and insertion at ss are unchanged within 0.02 ns, as
+expected: the ECO does not touch the trees' structure.

@@ -221,3 +221,10 @@ first round, and a failed route leaves its violations in the session
 (eco_7). A full route of the 44,700 nets takes about 25 minutes on 8
 threads and has converged every time since eco_8, so the cost is
 accepted.
+
+Since eco_16 the stage also buffers the slow SRAM address pins and the
+clock wires ahead of the trees, and repairs hold in ``capture`` and
+``shift`` at each corner alone, on the route's extraction for the nets it
+left as they were and on the placement estimate for the rest
+(runs/closure.rst). The full route after it took 53 minutes with three
+antenna rounds.

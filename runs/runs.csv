@@ -48,3 +48,4 @@ eco_13,ECO (SRAM output buffers; hold repair in capture and shift; every wire ro
 eco_14,ECO trial (eco_13 with the hold sessions reading the parasitics first),not measured,not measured,-0.168,0,0,not measured,not measured,drt_2 of A0; 6 threads; capture before repair +0.054 ns at ss; sign-off: scan_in[7] hold -0.168 ns at ss; output hold -0.028 ns at ff; 48 slew pins at 1.543 ns; 4 capacitance pins; 4 antenna nets; not kept
 eco_15,ECO trial (eco_14 with a buffer at each SRAM address or mask pin over 0.4 ns),0.130,not measured,-0.154,0,0,not measured,not measured,drt_2 of A0; 6 threads; 52 address buffers and 42 output buffers; antenna nets 114 then 11 then 3; sign-off slack/electrical/antenna: 0 slew pins; 2 capacitance pins (30.9 fF); scan_in[7] hold -0.154 ns at ss; output hold -0.028 ns at ff; tests/sram_slew 4 of 168 over at ss (0.604 ns); not kept
 R,clean checkout make signoff at 8b60da9 (every stage from synthesis),0.067,0.000,-0.028,0,0,614541,54475,fresh clone; empty build folder and HOME; 8 threads; 2 h 47 min; every figure equals eco_13; own checks 10 passed 3 open 0 failed; SIGNOFF OPEN with 26 checks passing; runs/clean_checkout_8b60da9.txt
+eco_16,ECO (hold repair in capture and shift at each corner alone on route extraction plus estimate for changed nets; SRAM address buffers; clock entry buffers; three antenna rounds),0.166,0.000,0.087,0,0,615562,54609,R (clean checkout 8b60da9) routed database; 8 threads; 92 SRAM output and 82 address buffers; 2 clock entry buffers made clkbuf_16; 3693 cells new or resized then 77 in capture at ff and 2 in shift at ff; antenna nets 103 then 12 then 4 then 2; full sign-off: slack and electrical met everywhere; 2 antenna nets; tests/sram_slew 0.232 ns at ss; runs/signoff_eco16.txt
