@@ -362,3 +362,24 @@ met3 on every ECO database so far, and net16135 at
 ``u_fwd_sram.rd_data[22]`` D. Why the diode rounds leave them is not yet
 traced. The skew and insertion at ss are unchanged within 0.02 ns, as
 expected: the ECO does not touch the trees' structure.
+
+Jumpers on the last antenna nets (eco_16j)
+------------------------------------------
+
+The two nets that eco_16 leaves over the antenna rule are single wires into
+one flop pin: net13944 runs 1,010 um from the scan-input buffer
+``input13944`` (buf_6) to the scan input of
+``u_rx_path.u_match_table.entry_mask[0][42]`` and carries 25 diodes;
+net16135 runs 1,198 um from the repair buffer ``wire16145`` (buf_6) to
+``u_fwd_sram.rd_data[22]`` D and carries 37. Every diode sits at the sink,
+and the met3 wire stays over the rule with them.
+
+eco_16j repeated eco_16's route stage (flow/eco_route.tcl) on 6 threads from
+eco_16's last hold database, with one more step after the three diode
+rounds: ``repair_antennas -jumper_only`` on the nets still over the rule,
+then a detailed route. The diode rounds gave the same sequence as on 8
+threads (103, 12, 4, then the same 2 nets); the jumper step reported both
+nets and left both over the rule. A jumper step on eco_16's routed database
+in a session of its own stopped in the detailed route on unchanged reset
+pins (DRT-1231), as incremental routes did before (runs/eco.rst). Jumpers
+are not used. The next trial breaks such wires with a buffer (eco_18).

@@ -49,3 +49,6 @@ eco_14,ECO trial (eco_13 with the hold sessions reading the parasitics first),no
 eco_15,ECO trial (eco_14 with a buffer at each SRAM address or mask pin over 0.4 ns),0.130,not measured,-0.154,0,0,not measured,not measured,drt_2 of A0; 6 threads; 52 address buffers and 42 output buffers; antenna nets 114 then 11 then 3; sign-off slack/electrical/antenna: 0 slew pins; 2 capacitance pins (30.9 fF); scan_in[7] hold -0.154 ns at ss; output hold -0.028 ns at ff; tests/sram_slew 4 of 168 over at ss (0.604 ns); not kept
 R,clean checkout make signoff at 8b60da9 (every stage from synthesis),0.067,0.000,-0.028,0,0,614541,54475,fresh clone; empty build folder and HOME; 8 threads; 2 h 47 min; every figure equals eco_13; own checks 10 passed 3 open 0 failed; SIGNOFF OPEN with 26 checks passing; runs/clean_checkout_8b60da9.txt
 eco_16,ECO (hold repair in capture and shift at each corner alone on route extraction plus estimate for changed nets; SRAM address buffers; clock entry buffers; three antenna rounds),0.166,0.000,0.087,0,0,615562,54609,R (clean checkout 8b60da9) routed database; 8 threads; 92 SRAM output and 82 address buffers; 2 clock entry buffers made clkbuf_16; 3693 cells new or resized then 77 in capture at ff and 2 in shift at ff; antenna nets 103 then 12 then 4 then 2; full sign-off: slack and electrical met everywhere; 2 antenna nets; tests/sram_slew 0.232 ns at ss; runs/signoff_eco16.txt
+eco_16j,route stage trial (eco_16 route with a jumper step after the three diode rounds),not measured,not measured,not measured,0,not measured,not measured,not measured,eco_16 last hold database; 6 threads; antenna nets 103 then 12 then 4 then 2 (same nets as eco_16); repair_antennas -jumper_only left both; a jumper step in a session of its own stopped with DRT-1231; not kept
+REL2,clean checkout make signoff at 31a62f0 (release 1.0; every stage from synthesis),0.166,0.000,0.087,0,0,615562,54609,fresh clone; empty build folder and HOME; 8 threads; 110 min; ECO reports and own check results equal eco_16 file for file; own checks 11 passed 2 open 0 failed; SIGNOFF OPEN with 28 checks passing and antenna open; runs/clean_checkout_31a62f0.txt
+REL,clean checkout make signoff at 25fbc33 (the eco_13 flow; prepared as release 1.0 and not tagged),0.067,0.000,-0.028,0,0,614541,54475,fresh clone; empty build folder and HOME; 8 threads; 149 min; SIGNOFF OPEN with 26 checks passing as R; superseded by 31a62f0 before it ended

@@ -11,11 +11,11 @@ is implemented in sky130hd at 78.125 MHz in three modes (`func`, `shift`,
 
 ![Routed dunlin_fxu](runs/dunlin_fxu_routed.png)
 
-This commit is **release 1.0** (tag `v1.0`), and the design is **not
+**Release 1.0** is commit 31a62f0 (tag `v1.0`), and the design is **not
 signed off** at it. It is routed to GDS with no detailed-routing violation.
-On eco_16, this flow's final database, every `signoff` check passes except
-`antenna`, which is open with the own clock check on the pending list
-(signoff/pending; runs/signoff_eco16.txt):
+A clean checkout of 31a62f0 ran `make signoff` uninterrupted and ended
+SIGNOFF OPEN: 28 checks pass and `antenna` is open, with the own clock
+check, on the pending list (signoff/pending; runs/clean_checkout_31a62f0.txt):
 
 - antenna: 2 nets over the rule on met3 after three rounds of diodes
   (net13944 at a match-table register's scan input, ratio 9,585 against
@@ -33,13 +33,15 @@ The test command is `make ci`.
 ## Targets and results
 
 Figures come from the run named in each row. "eco_16" is the ECO stage of
-this commit's flow (from commit 7ea093c) run in a working build from the
-routed database of run R, then its final database, hand-off views, own
-checks and full `signoff` run (runs/closure.rst). Every stage before the
-ECO is that of R, the clean checkout at 8b60da9
-(runs/clean_checkout_8b60da9.txt), whose stages up to the route are this
-commit's. The SRAMs have a typical Liberty view only, so every figure
-through a macro is an estimate.
+the release's flow (from commit 7ea093c) run in a working build from the
+routed database of run R (the clean checkout at 8b60da9), then its final
+database, hand-off views, own checks and full `signoff` run
+(runs/closure.rst). The clean checkout of release 1.0 (31a62f0, run REL2)
+rebuilt every stage from synthesis and gave the same figures: its ECO
+timing and antenna reports and its clock and SRAM slew checks equal
+eco_16's file for file, and every figure of its sign-off report but the
+RTL simulation time equals eco_16's. The SRAMs have a typical
+Liberty view only, so every figure through a macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,7 +74,8 @@ through a macro is an estimate.
 | capture pulses | two functional pulses from each controller | pass on the RTL and the final netlist | tests/capture, eco_16 |
 | control outputs known after reset | no X | pass on the final netlist | tests/xcheck, eco_16 |
 | hand-off views read alone | every view | 65 checks pass | tests/views, eco_16 |
-| sign-off | SIGNOFF PASS | eco_16's own run, on the earlier pending list and record, ended SIGNOFF FAIL with nothing failing under three pending rows and a changed endpoint count (runs/signoff_eco16.txt); on the renewed list and record, slack, electrical and record pass and antenna stays open; the clean-checkout run of this commit is recorded in runs/ once it has ended | full `signoff`, eco_16 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN at release 1.0: 28 checks pass, `antenna` open (2 nets), every miss on the pending list | full `signoff`, clean checkout at 31a62f0 (runs/clean_checkout_31a62f0.txt) |
+| sign-off from a clean checkout | `make signoff` | release 1.0 (31a62f0) uninterrupted in 110 min from a fresh clone: SIGNOFF OPEN; own checks 11 passed, 2 open (clock tree, sign-off), 0 failed | runs/clean_checkout_31a62f0.txt |
 
 ## RTL freeze and outline
 
@@ -88,11 +91,13 @@ The specification, interface, design review, reference model, RTL,
 testbench, constraints for the three modes, the whole flow to GDS, the
 hand-off views and the integration notes (doc/integration.rst) are in
 place. `make signoff` rebuilds everything from a clean checkout, runs the
-own checks and the whole `signoff` command. This commit is release 1.0,
-made with the block open on the misses below; its clean-checkout run is
-recorded in runs/ once it has ended. The last uninterrupted clean-checkout
-run before it is that of 8b60da9 (runs/clean_checkout_8b60da9.txt, the
-flow of eco_13), which ended SIGNOFF OPEN on eco_13's misses. CI runs the
+own checks and the whole `signoff` command. Release 1.0 is commit 31a62f0
+(tag `v1.0`), made with the block open on the misses below; its clean
+checkout ran `make signoff` uninterrupted in 110 minutes and ended SIGNOFF
+OPEN with only `antenna` open (runs/clean_checkout_31a62f0.txt). The flow
+has not changed since. The clean checkout before it, at 8b60da9
+(runs/clean_checkout_8b60da9.txt, the flow of eco_13), ended SIGNOFF OPEN
+on eco_13's misses. CI runs the
 bench, coverage and mutants through `signoff`, the workload figures, the
 flow through placement, `signoff --early` on the placed database, placed
 timing by mode and the floorplan check.
@@ -149,7 +154,7 @@ Open (signoff/pending, figures of eco_16):
 | doc/test_checks.rst | own checks: scan shift, capture pulses, reset-X, clock trees, workload figures |
 | doc/macro_pins.rst | SRAM macro pin table (generated by flow/macro_pins.tcl) |
 | doc/integration.rst | chip integration: pin map, supplies, clocks and insertion delay, resets, port budgets, scan and capture, SRAM view caveats, open items |
-| runs/ | run table (runs/runs.csv), run records (runs/route.rst, runs/eco.rst, runs/cts.rst, runs/closure.rst, runs/rc_compare.rst, runs/views.txt), sign-off records (runs/first_pass.rst, runs/signoff_eco11.txt, runs/signoff_eco13.txt, runs/clean_checkout_fd427f5.txt, runs/clean_checkout_b49f951.txt, runs/clean_checkout_8b60da9.txt, runs/signoff_eco16.txt) |
+| runs/ | run table (runs/runs.csv), run records (runs/route.rst, runs/eco.rst, runs/cts.rst, runs/closure.rst, runs/rc_compare.rst, runs/views.txt), sign-off records (runs/first_pass.rst, runs/signoff_eco11.txt, runs/signoff_eco13.txt, runs/clean_checkout_fd427f5.txt, runs/clean_checkout_b49f951.txt, runs/clean_checkout_8b60da9.txt, runs/signoff_eco16.txt, runs/clean_checkout_31a62f0.txt) |
 | runs/signoff.csv | figures of eco_16, written by `signoff run --record` on its final database |
 
 ## Tools
