@@ -383,3 +383,37 @@ nets and left both over the rule. A jumper step on eco_16's routed database
 in a session of its own stopped in the detailed route on unchanged reset
 pins (DRT-1231), as incremental routes did before (runs/eco.rst). Jumpers
 are not used. The next trial breaks such wires with a buffer (eco_18).
+
+Long wires split before the route (eco_18)
+------------------------------------------
+
+eco_18 (branch trial/eco-18, commit f277c99; 6 threads, from R's routed
+database) adds one step to eco_16's ECO after repair: every net whose sinks
+lie more than 800 um from a driver weaker than an _8 cell gets a buf_6
+halfway between the driver and those sinks (the sinks more than 500 um
+away move behind it). On R's database that is 47 nets, 34 of them with one
+such sink, net13944 and net16135 among them. Everything else is eco_16's.
+
+=================================  ==================  ==================
+Item                               eco_16              eco_18
+=================================  ==================  ==================
+antenna nets after each round      103, 12, 4, 2       124, 9, 2, 0
+diodes added by the rounds         386                 279
+signoff ``antenna``                2 nets              0 nets
+signoff ``slack``                  met, +0.166 ns      met, +0.160 ns
+                                   setup, +0.087 hold  setup, +0.092 hold
+signoff ``electrical``             met                 met
+=================================  ==================  ==================
+
+The split clears the last two antenna nets without a jumper. Setup at ss
+is 6 ps lower, on a route drawn with 6 threads in place of 8. The figures of eco_18 come from a run on
+6 threads with ``signoff run --only slack,electrical,antenna`` and then a
+full ``signoff`` run on its final database (below); the flow on main stays
+that of release 1.0 until a clean checkout of the change has run.
+
+The full ``signoff`` run on eco_18's final database, with the antenna row
+left out of the pending list in that build, passed 28 checks, DRC and LVS
+among them, and failed only ``record``: 17,226 excepted endpoints against
+eco_16's 17,246 (runs/signoff_eco18.txt). With the record renewed, eco_18's
+database has no sign-off miss. The own clock check (insertion and skew at
+ss) is outside the command and stays open.

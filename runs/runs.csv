@@ -52,3 +52,4 @@ eco_16,ECO (hold repair in capture and shift at each corner alone on route extra
 eco_16j,route stage trial (eco_16 route with a jumper step after the three diode rounds),not measured,not measured,not measured,0,not measured,not measured,not measured,eco_16 last hold database; 6 threads; antenna nets 103 then 12 then 4 then 2 (same nets as eco_16); repair_antennas -jumper_only left both; a jumper step in a session of its own stopped with DRT-1231; not kept
 REL2,clean checkout make signoff at 31a62f0 (release 1.0; every stage from synthesis),0.166,0.000,0.087,0,0,615562,54609,fresh clone; empty build folder and HOME; 8 threads; 110 min; ECO reports and own check results equal eco_16 file for file; own checks 11 passed 2 open 0 failed; SIGNOFF OPEN with 28 checks passing and antenna open; runs/clean_checkout_31a62f0.txt
 REL,clean checkout make signoff at 25fbc33 (the eco_13 flow; prepared as release 1.0 and not tagged),0.067,0.000,-0.028,0,0,614541,54475,fresh clone; empty build folder and HOME; 8 threads; 149 min; SIGNOFF OPEN with 26 checks passing as R; superseded by 31a62f0 before it ended
+eco_18,ECO trial (eco_16 with a buf_6 halfway on each net whose sinks lie over 800 um from a driver weaker than an _8 cell),0.160,0.000,0.092,0,0,615813,54548,R routed database; 6 threads; 47 long wires split; antenna nets 124 then 9 then 2 then 0; full sign-off on its final database: 28 checks pass (antenna slack electrical drc lvs among them) and record fails on excepted endpoints 17226 against 17246; branch trial/eco-18 f277c99; runs/signoff_eco18.txt
