@@ -236,6 +236,49 @@ while {[llength $entry_nets] > 0} {
 }
 puts "eco: $entry_buffers clock entry buffers resized"
 
+# LONG WIRES BEHIND WEAK DRIVERS
+# Repair meets slew on a long wire with a buf_6 about every millimetre, and
+# such a wire on met3 into one flop pin broke the antenna rule with 25 to
+# 37 diodes at the pin after three rounds (eco_16: net13944 and net16135).
+# Every net whose sinks lie more than 800 um from a driver weaker than an _8
+# cell gets a buf_6 halfway to those sinks, so that no single wire there
+# is longer than about half of it.
+set long_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {[$driver_master isBlock] || [regexp {_(8|12|16)$} [$driver_master getName]]} continue
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {[sta::is_clock $driver_pin]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 500000} continue
+    lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set far_x [expr {$far_x + $x}]
+    set far_y [expr {$far_y + $y}]
+  }
+  if {[llength $far] == 0} continue
+  set far_x [expr {$far_x / [llength $far]}]
+  set far_y [expr {$far_y / [llength $far]}]
+  if {abs($far_x - $driver_x) + abs($far_y - $driver_y) <= 800000} continue
+  set x [ord::dbu_to_microns [expr {round(($driver_x + $far_x) / 2.0)}]]
+  set y [ord::dbu_to_microns [expr {round(($driver_y + $far_y) / 2.0)}]]
+  lappend long_wires [list $far $x $y [$net getName]]
+}
+foreach entry $long_wires {
+  lassign $entry far x y net_name
+  insert_buffer -load_pins $far -buffer_cell sky130_fd_sc_hd__buf_6 -location [list $x $y] -buffer_name long_wire
+  puts "eco: long wire $net_name split at $x $y for [llength $far] pins"
+}
+puts "eco: [llength $long_wires] long wires split"
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
