@@ -9,10 +9,11 @@ PCS from its east edge. These notes give what the chip needs beyond the
 ports and registers (doc/interface.rst), the constraints
 (doc/constraints.rst) and the function (doc/specification.rst).
 
-Every figure below names the run that made it. eco_16 is the ECO stage of
-this flow on the routed database of the clean checkout at 8b60da9, with its
-final database, own checks and full sign-off (runs/closure.rst). eco_11 is
-the ECO before it (runs/eco.rst). The first pass is the run of
+Every figure below names the run that made it. REL3 is the clean checkout
+of release 1.1 (commit 2c1fe38), every stage from synthesis, with its final
+database, own checks and full sign-off (runs/clean_checkout_2c1fe38.txt).
+eco_16 is the ECO stage of release 1.0 and eco_11 an earlier one
+(runs/closure.rst, runs/eco.rst). The first pass is the run of
 runs/first_pass.rst, on the database drt_2 before the ECO. Figures through the SRAMs rest on a typical-only model and
 are estimates (see SRAM views).
 
@@ -126,10 +127,10 @@ The chip must:
 ===================== ============== ============================================
 Figure                Value          Run and assumption
 ===================== ============== ============================================
-static IR drop        0.074% on VDD, signoff ``ir``, eco_16, against 3% per rail;
+static IR drop        0.074% on VDD, signoff ``ir``, REL3, against 3% per rail;
                       0.071% on VSS  ideal sources at every met4 pin shape of the
                                      north and south edges, SRAMs at 5 mW each
-power on the workload 174.9 mW at tt signoff ``power``, eco_16; estimate
+power on the workload 175.1 mW at tt signoff ``power``, REL3; estimate
 ===================== ============== ============================================
 
 The drop covers the block alone. The chip's own drop up to the strap ends
@@ -159,19 +160,19 @@ or inserting idle words. Further apart, the latency leaves its bounds.
 Each clock drives its own tree inside the block. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin, counted
 from the clock pin, with the SDC's 5% late derate (tests/clock/run.sh on
-eco_16's final database). The mean arrival, which the port budgets count
+REL3's final database). The mean arrival, which the port budgets count
 from, is given beside it.
 
 ====== ================ ================ ================ ================
 Corner rx_clk           tx_clk           axi_clk          dux_clk
        latest (mean)    latest (mean)    latest (mean)    latest (mean)
 ====== ================ ================ ================ ================
-ss     6.05 (5.49) ns   5.06 (4.27) ns   5.18 (4.49) ns   3.50 (2.76) ns
-tt     3.39 (3.06) ns   2.82 (2.37) ns   2.86 (2.48) ns   1.95 (1.54) ns
-ff     2.21 (2.02) ns   1.83 (1.55) ns   1.90 (1.65) ns   1.29 (1.03) ns
+ss     6.06 (5.50) ns   5.08 (4.29) ns   5.19 (4.49) ns   3.51 (2.78) ns
+tt     3.40 (3.07) ns   2.82 (2.38) ns   2.87 (2.48) ns   1.96 (1.55) ns
+ff     2.22 (2.02) ns   1.83 (1.56) ns   1.90 (1.65) ns   1.29 (1.03) ns
 ====== ================ ================ ================ ================
 
-The capture controllers' own registers sit ahead of the trees, at 1.31 ns
+The capture controllers' own registers sit ahead of the trees, at 1.30 ns
 (rx_clk) and 1.13 ns (tx_clk) at ss.
 
 Resets
@@ -278,7 +279,7 @@ Scan
 The eight chains each stay inside one domain. Their lengths are those that
 tests/scan/run.sh traced on the detail-placed database of placement run 5
 (doc/test_checks.rst). The chains are stitched after global placement, and
-the shift check passes on eco_16's final netlist.
+the shift check passes on REL3's final netlist.
 
 ===== =============================== ======= ======
 Chain Ports                           Domain  Length
@@ -323,7 +324,7 @@ as follows:
    tx_clk domain. In the capture check the first pulse came 39.9 to 48.9 ns
    after ``scan_en`` fell, and no pulse followed the second
    (tests/capture/run.sh on the RTL and the final netlist of the first pass,
-   runs/capture_pulses.txt). The check passes on eco_16 as well.
+   runs/capture_pulses.txt). The check passes on REL3 as well.
 4. Give one scan_clk pulse after the second functional pulse. It captures the
    axi_clk and dux_clk domains, which run on scan_clk in this mode. The check
    gives it near the end of a 400 ns window after the fall of ``scan_en``.
@@ -354,24 +355,21 @@ macro.
 Open items
 ----------
 
-The design is not signed off. These misses of eco_16 are on the pending list
-(signoff/pending). Setup and hold are met in every mode at every corner, and
-slew and capacitance everywhere.
+Sign-off passes at release 1.1 (SIGNOFF PASS, REL3). The own clock check
+is still open, on the pending list (signoff/pending). Setup and hold are
+met in every mode at every corner, slew and capacitance everywhere, and
+the antenna rule on every net.
 
 ========================== ================================================================ ======
 Item                       Figure                                                           Run
 ========================== ================================================================ ======
-antenna                    2 nets over the rule on met3 after three rounds of diodes        eco_16
-                           (net13944 at a match-table register's scan input, ratio 9,585
-                           against 7,482; net16135 at ``u_fwd_sram.rd_data[22]``, 10,626
-                           against 9,568)
-clock trees                insertion at ss 6.05, 5.06, 5.18 and 3.50 ns against             eco_16
-                           3.5 ns, skew at ss 0.84, 1.04, 1.00 and 0.90 ns against
+clock trees                insertion at ss 6.06, 5.08, 5.19 and 3.51 ns against             REL3
+                           3.5 ns, skew at ss 0.84, 1.04, 1.01 and 0.90 ns against
                            0.6 ns (rx, tx, axi, dux); tt and ff pass
 ========================== ================================================================ ======
 
 The SRAM address and mask pins meet the flow's 0.5 ns at every corner
-(0.232 ns worst at ss, tests/sram_slew on eco_16), but every delay through
+(0.227 ns worst at ss, tests/sram_slew on REL3), but every delay through
 them is still extrapolated beyond the views' 0.04 ns slew tables.
 
 The IR drop is judged with ideal supplies at every strap end, since the

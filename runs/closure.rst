@@ -417,3 +417,181 @@ among them, and failed only ``record``: 17,226 excepted endpoints against
 eco_16's 17,246 (runs/signoff_eco18.txt). With the record renewed, eco_18's
 database has no sign-off miss. The own clock check (insertion and skew at
 ss) is outside the command and stays open.
+
+eco_18 at 8 threads (W18) and the record
+----------------------------------------
+
+W18 ran eco_18's flow (commit dfcf36c, the long-wire split in flow/eco.tcl)
+on 8 threads from R's routed database, with the antenna row out of the
+pending list. Its figures equal eco_18's (6 threads) to within 3 um2 of
+cell area: antenna nets 124, 9, 2, then 0 over the three rounds, setup
++0.160 ns and hold +0.092 ns at sign-off, 17,226 excepted endpoints. The
+full ``signoff`` run on its final database passed 28 checks and failed only
+``record``, against eco_16's figures. ``signoff run --only
+placement,routing,power,slack,constrained,exceptions --record`` on that
+database wrote runs/signoff.csv (commit 2c1fe38). The own clock check on
+W18 (tests/clock/run.sh, ss): insertion 6.06, 5.08, 5.19 and 3.51 ns, skew
+0.84, 1.04, 1.01 and 0.90 ns (rx, tx, axi, dux); dux_clk's insertion is
+now 9 ps over the 3.5 ns it met on eco_16.
+
+Clock skew at ss: where it comes from
+-------------------------------------
+
+The late arrival at every tree sink of eco_16's final database at ss
+(REL2, one corner loaded, route extraction), and for each sink the chain
+of clock cells above it, read from the database:
+
+- Every domain's late sinks hang below tree nets whose load the route made
+  large: on R's routed database 101 nets of the builder's buffers have a
+  driver slew over 0.22 ns at ss, the worst 0.65 ns
+  (clknet_6_25_0_rx_clock_regs, 0.43 pF on 8 leaf buffers). The latest
+  tx_clk sink (u_fwd_sram.rd_data[38], 5.06 ns) sat behind two of them,
+  clkbuf_4_2__f_tx_clock_regs (0.38 pF, 0.59 ns stage delay) and
+  clkbuf_leaf_115_tx_clock_regs (0.31 pF, 0.72 ns), where the stages beside
+  them take about 0.3 ns. Sinks below one more net with a slew over
+  0.30 ns arrived later on average: rx_clk 5.52 against 5.41 ns, dux_clk
+  2.83 against 2.63 ns.
+- The ECO's clock buffers among slow clock pins add a stage: the 16
+  axi_clk sinks behind them arrived at 5.12 to 5.18 ns, the other gated
+  axi_clk sinks at 4.53 to 4.75 ns and the ungated ones at 4.18 to 4.32 ns.
+- The registers behind the clock gates arrive later than the ungated tree
+  of their domain: the gate and the gated tree's own levels add 0.3 to
+  0.5 ns that the tree stage's delay cells (flow/cts.tcl) balanced only on
+  the placement estimate.
+
+A clkbuf_16's delay on those nets is almost all its drive resistance times
+its load (500 um of met3 adds a few picoseconds of its own), so the fix
+tried first splits a slow net's loads among copies of its driver placed
+beside it.
+
+Splitting the slow clock nets (trial eco_19)
+--------------------------------------------
+
+eco_19 (branch trial/eco-19) adds to eco_18's ECO, before its clock pin
+buffers: every net of the builder's buffers whose driver or clock pins are
+over 0.22 ns at ss has its loads, ordered along the longer side of their
+box, cut into groups of at most about 0.2 pF, and each group but the first
+gets a copy of the driver beside it, fed from the same net. The nets that
+the ECO has changed then get the placement estimate.
+
+================  ==========================================================
+Run               What happened
+================  ==========================================================
+S1, 3 starts      7 threads from R. With the trunks split as well, the
+                  incremental global route dropped the trunks' double-width
+                  rule (GRT-0273) and stopped in its maze routing
+                  (GRT-0183, net13337); with the trunks left whole it stopped
+                  the same way on net12283 once a copy hung on a trunk. The
+                  route stage assigns that rule only after global routing
+                  for this reason (flow/global_route.tcl), so the ECO now
+                  sets the rule aside during its incremental route and sets
+                  it again after it. The third start was stopped for S2.
+S2                7 threads from R; 101 nets split, 102 copies; passed the
+                  incremental route. Own clock check on its final database
+                  at ss: skew 0.82, 0.72, 0.84 and 0.52 ns, insertion 5.62,
+                  4.65, 4.87 and 2.95 ns (rx, tx, axi, dux), against 0.84,
+                  1.04, 1.01, 0.90 and 6.06, 5.08, 5.19, 3.51 on W18. ECO
+                  timing: setup +0.100 ns at ss, hold +0.034 ns at ff in
+                  every mode. Antenna nets 121, 9, 3, then 1 after the three
+                  rounds. Its sign-off was stopped with DRC running, to free
+                  the cores for the runs below.
+================  ==========================================================
+
+The split alone brings dux_clk within 0.6 ns and cuts the insertion of
+every domain by 0.2 to 0.4 ns, but leaves rx_clk, tx_clk and axi_clk over
+0.6 ns and one antenna net. The ECO's clock pin buffers still sit on the
+gated axi_clk branches, and the gated registers still arrive late.
+
+What read_spef does to the estimate
+-----------------------------------
+
+A first balancing step after the split (S3) measured the arrivals with the
+changed nets "estimated from placement" and put 1,858 delay cells in, on
+figures that did not match the hold database's. A test session on S2's
+5_3_repair.odb showed why: after ``estimate_parasitics -placement``,
+``read_spef`` of the filtered extraction drops the parasitics of every net
+its file leaves out::
+
+    after_estimate  clock_split_net_0 wire 0.2267 pF
+    after_slow_spef clock_split_net_0 wire 0.0000 pF
+    after_fast_spef clock_split_net_0 wire 0.0000 pF
+
+The hold sessions of flow/eco_hold.tcl use the same order, so in eco_16,
+eco_18 and release 1.0 every net that the ECO
+changed had no wire in those sessions. The final figures do not rest on it
+(sign-off reads the extraction of the final route, and hold is met there
+at every corner), but the hold repair in ``capture`` and ``shift`` worked
+on nets without wire. ``est::estimate_parasitic_net``, called for each
+changed net after the file is read, restores the estimate (the same
+session: 0.2267 pF again on all 4,876 changed nets); trial eco_19 does
+that in the ECO and in every hold session (flow/eco_nets.tcl,
+``estimate_changed_nets``). With it, capture at ff took 116 hold buffers
+(S4) where eco_16 took 77.
+
+Balancing the gated branches and the early leaves (S4 to S6)
+------------------------------------------------------------
+
+After the split, eco_19 moves what is early later, where it hangs on the
+tree, and nothing earlier, so the latest arrival stays: a domain's ungated
+tree gets delay cells at its first buffer until it is no earlier than the
+gated registers, and each leaf driver whose earliest register is more than
+0.45 ns before the domain's latest sink gets up to four clkbuf_4 ahead of
+it, counted from what one adds (measured on the first, 0.21 to 0.24 ns at
+ss). Drivers of SRAM clock pins are left alone.
+
+================  ==========================================================
+Run               What happened
+================  ==========================================================
+S4                8 threads. The balance read arrivals through a path
+                  iterator without bringing the timing up to date after each
+                  cell, so its figures did not move and it went on adding
+                  cells: its hold database, timed alone, put the ungated
+                  axi_clk tree at 7.7 ns. Stopped in the route.
+S5                7 threads. 272 balance cells (4 at the axi_clk ungated
+                  tree, 205, 35 and 27 at rx, tx and axi leaf drivers). Own
+                  clock check on its final database at ss: skew 0.74, 1.04,
+                  0.55 and 0.50 ns, insertion 5.63, 5.01, 5.19 and 2.93 ns
+                  (rx, tx, axi, dux). axi_clk and dux_clk now meet 0.6 ns,
+                  and dux_clk meets 3.5 ns. tx_clk's latest sink
+                  (u_fwd_sram.rd_data[38], 5.01 ns) sits behind a clock
+                  buffer that the ECO put among slow pins, 0.35 ns after the
+                  rest; rx_clk's earliest (a synchronizer at 4.90 ns) hangs
+                  on one of the tree stage's delay cells, which the balance
+                  did not count as a leaf driver. ECO timing: setup
+                  +0.031 ns at ss, hold +0.021 ns at ff; antenna nets 127,
+                  16, 4, then 3. The step also overwrote the ECO's list of
+                  the cells as they were, so all 54,482 cells were free to
+                  move in the ECO's legalization (0.2 um on average); its
+                  figures carry that.
+================  ==========================================================
+
+A wire-length limit at placement (wire_1)
+-----------------------------------------
+
+On R's routed database 334 nets carry ten or more diodes each, 7,493 of
+the 9,315: single wires whose farthest pins lie 293 to 1,434 um apart
+(median 588 um), from a buffer to an SRAM address pin, a scan input or a
+register. 1,788 nets of the design span more than 400 um. wire_1 (branch
+trial/wire-length, 8 threads, from R's build) gives the repair at global
+placement ``-max_wire_length 400``::
+
+    [WARNING RSZ-0065] max wire length less than 3160u increases wire delays.
+    [INFO RSZ-0037] Found 1599 long wires.
+    [INFO RSZ-0038] Inserted 2940 buffers in 1700 nets.
+
+against 981 buffers in 260 nets without the limit. The global route then
+overflowed in 1,537 gcells and the flow stopped (5_1_congestion.rpt). The
+limit adds almost 2,000 buffers along the same channels that the long
+wires use. It is not in the flow; a next attempt would limit only the
+nets into single gate pins, or buffer them in the ECO by length, as
+eco_18 does for the wires behind weak drivers.
+
+Release 1.1 (REL3)
+------------------
+
+A fresh clone of 2c1fe38 (eco_18's flow with the record renewed from W18),
+with an empty build folder and HOME, ran ``make signoff`` on 8 threads
+uninterrupted in 108 minutes: SIGNOFF PASS at ``dunlin_fxu`` with 29
+checks passing; own checks 12 passed, 1 open (the clock tree, on the
+pending list), 0 failed (runs/clean_checkout_2c1fe38.txt). Every figure
+of its sign-off report and of its own checks equals W18's.

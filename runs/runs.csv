@@ -53,3 +53,11 @@ eco_16j,route stage trial (eco_16 route with a jumper step after the three diode
 REL2,clean checkout make signoff at 31a62f0 (release 1.0; every stage from synthesis),0.166,0.000,0.087,0,0,615562,54609,fresh clone; empty build folder and HOME; 8 threads; 110 min; ECO reports and own check results equal eco_16 file for file; own checks 11 passed 2 open 0 failed; SIGNOFF OPEN with 28 checks passing and antenna open; runs/clean_checkout_31a62f0.txt
 REL,clean checkout make signoff at 25fbc33 (the eco_13 flow; prepared as release 1.0 and not tagged),0.067,0.000,-0.028,0,0,614541,54475,fresh clone; empty build folder and HOME; 8 threads; 149 min; SIGNOFF OPEN with 26 checks passing as R; superseded by 31a62f0 before it ended
 eco_18,ECO trial (eco_16 with a buf_6 halfway on each net whose sinks lie over 800 um from a driver weaker than an _8 cell),0.160,0.000,0.092,0,0,615813,54548,R routed database; 6 threads; 47 long wires split; antenna nets 124 then 9 then 2 then 0; full sign-off on its final database: 28 checks pass (antenna slack electrical drc lvs among them) and record fails on excepted endpoints 17226 against 17246; branch trial/eco-18 f277c99; runs/signoff_eco18.txt
+W18,ECO (eco_18's flow at commit dfcf36c; 8 threads),0.160,0.000,0.092,0,0,615810,54548,R routed database; 8 threads; 47 long wires split; antenna nets 124 then 9 then 2 then 0; full sign-off: 28 checks pass and record fails against eco_16's figures (17226 excepted endpoints against 17246); the record was renewed from it (commit 2c1fe38); clock check at ss: skew 0.84 1.04 1.01 0.90 ns and insertion 6.06 5.08 5.19 3.51 ns
+eco_19 S1,ECO trial (eco_18 with the slow clock tree nets split among copies of their drivers),not measured,not measured,not measured,not measured,not measured,not measured,not measured,R routed database; 7 threads; three starts: the first two stopped in the ECO's incremental global route with GRT-0183 after it dropped the trunks' double-width rule (GRT-0273); the third (trunk rule set aside during the incremental route) was stopped for S2
+eco_19 S2,ECO trial (split of 101 slow clock tree nets into 102 copies; trunk rule set aside during the incremental route),0.100,0.000,0.034,0,not measured,not measured,not measured,R routed database; 7 threads; ECO timing at ss and ff in every mode; clock check at ss: skew 0.82 0.72 0.84 0.52 ns and insertion 5.62 4.65 4.87 2.95 ns; antenna nets 121 then 9 then 3 then 1; sign-off stopped during DRC
+eco_19 S3,ECO trial (S2 with a clock balance step),not measured,not measured,not measured,not measured,not measured,not measured,not measured,R routed database; 8 threads; stopped in the route: the balance measured arrivals with the changed nets carrying no wire (read_spef drops the estimate) and put in 1858 delay cells
+eco_19 S4,ECO trial (S3 with each changed net estimated after the extraction is read),not measured,not measured,not measured,not measured,not measured,not measured,not measured,R routed database; 8 threads; capture hold at ff took 116 buffers; stopped in the route: the balance read stale arrivals (no timing update after each cell) and its hold database put the ungated axi_clk tree at 7.7 ns
+wire_1,placement trial (repair_design -max_wire_length 400 at global placement),not measured,not measured,not measured,1537,not run,not measured,not measured,R build from global placement; 8 threads; 1599 long wires found and 2940 buffers inserted against 981 without the limit; the global route overflowed in 1537 gcells and the flow stopped
+eco_19 S5,ECO trial (S4 with the balance reading up-to-date arrivals and a counted number of clkbuf_4 per early leaf driver),0.031,0.000,0.021,0,not measured,not measured,not measured,R routed database; 7 threads; 101 nets split; 272 balance cells (axi_clk ungated tree 4 cells; 205 rx 35 tx 27 axi at leaf drivers); capture hold at ff 29 buffers; ECO timing at ss and ff in every mode; clock check at ss: skew 0.74 1.04 0.55 0.50 ns and insertion 5.63 5.01 5.19 2.93 ns (tx_clk's latest behind an ECO clock buffer among slow pins); antenna nets 127 then 16 then 4 then 3; its balance step overwrote the ECO's list of cells as they were so that all 54482 cells were free in the ECO's legalization (moved 0.2 um on average); sign-off stopped during the own checks
+REL3,clean checkout make signoff at 2c1fe38 (release 1.1; every stage from synthesis),0.160,0.000,0.092,0,0,615810,54548,fresh clone; empty build folder and HOME; 8 threads; 108 min; every figure equals W18; own checks 12 passed 1 open (clock tree) 0 failed; SIGNOFF PASS with 29 checks passing; runs/clean_checkout_2c1fe38.txt
