@@ -595,3 +595,38 @@ uninterrupted in 108 minutes: SIGNOFF PASS at ``dunlin_fxu`` with 29
 checks passing; own checks 12 passed, 1 open (the clock tree, on the
 pending list), 0 failed (runs/clean_checkout_2c1fe38.txt). Every figure
 of its sign-off report and of its own checks equals W18's.
+
+S6 (branch trial/eco-19, 07a0590, 7 threads from R) changes three things
+after S5: slow clock pins on a net of the tree builder's buffers get a
+copy of their driver beside it in place of a buffer among them (the
+capture controllers' registers on the port nets keep their buffers); the
+tree stage's delay cells ahead of stray registers count as leaf drivers;
+and the balance keeps the ECO's list of cells as they were. Two starts
+stopped with EST-0104 (inconsistent parasitics state) at the first buffer
+inserted after a driver copy made on the database; the copies are now
+made after the buffers, and the nets they edit get their estimate at once.
+
+===========================  ================  ================  ================
+Own clock check at ss        W18 (release)     S2 (split)        S6
+===========================  ================  ================  ================
+skew rx / tx / axi / dux     0.84 / 1.04 /     0.82 / 0.72 /     0.74 / 0.90 /
+                             1.01 / 0.90 ns    0.84 / 0.52 ns    0.46 / 0.53 ns
+insertion rx / tx / axi /    6.06 / 5.08 /     5.62 / 4.65 /     5.63 / 4.82 /
+dux                          5.19 / 3.51 ns    4.87 / 2.95 ns    4.92 / 2.95 ns
+ECO setup at ss / hold at ff +0.160 / +0.092   +0.100 / +0.034   +0.007 / +0.039
+antenna nets after 3 rounds  0                 1                 0
+===========================  ================  ================  ================
+
+(W18's setup and hold are sign-off's; S2's and S6's are the ECO's own
+timing on the extracted route.) S6 meets 0.6 ns on axi_clk and dux_clk
+and 3.5 ns on dux_clk. What is left: rx_clk's earliest sink is still the
+synchronizer u_rx_path.u_fwd_writer.u_rptr_sync.sync_out[7] at 4.90 ns,
+against 5.63 ns for the registers behind the rx counters' copy gate, so
+either the synchronizer's driver is still not among those the balance
+delays or one cell was not enough; tx_clk's latest is forward macro 0's
+read clock (4.82 ns) on a copy of its leaf driver, while its earliest
+registers (the framer's output registers) arrive at 3.92 ns, and drivers
+of SRAM clock pins are left out of the balance. The setup margin at ss
+came down to +0.007 ns, so the balance needs its effect on the read paths
+checked before it goes into the flow. None of eco_19 is in the flow yet:
+it needs its own full sign-off and a clean checkout.

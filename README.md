@@ -133,8 +133,10 @@ Open (signoff/pending, figures of REL3):
   1.04 ns against 0.6). The trial eco_19 (branch trial/eco-19) splits each
   slow clock net among copies of its driver: skew at ss 0.82, 0.72, 0.84
   and 0.52 ns and insertion 5.62 to 2.95 ns on its final database (S2);
-  with gated branches and early leaf drivers delayed as well (S5, S6) it
-  is still being judged (runs/closure.rst);
+  with gated branches and early leaf drivers delayed as well (S6), skew
+  0.74, 0.90, 0.46 and 0.53 ns and insertion 5.63, 4.82, 4.92 and 2.95 ns,
+  but setup at ss down to +0.007 ns in the ECO's timing; not yet in the
+  flow (runs/closure.rst);
 - the hold repair in `capture` and `shift` works with no wire on the nets
   that the ECO changed: read_spef drops the placement estimate of every net
   its file leaves out (runs/closure.rst). Sign-off reads the final route's
