@@ -628,5 +628,11 @@ read clock (4.82 ns) on a copy of its leaf driver, while its earliest
 registers (the framer's output registers) arrive at 3.92 ns, and drivers
 of SRAM clock pins are left out of the balance. The setup margin at ss
 came down to +0.007 ns, so the balance needs its effect on the read paths
-checked before it goes into the flow. None of eco_19 is in the flow yet:
-it needs its own full sign-off and a clean checkout.
+checked before it goes into the flow. S6's full ``signoff`` run (its
+clone still carried eco_16's record) passed 27 checks, ``slack``,
+``antenna``, DRC and LVS among them, and failed two: ``clocks``, with 3
+clock pins over 150 ps at tt (152.5 ps worst, at
+u_control.u_tx_counters.acknowledge, a register on a copy or split net),
+and ``record`` (17,224 excepted endpoints, power 178.8 mW against 174.9).
+None of eco_19 is in the flow yet: it needs the clock pin slew on the
+split nets fixed, then a record and a clean checkout.

@@ -61,4 +61,4 @@ eco_19 S4,ECO trial (S3 with each changed net estimated after the extraction is 
 wire_1,placement trial (repair_design -max_wire_length 400 at global placement),not measured,not measured,not measured,1537,not run,not measured,not measured,R build from global placement; 8 threads; 1599 long wires found and 2940 buffers inserted against 981 without the limit; the global route overflowed in 1537 gcells and the flow stopped
 eco_19 S5,ECO trial (S4 with the balance reading up-to-date arrivals and a counted number of clkbuf_4 per early leaf driver),0.031,0.000,0.021,0,not measured,not measured,not measured,R routed database; 7 threads; 101 nets split; 272 balance cells (axi_clk ungated tree 4 cells; 205 rx 35 tx 27 axi at leaf drivers); capture hold at ff 29 buffers; ECO timing at ss and ff in every mode; clock check at ss: skew 0.74 1.04 0.55 0.50 ns and insertion 5.63 5.01 5.19 2.93 ns (tx_clk's latest behind an ECO clock buffer among slow pins); antenna nets 127 then 16 then 4 then 3; its balance step overwrote the ECO's list of cells as they were so that all 54482 cells were free in the ECO's legalization (moved 0.2 um on average); sign-off stopped during the own checks
 REL3,clean checkout make signoff at 2c1fe38 (release 1.1; every stage from synthesis),0.160,0.000,0.092,0,0,615810,54548,fresh clone; empty build folder and HOME; 8 threads; 108 min; every figure equals W18; own checks 12 passed 1 open (clock tree) 0 failed; SIGNOFF PASS with 29 checks passing; runs/clean_checkout_2c1fe38.txt
-eco_19 S6,ECO trial (S5 with copies of the driver in place of buffers among slow tree pins; delay cells ahead of stray registers count as leaf drivers; the cell list kept),0.007,0.000,0.039,0,not measured,not measured,not measured,R routed database; 7 threads; branch trial/eco-19 07a0590; 101 nets split; 260 balance cells; 5 driver copies and 2 port-net clock buffers; capture hold at ff 27 buffers; ECO timing at ss and ff in every mode; antenna nets 137 then 12 then 1 then 0; clock check at ss: skew 0.74 0.90 0.46 0.53 ns and insertion 5.63 4.82 4.92 2.95 ns (axi_clk and dux_clk skew met and dux_clk insertion met); two starts before stopped with EST-0104 at a buffer inserted after a driver copy; sign-off not finished at the time of this record
+eco_19 S6,ECO trial (S5 with copies of the driver in place of buffers among slow tree pins; delay cells ahead of stray registers count as leaf drivers; the cell list kept),0.007,0.000,0.039,0,not measured,not measured,not measured,R routed database; 7 threads; branch trial/eco-19 07a0590; 101 nets split; 260 balance cells; 5 driver copies and 2 port-net clock buffers; capture hold at ff 27 buffers; ECO timing at ss and ff in every mode; antenna nets 137 then 12 then 1 then 0; clock check at ss: skew 0.74 0.90 0.46 0.53 ns and insertion 5.63 4.82 4.92 2.95 ns (axi_clk and dux_clk skew met and dux_clk insertion met); two starts before stopped with EST-0104 at a buffer inserted after a driver copy; full sign-off: 27 checks pass (slack antenna drc lvs among them); clocks fails with 3 clock pins over 150 ps at tt (152.5 ps at u_control.u_tx_counters.acknowledge); record fails against its clone's eco_16 record (17224 excepted endpoints; power 178.8 mW)

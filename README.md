@@ -135,8 +135,9 @@ Open (signoff/pending, figures of REL3):
   and 0.52 ns and insertion 5.62 to 2.95 ns on its final database (S2);
   with gated branches and early leaf drivers delayed as well (S6), skew
   0.74, 0.90, 0.46 and 0.53 ns and insertion 5.63, 4.82, 4.92 and 2.95 ns,
-  but setup at ss down to +0.007 ns in the ECO's timing; not yet in the
-  flow (runs/closure.rst);
+  but setup at ss down to +0.007 ns in the ECO's timing, and its sign-off
+  failed `clocks` on 3 clock pins over 150 ps at tt (152.5 ps); not yet
+  in the flow (runs/closure.rst);
 - the hold repair in `capture` and `shift` works with no wire on the nets
   that the ECO changed: read_spef drops the placement estimate of every net
   its file leaves out (runs/closure.rst). Sign-off reads the final route's
