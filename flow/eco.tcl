@@ -112,6 +112,81 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_inputs SRAM address buffers"
 
+# CLOCK NET SPLIT
+# On the route's extraction at ss, 101 of the tree's nets have a driver slew
+# over 0.22 ns, the worst 0.65 ns (clknet_6_25_0_rx_clock_regs, 0.43 pF on 8
+# leaf buffers), and the late sinks of every domain hang below them: the
+# latest tx_clk sink sat behind two of them, 0.38 and 0.31 pF, whose stage
+# delays were 0.59 and 0.72 ns against 0.3 ns for the stages beside them.
+# A clkbuf_16's delay there is almost all its drive resistance times its
+# load, since 500 um of met3 adds only a few picoseconds of its own. So each
+# such net of the tree builder's buffers, and each whose clock pins are over
+# the 0.22 ns of the next section, is split: its loads, ordered along the
+# longer side of their box, are cut into equal groups of at most about
+# 0.2 pF each, and every group but the first gets a copy of the driver
+# beside it, fed from the same net. The copy adds one pin and no long wire
+# to the level above, and no stage below, unlike a buffer among the pins
+# (eco_16: such buffers put 16 axi_clk sinks 0.9 ns after the earliest).
+set split_cap 0.2e-12
+set slow_scene [sta::find_scene slow]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {![string match clkbuf_* [$driver_inst getName]] || [[$driver_inst getMaster] isBlock]} continue
+  set sta_net [get_nets [$net getName]]
+  set load [expr {[$sta_net wire_capacitance $slow_scene max] + [$sta_net pin_capacitance $slow_scene max]}]
+  set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+  set vertex [lindex [$driver_pin vertices] 0]
+  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    set pin_vertex [lindex [[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
+    set slew [expr {max($slew, [$pin_vertex slew rise max], [$pin_vertex slew fall max])}]
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {$slew <= 0.22e-9 || [llength $loads] < 2} continue
+  set parts [expr {max(2, int(ceil($load / $split_cap)))}]
+  set parts [expr {min($parts, [llength $loads])}]
+  lappend split_nets [list $net $parts $loads $load $slew]
+}
+set clock_splits 0
+foreach entry $split_nets {
+  lassign $entry net parts loads load slew
+  set driver [$net getFirstOutput]
+  set driver_inst [$driver getInst]
+  set input_net [[$driver_inst findITerm A] getNet]
+  set xs [lmap entry $loads {lindex $entry 1}]
+  set ys [lmap entry $loads {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set count [llength $loads]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  for {set part 1} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] clock_split_$clock_splits]
+    $copy setLocation $driver_x $driver_y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block clock_split_net_$clock_splits]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    foreach load_entry [lrange $loads $first $last] {
+      set iterm [lindex $load_entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr clock_splits
+  }
+  puts "eco: clock net [$net getName] split in $parts ([format %.3f [expr {$load * 1e12}]] pF, slew [format %.3f [expr {$slew * 1e9}]] ns, $count loads)"
+}
+puts "eco: [llength $split_nets] clock nets split, $clock_splits driver copies"
+
 # CLOCK PIN SLEW
 # A few clock pins hang on long wires: the capture controllers' registers on
 # the clock port nets, the read clocks of forward macros 0 and 1 on a leaf
