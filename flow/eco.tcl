@@ -187,6 +187,26 @@ foreach entry $split_nets {
 }
 puts "eco: [llength $split_nets] clock nets split, $clock_splits driver copies"
 
+# Each split net still carries the route's extraction of its old wire to all
+# of its pins, and each new net has no wire, so the slow pins below and the
+# repair would be judged on neither. As in the hold sessions, every net that
+# the ECO has changed so far gets the placement estimate, and the rest keep
+# the route's extraction.
+set changed [changed_nets $build_dir/5_3_route_nets.txt]
+set split_names $build_dir/5_3_split_nets.txt
+set channel [open $split_names w]
+puts $channel [join $changed \n]
+close $channel
+foreach extraction {slow fast} {
+  puts [exec python3 flow/spef_filter.py $build_dir/5_2_route_$extraction.spef $split_names $build_dir/5_3_split_$extraction.spef]
+}
+estimate_parasitics -placement
+foreach extraction {slow fast} {
+  read_spef -corner $extraction $build_dir/5_3_split_$extraction.spef
+  file delete $build_dir/5_3_split_$extraction.spef
+}
+puts "eco: [llength $changed] nets estimated from placement"
+
 # CLOCK PIN SLEW
 # A few clock pins hang on long wires: the capture controllers' registers on
 # the clock port nets, the read clocks of forward macros 0 and 1 on a leaf
