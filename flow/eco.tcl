@@ -127,9 +127,10 @@ puts "eco: $sram_inputs SRAM address buffers"
 # beside it, fed from the same net. The copy adds one pin and no long wire
 # to the level above, and no stage below, unlike a buffer among the pins
 # (eco_16: such buffers put 16 axi_clk sinks 0.9 ns after the earliest).
-# The trunks, with their double width and spacing, are left whole: with
-# seven of them split the incremental global route dropped their rule to
-# ease congestion and then stopped in its maze routing (GRT-0183).
+# The trunks, with their double width and spacing, are left whole and get
+# no new pin: with seven of them split the incremental global route dropped
+# their rule to ease congestion and then stopped in its maze routing
+# (GRT-0183), and it did the same with a copy's input on one of them.
 set split_cap 0.2e-12
 set slow_scene [sta::find_scene slow]
 set split_nets {}
@@ -140,6 +141,8 @@ foreach net [$block getNets] {
   set driver_inst [$driver getInst]
   if {![string match clkbuf_* [$driver_inst getName]] || [[$driver_inst getMaster] isBlock]} continue
   if {[$net getNonDefaultRule] ne "NULL"} continue
+  set input_net [[$driver_inst findITerm A] getNet]
+  if {$input_net eq "NULL" || [$input_net getNonDefaultRule] ne "NULL"} continue
   set sta_net [get_nets [$net getName]]
   set load [expr {[$sta_net wire_capacitance $slow_scene max] + [$sta_net pin_capacitance $slow_scene max]}]
   set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
