@@ -22,6 +22,18 @@ foreach inst [$block getInsts] {
 
 # Without the router's incremental mode, repair crashed (signal 11) on its
 # first buffering move.
+# The route stage gives the trunks their double-width rule after global
+# routing, because the global router drops the rule under congestion
+# (GRT-0273). The incremental route here did the same to the trunks that the
+# clock net split below changed, and then stopped in its maze routing
+# (GRT-0183), so the rule is set aside until the incremental route is done.
+set trunk_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  lappend trunk_rules $net $rule
+  $net setNonDefaultRule NULL
+}
 global_route -start_incremental
 
 # SRAM OUTPUTS
@@ -127,10 +139,7 @@ puts "eco: $sram_inputs SRAM address buffers"
 # beside it, fed from the same net. The copy adds one pin and no long wire
 # to the level above, and no stage below, unlike a buffer among the pins
 # (eco_16: such buffers put 16 axi_clk sinks 0.9 ns after the earliest).
-# The trunks, with their double width and spacing, are left whole and get
-# no new pin: with seven of them split the incremental global route dropped
-# their rule to ease congestion and then stopped in its maze routing
-# (GRT-0183), and it did the same with a copy's input on one of them.
+# The trunks, with their double width and spacing, are left whole.
 set split_cap 0.2e-12
 set slow_scene [sta::find_scene slow]
 set split_nets {}
@@ -141,8 +150,6 @@ foreach net [$block getNets] {
   set driver_inst [$driver getInst]
   if {![string match clkbuf_* [$driver_inst getName]] || [[$driver_inst getMaster] isBlock]} continue
   if {[$net getNonDefaultRule] ne "NULL"} continue
-  set input_net [[$driver_inst findITerm A] getNet]
-  if {$input_net eq "NULL" || [$input_net getNonDefaultRule] ne "NULL"} continue
   set sta_net [get_nets [$net getName]]
   set load [expr {[$sta_net wire_capacitance $slow_scene max] + [$sta_net pin_capacitance $slow_scene max]}]
   set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
@@ -404,4 +411,8 @@ global_route -end_incremental -congestion_report_file $report
 if {[file exists $report]} {
   error "eco: the global route overflows, see $report"
 }
+foreach {net rule} $trunk_rules {
+  $net setNonDefaultRule $rule
+}
+puts "eco: [expr {[llength $trunk_rules] / 2}] trunk rules set again"
 stage_done $build_dir/5_3_repair.odb
