@@ -139,7 +139,9 @@ puts "eco: $sram_inputs SRAM address buffers"
 # beside it, fed from the same net. The copy adds one pin and no long wire
 # to the level above, and no stage below, unlike a buffer among the pins
 # (eco_16: such buffers put 16 axi_clk sinks 0.9 ns after the earliest).
-# The trunks, with their double width and spacing, are left whole.
+# The trunks are split as well; their rule is set aside here (above), and
+# a copy's net is routed at the default width, whose resistance adds a few
+# picoseconds on these lengths.
 set split_cap 0.2e-12
 set slow_scene [sta::find_scene slow]
 set split_nets {}
@@ -149,7 +151,6 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} continue
   set driver_inst [$driver getInst]
   if {![string match clkbuf_* [$driver_inst getName]] || [[$driver_inst getMaster] isBlock]} continue
-  if {[$net getNonDefaultRule] ne "NULL"} continue
   set sta_net [get_nets [$net getName]]
   set load [expr {[$sta_net wire_capacitance $slow_scene max] + [$sta_net pin_capacitance $slow_scene max]}]
   set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
