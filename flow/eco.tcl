@@ -298,6 +298,134 @@ dict for {net pins} $slow_pins {
 }
 puts "eco: $clock_buffers clock buffers"
 
+# CLOCK BALANCE
+# After the split, the tree sinks at ss on this session's parasitics still
+# spread over more than 0.6 ns in three domains, for two causes (trial S2):
+# the registers behind the axi_clk and tx_clk clock gates arrive 0.3 to
+# 0.7 ns after the ungated tree (axi_clk 4.03 to 4.22 ns against 4.50 to
+# 4.85), and leaf groups of rx_clk arrive as early as 4.91 ns against 5.65
+# for the latest. Both are moved later, where they hang on the tree, and
+# nothing is moved earlier, so the latest arrival stays where it is:
+# - a domain's ungated tree gets delay cells at its first buffer until its
+#   earliest and latest sinks are no earlier than the gated ones' (moved by
+#   the smaller of the two gaps);
+# - a leaf driver whose earliest register is more than 0.45 ns before the
+#   domain's latest sink gets delay cells at its input, one at a time, until
+#   it is within that. A driver of an SRAM clock pin is left as it is, since
+#   a later read clock costs the read path its margin.
+# Each cell sits beside the pin it drives, so its output wire is a stub.
+proc clock_gate_of {inst} {
+  for {set step 0} {$step < 40} {incr step} {
+    set master [[$inst getMaster] getName]
+    if {[string match *dlclkp* $master]} { return [$inst getName] }
+    if {[string match *mux2* $master]} { return "" }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
+proc late_clock_arrival {pin clock_name} {
+  set clock [get_clocks $clock_name]
+  set late ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> source edge]} continue
+    if {$source ne $clock_name} continue
+    set time [expr {([$path arrival] - [$clock time [expr {$edge eq "^" ? "rise" : "fall"}]]) * 1e9}]
+    if {$late eq "" || $time > $late} { set late $time }
+  }
+  $paths finish
+  return $late
+}
+
+# Tree sinks of a clock: {pin arrival driver gate macro}, controllers left out
+proc clock_tree_sinks {clock_name} {
+  set sinks {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match "u_??_occ.*" $name]} continue
+    if {[string match "*dlclkp*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {$clock_name ni [lmap other [get_property $pin clocks] {get_name $other}]} continue
+    set late [late_clock_arrival $pin $clock_name]
+    if {$late eq ""} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    set driver [[$db_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    lappend sinks [list $name $late [$driver_inst getName] [clock_gate_of $driver_inst] \
+      [[[$db_pin getInst] getMaster] isBlock]]
+  }
+  return $sinks
+}
+
+proc clock_delay_cell {load_pin cell} {
+  set db_pin [sta::sta_to_db_pin [get_pins $load_pin]]
+  lassign [$db_pin getAvgXY] found x y
+  insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_balance
+}
+
+set balance_cells 0
+foreach {clock_name regs_root} {
+  rx_clk clkbuf_0_rx_clock_regs
+  tx_clk clkbuf_0_tx_clock_regs
+  axi_clk clkbuf_0_axi_clock_regs
+} {
+  if {[$block findInst $regs_root] eq "NULL"} {
+    error "eco: no first buffer $regs_root of the ungated $clock_name tree"
+  }
+  for {set step 0} {$step < 6} {incr step} {
+    set ungated {}
+    set gated {}
+    foreach sink [clock_tree_sinks $clock_name] {
+      if {[lindex $sink 3] eq ""} { lappend ungated [lindex $sink 1] } else { lappend gated [lindex $sink 1] }
+    }
+    if {[llength $gated] == 0 || [llength $ungated] == 0} break
+    set shift [expr {min([tcl::mathfunc::max {*}$gated] - [tcl::mathfunc::max {*}$ungated],
+                         [tcl::mathfunc::min {*}$gated] - [tcl::mathfunc::min {*}$ungated])}]
+    puts "eco: $clock_name ungated tree [format %.3f $shift] ns before the gated sinks"
+    if {$shift < 0.15} break
+    set cell [expr {$shift > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_4"}]
+    clock_delay_cell $regs_root/A $cell
+    incr balance_cells
+  }
+}
+
+set skew_goal 0.45
+foreach clock_name {rx_clk tx_clk axi_clk dux_clk} {
+  set sinks [clock_tree_sinks $clock_name]
+  set latest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+  set floor [expr {$latest - $skew_goal}]
+  set groups [dict create]
+  foreach sink $sinks {
+    dict lappend groups [lindex $sink 2] $sink
+  }
+  set delayed 0
+  dict for {driver group} $groups {
+    if {[lsearch -exact -index 4 $group 1] >= 0} continue
+    set inst [$block findInst $driver]
+    if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+    set pins [lmap sink $group {lindex $sink 0}]
+    for {set step 0} {$step < 4} {incr step} {
+      set arrivals [lmap pin $pins {late_clock_arrival [get_pins $pin] $clock_name}]
+      set lag [expr {$floor - [tcl::mathfunc::min {*}$arrivals]}]
+      if {$lag < 0.1 || [tcl::mathfunc::max {*}$arrivals] + 0.2 > $latest} break
+      set cell [expr {$lag > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_4"}]
+      clock_delay_cell $driver/A $cell
+      incr balance_cells
+      incr delayed
+    }
+  }
+  puts "eco: $clock_name latest sink [format %.3f $latest] ns, $delayed delay cells at leaf drivers"
+}
+puts "eco: $balance_cells clock balance cells"
+
 # REPAIR
 # Slew and capacitance first: the diodes and detours of the route put 1,343
 # pins over the slew limit at ss on placement run 5. Only new and resized
