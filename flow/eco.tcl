@@ -220,7 +220,7 @@ foreach extraction {slow fast} {
   read_spef -corner $extraction $build_dir/5_3_split_$extraction.spef
   file delete $build_dir/5_3_split_$extraction.spef
 }
-puts "eco: [llength $changed] nets estimated from placement"
+puts "eco: [estimate_changed_nets $changed] nets estimated from placement"
 
 # CLOCK PIN SLEW
 # A few clock pins hang on long wires: the capture controllers' registers on
@@ -299,13 +299,13 @@ dict for {net pins} $slow_pins {
 puts "eco: $clock_buffers clock buffers"
 
 # CLOCK BALANCE
-# After the split, the tree sinks at ss on this session's parasitics still
-# spread over more than 0.6 ns in three domains, for two causes (trial S2):
-# the registers behind the axi_clk and tx_clk clock gates arrive 0.3 to
-# 0.7 ns after the ungated tree (axi_clk 4.03 to 4.22 ns against 4.50 to
-# 4.85), and leaf groups of rx_clk arrive as early as 4.91 ns against 5.65
-# for the latest. Both are moved later, where they hang on the tree, and
-# nothing is moved earlier, so the latest arrival stays where it is:
+# On eco_16's final database at ss the registers behind the axi_clk clock
+# gates arrived 0.2 to 0.9 ns after the ungated tree's (4.18 to 4.32 ns),
+# those behind the tx_clk gates up to 0.6 ns after the ungated tree's
+# earliest, and rx_clk's leaf groups spread from 5.21 to 6.05 ns. The split
+# above speeds up the slow branches; what remains is moved later, where it
+# hangs on the tree, and nothing is moved earlier, so the latest arrival
+# stays where it is:
 # - a domain's ungated tree gets delay cells at its first buffer until its
 #   earliest and latest sinks are no earlier than the gated ones' (moved by
 #   the smaller of the two gaps);

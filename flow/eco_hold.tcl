@@ -44,7 +44,11 @@ set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clk
 # sat at the route. The nets that the ECO changed get the placement estimate
 # instead: read with their old wires (eco_14), the functional repair's new
 # clock buffers had no wire behind them, the clock arrivals came out early,
-# and the capture scan-input fix of eco_13 was lost.
+# and the capture scan-input fix of eco_13 was lost. Up to eco_18 the
+# estimate was made before the filtered file was read, and read_spef drops
+# the parasitics of every net its file leaves out, so the changed nets had
+# no wire in these sessions (found in trial eco_19); they are estimated one
+# by one after the file is read (flow/eco_nets.tcl).
 set changed [changed_nets $build_dir/5_3_route_nets.txt]
 set eco_names $build_dir/5_3_hold_${eco_name}_nets.txt
 set channel [open $eco_names w]
@@ -55,7 +59,7 @@ puts [exec python3 flow/spef_filter.py $build_dir/5_2_route_$extraction($corner)
 estimate_parasitics -placement
 read_spef $spef
 file delete $spef
-puts "eco $eco_name: [llength $changed] nets estimated from placement"
+puts "eco $eco_name: [estimate_changed_nets $changed] nets estimated from placement"
 
 # MODE CONSTRAINTS
 # The SDC sets variables of its own (name, mode, domain, ...) in this scope,

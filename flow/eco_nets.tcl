@@ -41,3 +41,19 @@ proc changed_nets {path} {
   }
   return $changed
 }
+
+# READING THE ROUTE'S EXTRACTION OVER THE PLACEMENT ESTIMATE
+# read_spef drops the parasitics of every net that its file leaves out, so
+# reading the route's extraction for the unchanged nets after
+# estimate_parasitics left each changed net with no wire at all. Each
+# changed net is estimated again, one by one, after the file is read.
+proc estimate_changed_nets {names} {
+  foreach name $names {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      error "estimate_changed_nets: no net $name in the timer"
+    }
+    est::estimate_parasitic_net $net
+  }
+  return [llength $names]
+}
