@@ -310,9 +310,11 @@ puts "eco: $clock_buffers clock buffers"
 #   earliest and latest sinks are no earlier than the gated ones' (moved by
 #   the smaller of the two gaps);
 # - a leaf driver whose earliest register is more than 0.45 ns before the
-#   domain's latest sink gets delay cells at its input, one at a time, until
-#   it is within that. A driver of an SRAM clock pin is left as it is, since
-#   a later read clock costs the read path its margin.
+#   domain's latest sink gets up to four clkbuf_4 at its input, as many as
+#   bring it within that without passing the latest sink, counted from what
+#   one such cell adds, measured on the first driver. A driver of an SRAM
+#   clock pin is left as it is, since a later read clock costs the read path
+#   its margin.
 # Each cell sits beside the pin it drives, so its output wire is a stub.
 proc clock_gate_of {inst} {
   for {set step 0} {$step < 40} {incr step} {
@@ -345,6 +347,9 @@ proc late_clock_arrival {pin clock_name} {
 
 # Tree sinks of a clock: {pin arrival driver gate macro}, controllers left out
 proc clock_tree_sinks {clock_name} {
+  # A path iterator reads the arrivals as they are; this brings them up to
+  # date after the cells inserted since.
+  sta::worst_slack -max
   set sinks {}
   foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
     set name [get_full_name $pin]
@@ -405,24 +410,55 @@ foreach clock_name {rx_clk tx_clk axi_clk dux_clk} {
   foreach sink $sinks {
     dict lappend groups [lindex $sink 2] $sink
   }
-  set delayed 0
+  set candidates {}
   dict for {driver group} $groups {
     if {[lsearch -exact -index 4 $group 1] >= 0} continue
     set inst [$block findInst $driver]
     if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [[$inst getMaster] isBlock]} continue
     if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
-    set pins [lmap sink $group {lindex $sink 0}]
-    for {set step 0} {$step < 4} {incr step} {
-      set arrivals [lmap pin $pins {late_clock_arrival [get_pins $pin] $clock_name}]
-      set lag [expr {$floor - [tcl::mathfunc::min {*}$arrivals]}]
-      if {$lag < 0.1 || [tcl::mathfunc::max {*}$arrivals] + 0.2 > $latest} break
-      set cell [expr {$lag > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_4"}]
-      clock_delay_cell $driver/A $cell
+    set arrivals [lmap sink $group {lindex $sink 1}]
+    set lag [expr {$floor - [tcl::mathfunc::min {*}$arrivals]}]
+    set room [expr {$latest - [tcl::mathfunc::max {*}$arrivals]}]
+    if {$lag < 0.1 || $room < 0.1} continue
+    lappend candidates [list $driver $lag $room [lmap sink $group {lindex $sink 0}]]
+  }
+  if {[llength $candidates] == 0} {
+    puts "eco: $clock_name latest sink [format %.3f $latest] ns, no leaf driver early"
+    continue
+  }
+  # What one cell ahead of a leaf driver adds is measured on the first one
+  # (it is less than the cell's own delay, since the driver then sees the
+  # cell's sharp edge in place of the slow edge of its net).
+  lassign [lindex $candidates 0] driver lag room pins
+  set before [tcl::mathfunc::min {*}[lmap pin $pins {late_clock_arrival [get_pins $pin] $clock_name}]]
+  clock_delay_cell $driver/A sky130_fd_sc_hd__clkbuf_4
+  incr balance_cells
+  sta::worst_slack -max
+  set after [tcl::mathfunc::min {*}[lmap pin $pins {late_clock_arrival [get_pins $pin] $clock_name}]]
+  set step [expr {$after - $before}]
+  puts "eco: $clock_name one delay cell ahead of $driver adds [format %.3f $step] ns"
+  if {$step < 0.05} {
+    error "eco: a delay cell ahead of $driver added [format %.3f $step] ns"
+  }
+  set delayed 1
+  set first 1
+  foreach candidate $candidates {
+    lassign $candidate driver lag room pins
+    if {$first} {
+      set lag [expr {$lag - $step}]
+      set room [expr {$room - $step}]
+      set first 0
+    }
+    set cells [expr {min(int(round($lag / $step)), int(floor($room / $step)), 4)}]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      clock_delay_cell $driver/A sky130_fd_sc_hd__clkbuf_4
       incr balance_cells
       incr delayed
     }
   }
-  puts "eco: $clock_name latest sink [format %.3f $latest] ns, $delayed delay cells at leaf drivers"
+  set arrivals [lmap sink [clock_tree_sinks $clock_name] {lindex $sink 1}]
+  puts "eco: $clock_name $delayed delay cells at [llength $candidates] leaf drivers; tree sinks\
+    [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns (latest before [format %.3f $latest])"
 }
 puts "eco: $balance_cells clock balance cells"
 
