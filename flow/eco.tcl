@@ -231,7 +231,11 @@ puts "eco: [estimate_changed_nets $changed] nets estimated from placement"
 # A buffer at a macro's read clock made it 0.38 ns later and its read path
 # missed setup, so a macro pin gets a copy of its leaf buffer instead,
 # placed beside the leaf and fed from the same net. A copy placed at the pin
-# hung 700 um of wire on the tree's level above and slowed it.
+# hung 700 um of wire on the tree's level above and slowed it. With the
+# split above, a buffer among the pins of a tree net put the one register
+# behind it 0.15 ns after the rest of tx_clk (trial S5), so every group on
+# a net of the tree builder's buffers gets such a copy; only the capture
+# controllers' registers on the port nets get a buffer among them.
 puts "eco: worst setup slack [format %.3f [sta::worst_slack -max -corner slow]] ns at ss"
 set slow_pins [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -266,9 +270,11 @@ dict for {net pins} $slow_pins {
     set x [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]]
     set y [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]
     set macro_pins {}
+    set driver_name [[[[$block findNet $net] getFirstOutput] getInst] getName]
+    set tree_driver [expr {[string match clkbuf_* $driver_name] || [string match clock_split_* $driver_name]}]
     foreach entry $group {
       set db_pin [sta::sta_to_db_pin [get_pins [lindex $entry 0]]]
-      if {[[[$db_pin getInst] getMaster] isBlock]} { lappend macro_pins [lindex $entry 0] }
+      if {$tree_driver || [[[$db_pin getInst] getMaster] isBlock]} { lappend macro_pins [lindex $entry 0] }
     }
     if {[llength $macro_pins] > 0} {
       set driver [[[$block findNet $net] getFirstOutput] getInst]
