@@ -421,7 +421,7 @@ foreach clock_name {rx_clk tx_clk axi_clk dux_clk} {
     if {[lsearch -exact -index 4 $group 1] >= 0} continue
     set inst [$block findInst $driver]
     if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [[$inst getMaster] isBlock]} continue
-    if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+    if {![regexp {clkbuf|clkdlybuf} [[$inst getMaster] getName]]} continue
     set arrivals [lmap sink $group {lindex $sink 1}]
     set lag [expr {$floor - [tcl::mathfunc::min {*}$arrivals]}]
     set room [expr {$latest - [tcl::mathfunc::max {*}$arrivals]}]
