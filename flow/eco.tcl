@@ -436,12 +436,11 @@ foreach clock_name {rx_clk tx_clk axi_clk dux_clk} {
   # (it is less than the cell's own delay, since the driver then sees the
   # cell's sharp edge in place of the slow edge of its net).
   lassign [lindex $candidates 0] driver lag room pins
-  set before [tcl::mathfunc::min {*}[lmap pin $pins {late_clock_arrival [get_pins $pin] $clock_name}]]
+  set first_arrival [tcl::mathfunc::min {*}[lmap pin $pins {late_clock_arrival [get_pins $pin] $clock_name}]]
   clock_delay_cell $driver/A sky130_fd_sc_hd__clkbuf_4
   incr balance_cells
   sta::worst_slack -max
-  set after [tcl::mathfunc::min {*}[lmap pin $pins {late_clock_arrival [get_pins $pin] $clock_name}]]
-  set step [expr {$after - $before}]
+  set step [expr {[tcl::mathfunc::min {*}[lmap pin $pins {late_clock_arrival [get_pins $pin] $clock_name}]] - $first_arrival}]
   puts "eco: $clock_name one delay cell ahead of $driver adds [format %.3f $step] ns"
   if {$step < 0.05} {
     error "eco: a delay cell ahead of $driver added [format %.3f $step] ns"
