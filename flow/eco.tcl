@@ -292,6 +292,12 @@ dict for {net pins} $slow_pins {
         $pin disconnect
         $pin connect $copy_net
       }
+      # Edited here rather than by the resizer, these nets get their estimate
+      # at once: left without it, the next buffer insertion stopped with
+      # EST-0104 (inconsistent parasitics state, trial S6).
+      foreach edited [list $input_net [$block findNet $net] $copy_net] {
+        est::estimate_parasitic_net [sta::find_net [$edited getName]]
+      }
       incr clock_buffers
       puts "eco: copy of [$driver getName] beside it for $macro_pins"
       continue
