@@ -247,6 +247,7 @@ foreach pin [all_registers -clock_pins] {
   dict lappend slow_pins [[$db_pin getNet] getName] [list [get_full_name $pin] $x $y]
 }
 set clock_buffers 0
+set driver_copies {}
 dict for {net pins} $slow_pins {
   while {[llength $pins] > 0} {
     lassign [lindex $pins 0] first first_x first_y
@@ -277,29 +278,7 @@ dict for {net pins} $slow_pins {
       if {$tree_driver || [[[$db_pin getInst] getMaster] isBlock]} { lappend macro_pins [lindex $entry 0] }
     }
     if {[llength $macro_pins] > 0} {
-      set driver [[[$block findNet $net] getFirstOutput] getInst]
-      set input_net [[$driver findITerm A] getNet]
-      set box [$driver getBBox]
-      set copy [odb::dbInst_create $block [$driver getMaster] clock_copy_$clock_buffers]
-      $copy setLocation [$box xMin] [$box yMin]
-      $copy setPlacementStatus PLACED
-      set copy_net [odb::dbNet_create $block clock_copy_net_$clock_buffers]
-      $copy_net setSigType CLOCK
-      [$copy findITerm A] connect $input_net
-      [$copy findITerm X] connect $copy_net
-      foreach name $macro_pins {
-        set pin [sta::sta_to_db_pin [get_pins $name]]
-        $pin disconnect
-        $pin connect $copy_net
-      }
-      # Edited here rather than by the resizer, these nets get their estimate
-      # at once: left without it, the next buffer insertion stopped with
-      # EST-0104 (inconsistent parasitics state, trial S6).
-      foreach edited [list $input_net [$block findNet $net] $copy_net] {
-        est::estimate_parasitic_net [sta::find_net [$edited getName]]
-      }
-      incr clock_buffers
-      puts "eco: copy of [$driver getName] beside it for $macro_pins"
+      lappend driver_copies [list $net $macro_pins]
       continue
     }
     insert_buffer -load_pins [get_pins [lmap entry $group { lindex $entry 0 }]] \
@@ -307,6 +286,34 @@ dict for {net pins} $slow_pins {
     incr clock_buffers
     puts "eco: clock buffer at [format {%.0f %.0f} $x $y] for [llength $group] pins of $net"
   }
+}
+# The copies are made after every buffer: a buffer inserted after a copy
+# stopped with EST-0104 (inconsistent parasitics state, trial S6).
+foreach entry $driver_copies {
+  lassign $entry net macro_pins
+  set driver [[[$block findNet $net] getFirstOutput] getInst]
+  set input_net [[$driver findITerm A] getNet]
+  set box [$driver getBBox]
+  set copy [odb::dbInst_create $block [$driver getMaster] clock_copy_$clock_buffers]
+  $copy setLocation [$box xMin] [$box yMin]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block clock_copy_net_$clock_buffers]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm X] connect $copy_net
+  foreach name $macro_pins {
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  # Edited here rather than by the resizer, these nets get their estimate
+  # at once: left without it, the next buffer insertion stopped with
+  # EST-0104 (inconsistent parasitics state, trial S6).
+  foreach edited [list $input_net [$block findNet $net] $copy_net] {
+    est::estimate_parasitic_net [sta::find_net [$edited getName]]
+  }
+  incr clock_buffers
+  puts "eco: copy of [$driver getName] beside it for $macro_pins"
 }
 puts "eco: $clock_buffers clock buffers"
 
