@@ -2,7 +2,7 @@
 # Clock tree, routing, fill, GDS and the hand-off views, from the detailed
 # placement onwards. Each stage writes its own database and reruns when the
 # key of its inputs changes.
-.PHONY: cts global-route route eco final gds views
+.PHONY: cts global-route route eco trim final gds views
 
 VIEWS_DIR := $(BUILD)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -17,6 +17,7 @@ cts: $(BUILD)/4_2_cts_repair.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+trim: $(BUILD)/5_4_trim.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS_DIR)/.done
@@ -36,10 +37,13 @@ $(BUILD)/keys/detail_route: $(BUILD)/keys/global_route FORCE
 
 $(BUILD)/keys/eco: $(BUILD)/keys/detail_route FORCE
 	$(call write_key, cat $<; sha256sum flow/routed_timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl \
-	  flow/eco_nets.tcl flow/spef_filter.py \
+	  flow/eco_nets.tcl flow/clock_sinks.tcl flow/spef_filter.py \
 	  flow/mode_timing.tcl $(FLOW_SDC))
 
-$(BUILD)/keys/finish: $(BUILD)/keys/eco FORCE
+$(BUILD)/keys/trim: $(BUILD)/keys/eco FORCE
+	$(call write_key, cat $<; sha256sum flow/clock_trim.tcl flow/trim_route.tcl)
+
+$(BUILD)/keys/finish: $(BUILD)/keys/trim FORCE
 	$(call write_key, cat $<; sha256sum flow/finish.tcl)
 
 $(BUILD)/keys/gds: $(BUILD)/keys/finish FORCE
@@ -81,7 +85,25 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/keys/eco $(BUILD)/5_2_route.odb
 	    $(OPENROAD) flow/mode_timing.tcl 2>&1 | tee $(BUILD)/5_3_timing_$$mode.log; \
 	done
 
-$(BUILD)/6_final.odb: $(BUILD)/keys/finish $(BUILD)/5_3_eco.odb
+# Clock trim on the routed ECO: delay cells measured on its extraction, hold
+# in each test mode, and only the changed nets routed again
+$(BUILD)/5_4_trim.odb: $(BUILD)/keys/trim $(BUILD)/5_3_eco.odb
+	$(STAGE_ENV) $(OPENROAD) flow/clock_trim.tcl 2>&1 | tee $(BUILD)/5_4_trim.log
+	input=5_4_repair.odb; \
+	for mode in capture shift; do for corner in ff tt ss; do \
+	  $(STAGE_ENV) ECO_STAGE=5_4 ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input \
+	    $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/5_4_hold_$${mode}_$$corner.log; \
+	  input=5_4_hold_$${mode}_$$corner.odb; \
+	done; done
+	$(STAGE_ENV) $(OPENROAD) flow/trim_route.tcl 2>&1 | tee $(BUILD)/5_4_route.log
+	$(STAGE_ENV) EXTRACT_DB=$@ EXTRACT_PREFIX=$(BUILD)/5_4_trim \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_4_extract.log
+	for mode in func shift capture; do \
+	  $(STAGE_ENV) SIGNOFF_MODE=$$mode TIMING_DB=$@ TIMING_SPEF=$(BUILD)/5_4_trim \
+	    $(OPENROAD) flow/mode_timing.tcl 2>&1 | tee $(BUILD)/5_4_timing_$$mode.log; \
+	done
+
+$(BUILD)/6_final.odb: $(BUILD)/keys/finish $(BUILD)/5_4_trim.odb
 	$(STAGE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # GDS

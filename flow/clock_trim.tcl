@@ -31,6 +31,9 @@ read_extracted_timing $build_dir/5_3_eco
 # The hold sessions after this one read the ECO's extraction for every net
 # that is as it was here, and estimate the rest.
 write_net_signatures $build_dir/5_4_trim_nets.txt
+# The route after them keeps the wire of every net whose pins, their cells
+# and the cells' places are as they are here.
+write_net_signatures $build_dir/5_4_trim_wires.txt 1
 
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 set before [dict create]
@@ -80,16 +83,21 @@ proc clock_arrivals {pins clock_name} {
   return [lmap pin $pins {late_clock_arrival $pin $clock_name}]
 }
 
+# insert_buffer may add a number to the names that it is given, so the new
+# cell is found as the driver of its loads.
 set trim_cells 0
 proc trim_buffer {net_name load_pins cell x y} {
   global trim_cells
-  set buffer_name clock_trim_$trim_cells
-  set new_net clock_trim_net_$trim_cells
-  incr trim_cells
   insert_buffer -load_pins $load_pins -buffer_cell $cell -location [list $x $y] \
-    -buffer_name $buffer_name -net_name $new_net
-  estimate_nets [list $net_name $new_net]
-  return $buffer_name
+    -buffer_name clock_trim_$trim_cells -net_name clock_trim_net_$trim_cells
+  incr trim_cells
+  set new_net [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]
+  set buffer [[$new_net getFirstOutput] getInst]
+  if {![string match clock_trim_* [$buffer getName]]} {
+    error "trim: no new cell drives [get_full_name [lindex $load_pins 0]]"
+  }
+  estimate_nets [list $net_name [$new_net getName]]
+  return [$buffer getName]
 }
 
 # CLOCK PIN SLEW
@@ -130,8 +138,10 @@ puts "trim: $slew_buffers clock buffers among slow pins"
 # repair below change. A group's delay is built from a clkbuf_16 that takes
 # its driver's loads and, if that is not enough, up to three delay cells
 # between the driver and it, each chosen from the list by what it is
-# measured to add. An SRAM read clock pin (clk1) keeps its driver, since a
-# later read clock costs its read path the same.
+# measured to add. An SRAM read clock pin (clk1) that is its driver's only
+# sink keeps it, since a later read clock costs its read path the same; one
+# that shares its driver with registers, which on this floorplan are the
+# registers that its data reaches, moves with them.
 set skew_goal 0.5
 set tolerance 0.03
 set delay_masters {
@@ -154,8 +164,8 @@ foreach clock_name {rx_clk tx_clk axi_clk dux_clk} {
   set left {}
   dict for {driver group} $groups {
     set names [lmap sink $group {lindex $sink 0}]
-    if {[lsearch -regexp $names {/clk1$}] >= 0} {
-      lappend left "$driver (SRAM read clock)"
+    if {[lsearch -regexp $names {/clk1$}] >= 0 && [lsearch -regexp $names {/CLK$}] < 0} {
+      lappend left "$driver (SRAM read clock alone)"
       continue
     }
     set inst [$block findInst $driver]

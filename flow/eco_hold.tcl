@@ -21,6 +21,14 @@ source flow/eco_nets.tcl
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 set eco_name ${mode}_$corner
+# The ECO (stage 5_3) reads the route's extraction; the clock trim (stage
+# 5_4) reads the ECO's.
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3"}]
+array set extraction_prefix {5_3 5_2_route 5_4 5_3_eco}
+array set signatures {5_3 5_3_route_nets.txt 5_4 5_4_trim_nets.txt}
+if {![info exists extraction_prefix($stage)]} {
+  error "eco_hold: unknown stage '$stage' (5_3 or 5_4)"
+}
 array set library {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
 # The route stage is extracted with the max RC rules (slow) and the min RC
 # rules (fast) only; tt reads the max RC.
@@ -49,13 +57,13 @@ set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clk
 # the parasitics of every net its file leaves out, so the changed nets had
 # no wire in these sessions (found in trial eco_19); they are estimated one
 # by one after the file is read (flow/eco_nets.tcl).
-set changed [changed_nets $build_dir/5_3_route_nets.txt]
-set eco_names $build_dir/5_3_hold_${eco_name}_nets.txt
+set changed [changed_nets $build_dir/$signatures($stage)]
+set eco_names $build_dir/${stage}_hold_${eco_name}_nets.txt
 set channel [open $eco_names w]
 puts $channel [join $changed \n]
 close $channel
-set spef $build_dir/5_3_hold_$eco_name.spef
-puts [exec python3 flow/spef_filter.py $build_dir/5_2_route_$extraction($corner).spef $eco_names $spef]
+set spef $build_dir/${stage}_hold_$eco_name.spef
+puts [exec python3 flow/spef_filter.py $build_dir/$extraction_prefix($stage)_$extraction($corner).spef $eco_names $spef]
 estimate_parasitics -placement
 read_spef $spef
 file delete $spef
@@ -105,11 +113,11 @@ foreach inst [$block getInsts] {
 global_connect
 puts "eco $eco_name: $changed_cells cells new or resized"
 
-set report $build_dir/5_3_congestion_$eco_name.rpt
+set report $build_dir/${stage}_congestion_$eco_name.rpt
 file delete $report
 global_route -end_incremental -congestion_report_file $report
 if {[file exists $report]} {
   error "eco $eco_name: the global route overflows, see $report"
 }
-write_db $build_dir/5_3_hold_$eco_name.odb
-puts "wrote $build_dir/5_3_hold_$eco_name.odb"
+write_db $build_dir/${stage}_hold_$eco_name.odb
+puts "wrote $build_dir/${stage}_hold_$eco_name.odb"

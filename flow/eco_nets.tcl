@@ -3,7 +3,9 @@
 # the instance's location, sorted. Two databases whose lines for a net are
 # equal have the same wire to the same places, so that net's extracted
 # parasitics still hold.
-proc net_signatures {} {
+# With masters, a resized cell changes the lines of its nets too (used by
+# the clock trim, whose wires are kept where a net's line is unchanged).
+proc net_signatures {{with_masters 0}} {
   set lines {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
@@ -11,7 +13,8 @@ proc net_signatures {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lassign [$inst getLocation] x y
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y"
+      set master [expr {$with_masters ? ":[[$inst getMaster] getName]" : ""}]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]$master@$x,$y"
     }
     foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
     lappend lines [join [concat [list [$net getName]] [lsort $pins]] " "]
@@ -19,14 +22,14 @@ proc net_signatures {} {
   return $lines
 }
 
-proc write_net_signatures {path} {
+proc write_net_signatures {path {with_masters 0}} {
   set channel [open $path w]
-  puts $channel [join [net_signatures] \n]
+  puts $channel [join [net_signatures $with_masters] \n]
   close $channel
 }
 
 # The names of the nets that are new or differ from the signatures in path.
-proc changed_nets {path} {
+proc changed_nets {path {with_masters 0}} {
   set channel [open $path r]
   set old [dict create]
   foreach line [split [read $channel] \n] {
@@ -35,7 +38,7 @@ proc changed_nets {path} {
   }
   close $channel
   set changed {}
-  foreach line [net_signatures] {
+  foreach line [net_signatures $with_masters] {
     set name [lindex [split $line " "] 0]
     if {![dict exists $old $name] || [dict get $old $name] ne $line} { lappend changed $name }
   }

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage $build_dir/5_3_eco.odb
+load_stage $build_dir/5_4_trim.odb
 
 # FILL
 # Fill cells carry only their supply rails, so they go in after routing.

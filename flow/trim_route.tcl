@@ -1,0 +1,52 @@
+source flow/setup.tcl
+source flow/eco_nets.tcl
+load_stage $build_dir/5_4_hold_shift_ss.odb
+set block [ord::get_db_block]
+
+# ROUTE THE CHANGED NETS
+# Unlike the ECO's route, which draws every wire again, the clock trim keeps
+# the wires of the tree's nets that it left alone, so that their extraction
+# still holds. The nets whose pins, their cells or the cells' places differ
+# from the routed ECO have lost their wires with the edits. On trial T1 the
+# detailed router then stopped with DRT-1231 (no access point) at the reset
+# pin of a register whose clock net alone had changed, so every signal net
+# of a cell on a changed net is drawn again too, apart from the nets of the
+# SRAMs and of the tree's drivers, whose other nets are trunks.
+set changed [changed_nets $build_dir/5_4_trim_wires.txt 1]
+set redraw [dict create]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  dict set redraw $name 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {clkbuf|clkdlybuf|clock_} [$inst getName]]} continue
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
+      dict set redraw [$other_net getName] 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $redraw] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr destroyed
+}
+puts "trim_route: [llength $changed] nets changed, [dict size $redraw] to draw again, $destroyed wires taken off"
+detailed_route -output_drc $build_dir/5_4_route_drc.rpt -verbose 1
+
+# ANTENNAS
+# As in the ECO's route: up to three rounds of diodes, each followed by a
+# detailed route.
+for {set round 0} {$round < 3} {incr round} {
+  if {![check_antennas -report_file $build_dir/5_4_antenna.rpt]} break
+  repair_antennas sky130_fd_sc_hd__diode_2
+  global_connect
+  detailed_route -output_drc $build_dir/5_4_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $build_dir/5_4_antenna.rpt
+
+stage_done $build_dir/5_4_trim.odb
