@@ -28,6 +28,13 @@ foreach name $changed {
     }
   }
 }
+# On trial T1 the incremental detailed route kept the trunks' wires but cut
+# 18 of their 36 nets short where it ripped them up (rx_clock, 666 um of
+# wire to a buffer 500 um away, came out with 125 um), so the trunks, whose
+# rule is double width and spacing, are drawn again whole on their guides.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { dict set redraw [$net getName] 1 }
+}
 set destroyed 0
 foreach name [dict keys $redraw] {
   set wire [[$block findNet $name] getWire]
@@ -48,5 +55,49 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_route -output_drc $build_dir/5_4_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $build_dir/5_4_antenna.rpt
+
+# OPEN WIRES
+# A wire shorter than the half perimeter of its pins cannot join them all.
+# The check stops the stage on such a net; it does not find every open,
+# which LVS at sign-off does.
+set decoder [odb::dbWireDecoder]
+set short_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  $decoder begin [$net getWire]
+  set length 0
+  set previous ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set previous ""
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  if {$length < 0.9 * $span} {
+    lappend short_wires "[$net getName] ([ord::dbu_to_microns $length] um for [ord::dbu_to_microns $span] um)"
+  }
+}
+if {[llength $short_wires] > 0} {
+  error "trim_route: [llength $short_wires] wires shorter than their pins' span: [lrange $short_wires 0 9]"
+}
+puts "trim_route: no wire shorter than its pins' span"
 
 stage_done $build_dir/5_4_trim.odb
