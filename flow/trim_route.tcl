@@ -57,9 +57,10 @@ for {set round 0} {$round < 3} {incr round} {
 check_antennas -report_file $build_dir/5_4_antenna.rpt
 
 # OPEN WIRES
-# A wire shorter than the half perimeter of its pins cannot join them all.
-# The check stops the stage on such a net; it does not find every open,
-# which LVS at sign-off does.
+# A wire shorter than the half perimeter of its pins' centres, by more than
+# 10 um and a tenth, cannot join them all (a wire ends at a pin's edge, so
+# short nets come out a few microns under it). The check stops the stage on
+# such a net; it does not find every open, which LVS at sign-off does.
 set decoder [odb::dbWireDecoder]
 set short_wires {}
 foreach net [$block getNets] {
@@ -91,7 +92,7 @@ foreach net [$block getNets] {
       set previous $point
     }
   }
-  if {$length < 0.9 * $span} {
+  if {$span - $length > max(10000, 0.1 * $span)} {
     lappend short_wires "[$net getName] ([ord::dbu_to_microns $length] um for [ord::dbu_to_microns $span] um)"
   }
 }
