@@ -41,7 +41,7 @@ $(BUILD)/keys/eco: $(BUILD)/keys/detail_route FORCE
 	  flow/mode_timing.tcl $(FLOW_SDC))
 
 $(BUILD)/keys/trim: $(BUILD)/keys/eco FORCE
-	$(call write_key, cat $<; sha256sum flow/clock_trim.tcl flow/trim_route.tcl)
+	$(call write_key, cat $<; sha256sum flow/clock_trim.tcl flow/trim_route.tcl flow/wire_check.tcl)
 
 $(BUILD)/keys/finish: $(BUILD)/keys/trim FORCE
 	$(call write_key, cat $<; sha256sum flow/finish.tcl)

@@ -57,45 +57,10 @@ for {set round 0} {$round < 3} {incr round} {
 check_antennas -report_file $build_dir/5_4_antenna.rpt
 
 # OPEN WIRES
-# A wire shorter than the half perimeter of its pins' centres, by more than
-# 10 um and a tenth, cannot join them all (a wire ends at a pin's edge, so
-# short nets come out a few microns under it). The check stops the stage on
-# such a net; it does not find every open, which LVS at sign-off does.
-set decoder [odb::dbWireDecoder]
-set short_wires {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} continue
-    lappend xs $x
-    lappend ys $y
-  }
-  if {[llength $xs] < 2} continue
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  $decoder begin [$net getWire]
-  set length 0
-  set previous ""
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
-      set previous ""
-    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$previous ne ""} {
-        incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-      }
-      set previous $point
-    }
-  }
-  if {$span - $length > max(10000, 0.1 * $span)} {
-    lappend short_wires "[$net getName] ([ord::dbu_to_microns $length] um for [ord::dbu_to_microns $span] um)"
-  }
-}
+# The stage stops on a wire too short to join its pins (flow/wire_check.tcl).
+# The check does not find every open, which LVS at sign-off does.
+source flow/wire_check.tcl
+set short_wires [short_wires $block]
 if {[llength $short_wires] > 0} {
   error "trim_route: [llength $short_wires] wires shorter than their pins' span: [lrange $short_wires 0 9]"
 }
