@@ -636,3 +636,82 @@ u_control.u_tx_counters.acknowledge, a register on a copy or split net),
 and ``record`` (17,224 excepted endpoints, power 178.8 mW against 174.9).
 None of eco_19 is in the flow yet: it needs the clock pin slew on the
 split nets fixed, then a record and a clean checkout.
+
+Clock trim on the routed database (stage 5_4)
+---------------------------------------------
+
+S6 decided its delay cells on the ECO's estimate: the route's extraction
+for unchanged nets and the placement estimate for the nets it changed.
+On S6's final extraction the changed clock nets came out with about the
+estimated capacitance (median 0.98 of the estimate), but their sinks
+arrived 0.23 ns earlier to 0.28 ns later than the ECO had predicted. The
+tree nets that cross the SRAM rows are routed through the macro channels
+on met1 and met2, although the clocks are given met3 and met4, because
+the global route's guides put them there (a 517 um met2 guide in the
+channel at x = 1,290 um). Such a net carries up to 2.2 kohm where the
+estimate has about 0.3 kohm::
+
+    clknet_6_25_0_rx_clock_regs   2,249 ohm extracted, one segment of 404 ohm
+
+A balance decided before the route therefore cannot land within 0.6 ns,
+and we moved it after the route. The new stage 5_4 (flow/clock_trim.tcl)
+reads the ECO's routed database and its extraction and measures every
+arrival on the extracted wires:
+
+- a clock pin over 0.225 ns of slew at ss gets a clkbuf_16 among its
+  pins, on the side of the loads;
+- in each domain the latest sink L sets a floor of L - 0.5 ns. Each driver
+  group whose earliest register is below the floor, taken in order and
+  measured again when it is reached, gets a clkbuf_16 beside its driver
+  that takes all its loads, and up to three delay cells chosen from
+  clkbuf_16 and clkdlybuf4s15, s18, s25 and s50 by the delay each one
+  measurably adds, never past L. Groups that hold an SRAM read clock and
+  no register are left alone;
+- setup and hold are repaired (margins 0.02 and 0.05 ns) and the new
+  cells legalized.
+
+Hold is then repaired in ``capture`` and ``shift`` at each corner as in
+the ECO, and flow/trim_route.tcl routes the changed nets again.
+
+Two faults of the incremental route showed on the first trial (T1, on
+S6's routed ECO):
+
+- the detailed router stopped with DRT-1231 (no access point) on
+  ``u_control.u_rx_counters.count[38]`` RESET_B, a pin whose net was
+  untouched but whose cell's clock net had changed. Every signal net of a
+  cell on a changed net is now drawn again, SRAMs and tree drivers
+  excepted;
+- the router then cut 18 of the 36 trunk nets that carry the double-width
+  rule short: the rx_clk port trunk went from 666 um to 125 um of wire,
+  leaving its far pins open, and the own clock check read 0.605 and
+  0.650 ns of skew on rx_clk and tx_clk from the broken trees. The trunks
+  are now removed and drawn again whole.
+
+Since neither the router nor the antenna check reports such an open,
+flow/wire_check.tcl compares each net's routed length with the gap
+between its pins' boxes and stops the stage when a wire is more than
+10 um and a tenth short of it. On T1's broken route it flags 5 trunks;
+on S6's ECO database it flags none. A first version that measured from
+pin centres flagged 8,076 nets and was dropped.
+
+T1 predicted on its measured arrivals a skew at ss of 0.529 ns on rx_clk,
+0.529 on tx_clk, 0.520 on axi_clk and 0.527 on dux_clk, with 370 clock
+cells (169 on rx_clk, 185 on tx_clk, 13 on axi_clk and 3 buffers at slow
+pins), setup +0.194 ns at ss and hold +0.059 ns at ff. TR1 repeated it
+with the fixed route on 8 threads from R's build. Its ECO equalled S6's,
+and the trim route changed 742 nets, drew 6,546 again, took 11, 0 and 0
+antenna nets in its rounds and found no short wire. Its mode timing on
+the extracted trim route read:
+
+============  ================  ================
+Mode          setup at ss       hold at ff
+============  ================  ================
+``func``      +0.203 ns         +0.058 ns
+``shift``     +3.035 ns         +0.097 ns
+``capture``   +0.203 ns         +0.097 ns
+============  ================  ================
+
+TR1's machine stopped during its hand-off views, so its sign-off never
+ran and its build was lost. The flow on main took the eco_19 ECO and
+stage 5_4 at commit 8042304, and a clean checkout of that commit (REL4)
+is the first full run of both.
