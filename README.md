@@ -92,8 +92,10 @@ place. `make signoff` rebuilds everything from a clean checkout, runs the
 own checks and the whole `signoff` command. Release 1.1 is commit 2c1fe38
 (tag `v1.1`): its clean checkout ran `make signoff` uninterrupted and
 ended SIGNOFF PASS (runs/clean_checkout_2c1fe38.txt). Release 1.0
-(31a62f0) ended SIGNOFF OPEN on 2 antenna nets. The flow on main is that
-of release 1.1; the clock trials after it are on branch trial/eco-19. CI
+(31a62f0) ended SIGNOFF OPEN on 2 antenna nets. Since commit 8042304 the
+flow on main also splits slow clock nets and balances leaf drivers in the
+ECO (eco_19) and trims the clock trees on the routed, extracted database
+in stage 5_4 (runs/closure.rst). CI
 runs the bench, coverage and mutants through `signoff`, the workload
 figures, the flow through placement, `signoff --early` on the placed
 database, placed timing by mode and the floorplan check.
@@ -184,7 +186,7 @@ packages it uses and checks that these tools are present.
 | `make bench` | the twelve bench runs on the RTL (tb/run.sh) |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global and detailed placement |
 | `make route` | clock trees, timing repair, global and detailed routing |
-| `make views` | the ECO stage on extracted parasitics (buffers at the SRAM outputs and address pins and at slow clock pins, repair, a buffer halfway on long wires behind weak drivers, hold repair in `capture` and `shift` at each corner, every wire routed again, antenna rounds, timing by mode), fill, final database, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
+| `make views` | the ECO stage on extracted parasitics (buffers at the SRAM outputs and address pins and at slow clock pins, repair, a buffer halfway on long wires behind weak drivers, hold repair in `capture` and `shift` at each corner, every wire routed again, antenna rounds, timing by mode), the clock trim on the routed database (stage 5_4: buffers at slow clock pins, delay cells at early leaf drivers by measured delay, hold repair in each test mode, route of the changed nets, open-wire check), fill, final database, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make image` | the placed and routed layout pictures in runs/ |
 | `make signoff` | rebuilds every result, runs the own checks on the final database, netlist and views, then the whole `signoff` command, and reports each (tests/signoff.sh) |
