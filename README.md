@@ -23,6 +23,18 @@ pending list (signoff/pending), so the block's targets are not all met:
   At tt and ff both pass. A trial after the release (eco_19, below) splits
   the slow clock nets and balances the gated branches in the ECO.
 
+**Commit 8042304** puts the eco_19 ECO and the clock trim on the routed
+database (stage 5_4) into the flow. Its clean checkout (REL4,
+runs/clean_checkout_8042304.txt) ran `make signoff` uninterrupted in
+5 h 54 min and ended **SIGNOFF FAIL** on `record` alone: 28 checks pass,
+`clocks`, `slack`, `antenna`, DRC and LVS among them, and the record's
+cell area, excepted endpoints and power are release 1.1's. The record was
+then renewed from REL4's final database (runs/signoff.csv, `signoff run
+--record`), so a clean checkout after that commit is the next sign-off
+run; none has run yet. REL4 meets the skew at ss on every clock (0.54,
+0.58, 0.56 and 0.53 ns) and leaves the insertion delay at ss (5.63, 5.01,
+5.25 and 2.94 ns) as the one open own check.
+
 Setup and hold are met in every mode at every corner, slew and capacitance
 everywhere, and the antenna rule on every net. Release 1.0 (commit
 31a62f0, tag `v1.0`) ended SIGNOFF OPEN on 2 antenna nets
@@ -56,9 +68,9 @@ only, so every figure through a macro is an estimate.
 | capture mode closed at 78.125 MHz | closed | setup and hold met at every corner | signoff `slack`, REL3 |
 | slew and capacitance | Liberty and 1.5 ns | met at every corner | signoff `electrical`, REL3 |
 | SRAM address and mask slew | 0.5 ns (the flow's figure) | ss 0.227 ns, tt 0.138, ff 0.098 | tests/sram_slew, REL3 |
-| skew within each domain | 0.6 ns | ss: rx 0.84, tx 1.04, axi 1.01, dux 0.90 ns; tt and ff within 0.59 | tests/clock on the final database, REL3 |
-| clock pin slew at tt | 150 ps | 147.2 ps worst | signoff `clocks`, REL3 |
-| insertion delay | 3.5 ns | ss: rx 6.06, tx 5.08, axi 5.19, dux 3.51 ns; tt at most 3.40 | tests/clock, REL3 |
+| skew within each domain | 0.6 ns | ss: rx 0.54, tx 0.58, axi 0.56, dux 0.53 ns; tt within 0.35, ff within 0.23 (REL3: 0.84 to 1.04 at ss) | tests/clock on the final database, REL4 |
+| clock pin slew at tt | 150 ps | met (39 of 39 items) | signoff `clocks`, REL4 |
+| insertion delay | 3.5 ns | ss: rx 5.63, tx 5.01, axi 5.25, dux 2.94 ns (not met on three clocks); tt at most 3.11 | tests/clock, REL4 |
 | starting utilization | 46% | 46.00% at the floorplan | tests/check_floorplan.tcl, REL3 |
 | die outline | final at RTL freeze | 4,254.54 x 1,213.12 um (5,161,268 um2, the limit) | signoff `goals`, REL3 |
 | cells | about 36,000 (estimate) | 37,797 synthesized (35,802 without buffers and ties); 54,548 placed and routed, 9,594 antenna diodes among them | signoff `size` and figures, REL3 |
@@ -127,24 +139,15 @@ Closed:
 - `MATCH_ENTRIES` set to 16 from the cell count (doc/specification.rst,
   Sizing).
 
-Open (signoff/pending, figures of REL3):
+Open (signoff/pending; figures of REL3 unless REL4 is named):
 
-- the clock insertion delay at ss (6.06 ns against 3.5 on rx_clk) after
-  four different trees, the last a designed trunk that reached 3.72 ns at
-  the tree but missed skew (runs/cts.rst), and the skew at ss (0.84 to
-  1.04 ns against 0.6). The trial eco_19 (branch trial/eco-19) splits each
-  slow clock net among copies of its driver: skew at ss 0.82, 0.72, 0.84
-  and 0.52 ns and insertion 5.62 to 2.95 ns on its final database (S2);
-  with gated branches and early leaf drivers delayed as well (S6), skew
-  0.74, 0.90, 0.46 and 0.53 ns and insertion 5.63, 4.82, 4.92 and 2.95 ns,
-  but setup at ss down to +0.007 ns in the ECO's timing, and its sign-off
-  failed `clocks` on 3 clock pins over 150 ps at tt (152.5 ps); not yet
-  in the flow (runs/closure.rst);
-- the hold repair in `capture` and `shift` works with no wire on the nets
-  that the ECO changed: read_spef drops the placement estimate of every net
-  its file leaves out (runs/closure.rst). Sign-off reads the final route's
-  extraction and finds hold met at every corner; the fix, an estimate for
-  each changed net after the file is read, is on branch trial/eco-19;
+- the clock insertion delay at ss on REL4: 5.63 ns on rx_clk, 5.01 on
+  tx_clk and 5.25 on axi_clk against 3.5 ns, after four different trees,
+  the last a designed trunk that reached 3.72 ns at the tree but missed
+  skew (runs/cts.rst). The ECO's split of slow clock nets and the clock
+  trim of stage 5_4 met the skew but only add delay (runs/closure.rst);
+- a clean checkout with the renewed record has not run yet, so the flow
+  at 8042304 is not signed off;
 - the parasitic estimate before routing: the extraction-fitted RC
   (runs/rc_compare.rst) overflowed the global route in the flow (rc_1), so
   the platform's figures stay;
