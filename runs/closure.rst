@@ -715,3 +715,33 @@ TR1's machine stopped during its hand-off views, so its sign-off never
 ran and its build was lost. The flow on main took the eco_19 ECO and
 stage 5_4 at commit 8042304, and a clean checkout of that commit (REL4)
 is the first full run of both.
+
+REL4 (8042304) ran ``make signoff`` from a fresh clone with an empty build
+folder and HOME on 8 threads, uninterrupted, in 5 h 54 min
+(runs/clean_checkout_8042304.txt). Its ECO and trim equal S6's and TR1's.
+The own clock check on its final database now meets the skew at every
+corner:
+
+===========================  ==================  ==================
+Own clock check at ss        W18 (release 1.1)   REL4
+===========================  ==================  ==================
+skew rx / tx / axi / dux     0.84 / 1.04 /       0.54 / 0.58 /
+                             1.01 / 0.90 ns      0.56 / 0.53 ns
+insertion rx / tx / axi /    6.06 / 5.08 /       5.63 / 5.01 /
+dux                          5.19 / 3.51 ns      5.25 / 2.94 ns
+===========================  ==================  ==================
+
+The full ``signoff`` passed 28 checks (``clocks``, ``slack``,
+``antenna``, DRC and LVS among them) and failed ``record``, whose figures
+were release 1.1's::
+
+    fail cell_area_um2: 6.2907e+05, recorded as 6.1581e+05 (within 1.23e+04)
+    fail excepted_endpoints: 17224, recorded as 17226 (within 0.02)
+    fail power_mw: 184.32, recorded as 175.09 (within 3.5)
+
+The 370 trim cells and the split copies account for the area and about
+9 mW of clock power at tt (an estimate, since the SRAM views are typical
+only). The record was renewed from REL4's final database with ``signoff
+run --record``. A clean checkout with that record has not run yet. The
+insertion delay at ss stays open: the split and the trim add delay to the
+early branches and cannot take any from the latest.

@@ -64,3 +64,4 @@ REL3,clean checkout make signoff at 2c1fe38 (release 1.1; every stage from synth
 eco_19 S6,ECO trial (S5 with copies of the driver in place of buffers among slow tree pins; delay cells ahead of stray registers count as leaf drivers; the cell list kept),0.007,0.000,0.039,0,not measured,not measured,not measured,R routed database; 7 threads; branch trial/eco-19 07a0590; 101 nets split; 260 balance cells; 5 driver copies and 2 port-net clock buffers; capture hold at ff 27 buffers; ECO timing at ss and ff in every mode; antenna nets 137 then 12 then 1 then 0; clock check at ss: skew 0.74 0.90 0.46 0.53 ns and insertion 5.63 4.82 4.92 2.95 ns (axi_clk and dux_clk skew met and dux_clk insertion met); two starts before stopped with EST-0104 at a buffer inserted after a driver copy; full sign-off: 27 checks pass (slack antenna drc lvs among them); clocks fails with 3 clock pins over 150 ps at tt (152.5 ps at u_control.u_tx_counters.acknowledge); record fails against its clone's eco_16 record (17224 excepted endpoints; power 178.8 mW)
 trim T1,clock trim trial on S6's routed ECO (stage 5_4: buffers at slow clock pins; delay cells chosen by measured delay at early drivers; repair),0.194,0.000,0.059,0,not measured,not measured,not measured,S6's routed ECO database; branch trial/trim; 370 clock cells (169 rx 185 tx 13 axi 3 at slow pins); skew at ss predicted on extracted arrivals 0.529 0.529 0.520 0.527 ns; setup and hold are the session's own; its first route stopped with DRT-1231 at u_control.u_rx_counters.count[38] RESET_B and the next cut 18 of 36 trunk nets short (rx_clk port trunk 666 to 125 um) so that the clock check read skew 0.605 and 0.650 ns on rx and tx from open trees; not signed off
 trim TR1,clock trim with hold per test mode and the trim route (trunks whole; other nets of changed cells drawn again; open-wire check),0.203,0.000,0.058,0,0,not measured,not measured,R's build; branch trial/trim c1e11b8; 8 threads; ECO equal to S6; 742 nets changed and 6546 drawn again; antenna nets 11 then 0 then 0; no wire short of its pins' span; mode timing on the extracted trim route: shift +3.035 ns setup and +0.097 ns hold; capture +0.203 and +0.097 ns; the machine stopped during the hand-off views so no sign-off ran and the build was lost
+REL4,clean checkout make signoff at 8042304 (eco_19 ECO and clock trim stage 5_4 in the flow; every stage from synthesis),0.202,0.000,0.060,0,0,629070,not measured,fresh clone; empty build folder and HOME; 8 threads; 5 h 54 min; ECO as S6 (antenna nets 137 then 12 then 1 then 0); trim as TR1 (func setup +0.203 ns at ss and hold +0.058 ns at ff on its extraction); own checks 11 passed 1 open (clock tree: skew at ss 0.536 0.579 0.563 0.529 ns met; insertion at ss 5.630 5.008 5.248 2.944 ns) 1 failed (signoff); SIGNOFF FAIL with 28 checks passing and record failing (cell area 629070 um2; excepted endpoints 17224; power 184.32 mW against release 1.1's record); runs/clean_checkout_8042304.txt

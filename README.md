@@ -85,6 +85,7 @@ only, so every figure through a macro is an estimate.
 | control outputs known after reset | no X | pass on the final netlist | tests/xcheck, REL3 |
 | hand-off views read alone | every view | 65 checks pass | tests/views, REL3 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS at release 1.1 | full `signoff`, clean checkout at 2c1fe38 (runs/clean_checkout_2c1fe38.txt) |
+| sign-off of the flow with the clock trim | SIGNOFF PASS | SIGNOFF FAIL on `record` alone (28 checks pass; setup +0.202 ns at ss, hold +0.060 ns at ff, power 184.3 mW); record renewed after it | full `signoff`, clean checkout at 8042304 (REL4, runs/clean_checkout_8042304.txt) |
 | sign-off from a clean checkout | `make signoff` | release 1.1 (2c1fe38) uninterrupted from a fresh clone; own checks: clock tree open (pending), the rest pass | runs/clean_checkout_2c1fe38.txt |
 
 ## RTL freeze and outline
