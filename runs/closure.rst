@@ -739,9 +739,10 @@ were release 1.1's::
     fail excepted_endpoints: 17224, recorded as 17226 (within 0.02)
     fail power_mw: 184.32, recorded as 175.09 (within 3.5)
 
-The 370 trim cells and the split copies account for the area and about
-9 mW of clock power at tt (an estimate, since the SRAM views are typical
-only). The record was renewed from REL4's final database with ``signoff
+The trim's 370 clock cells and the ECO's driver copies are new cells on
+the clock trees, so area and power rose. The power was not broken down by
+class, and it is an estimate, since the SRAM views are typical only. The
+record was renewed from REL4's final database with ``signoff
 run --record``. A clean checkout with that record has not run yet. The
 insertion delay at ss stays open: the split and the trim add delay to the
 early branches and cannot take any from the latest.
