@@ -29,7 +29,7 @@ runs/clean_checkout_8042304.txt) ran `make signoff` uninterrupted in
 5 h 54 min and ended **SIGNOFF FAIL** on `record` alone: 28 checks pass,
 `clocks`, `slack`, `antenna`, DRC and LVS among them, and the record's
 cell area, excepted endpoints and power are release 1.1's. The record was
-then renewed from REL4's final database (runs/signoff.csv, `signoff run
+then renewed from REL4's final database at commit 03b59c7 (runs/signoff.csv, `signoff run
 --record`), so a clean checkout after that commit is the next sign-off
 run; none has run yet. REL4 meets the skew at ss on every clock (0.54,
 0.58, 0.56 and 0.53 ns) and leaves the insertion delay at ss (5.63, 5.01,
