@@ -746,3 +746,86 @@ record was renewed from REL4's final database with ``signoff
 run --record``. A clean checkout with that record has not run yet. The
 insertion delay at ss stays open: the split and the trim add delay to the
 early branches and cannot take any from the latest.
+
+Long wires in place of diodes (ant_1 to ant_4)
+----------------------------------------------
+
+The global-route stage of a build of 32c1872 (TD, 7 threads, equal to
+REL5 up to that stage) repeats the diode count of earlier runs: 9,046
+diodes on 969 nets, 17.0% of the 53,263 placed cells, and 329 nets with
+ten or more diodes carry 7,344 of them. The stage's log shows why the
+count grows. Each round finds fewer violations but puts many diodes on
+the nets that are left::
+
+    [INFO GRT-0012] Found 1340 antenna violations.
+    [INFO GRT-0302] Inserted 523 jumpers for 464 nets.
+    [INFO GRT-0015] Inserted 4646 diodes.
+    [INFO GRT-0012] Found 315 antenna violations.
+    [INFO GRT-0015] Inserted 2207 diodes.
+    ...
+    [INFO GRT-0015] Inserted 378 diodes.
+    [INFO ANT-0002] Found 8 net violations.
+
+The kit's metal rule allows a side-area ratio of 400 with no diffusion,
+and 2,609 plus about 400 per um2 of diffusion beyond 0.0225 um2. A
+diode_2 (0.43 um2) lifts the limit to about 2,770, and every further
+diode adds only about 170. A single wire of 700 to 1,400 um into a flop
+D or SCD pin (gate area 0.159 um2) or an SRAM pin (0.06 um2 in the
+run-time LEF) therefore takes 20 to 55 diodes. The longest guide of 249
+of the 329 nets is on met3, 35 on met4, 22 on met2 and 23 on met1. We
+expect that the router's jumpers cannot serve the met3 and met4 pieces,
+since no signal layer lies above met4 (met5 carries the supply straps);
+the jumper code's rule was not read.
+
+We cut those wires with buffers on the global-route stage's database.
+Each trial ran the stage's own script with the change, from TD's
+``4_2_cts_repair.odb``, on 4 threads:
+
+=======  ==========================================================  ============
+Trial    Change                                                      Result
+=======  ==========================================================  ============
+ant_1    after antenna repair, the diodes of the 329 nets with ten   stopped
+         or more removed; buf_4 every 300 um on the straight line    (EST-0104 at
+         from driver to sinks, points inside a macro moved to its    the first
+         nearest edge                                                 buffer)
+ant_2    ant_1 with the buffers inserted on the placement estimate   overflow 1
+         (280 nets split, 446 buffers)                               after the
+                                                                     split
+ant_3    every diode of a trial repair removed before timing         overflow 3
+         repair, nets split as in ant_2, then the stage's repair     after repair,
+                                                                     stopped
+ant_4    ant_3 with each buffer placed on the net's own global       overflow 0,
+         route (its guides), away from the macros                    4,270 diodes
+=======  ==========================================================  ============
+
+In ant_2 and ant_3 the overflow lay at the mouths of the middle channel
+(x = 614 and 1,200 um, y = 565 to 690 um, one track over in each gcell).
+A point on the straight line between driver and sink is not on the
+route's L or Z shape, so the two new pieces took tracks the route had not
+used, in the channel that was already the fullest. In ant_4 the buffers
+stand on the route itself (the guide boxes, searched breadth-first from
+the driver's to the sink's), and the new pieces reuse its tracks.
+
+==========================================  ============  ============
+Global route (TD build of 32c1872)          stage         ant_4
+==========================================  ============  ============
+nets split, buffers added                   none          276, 531
+nets left (sinks over 150 um apart)         none          77
+overflow after repair                       0             0
+setup WNS at ss after repair                -0.016 ns     -0.166 ns
+setup TNS at ss after repair                -0.016 ns     -0.229 ns
+hold WNS at ff after repair                 +0.020 ns     +0.031 ns
+diodes                                      9,046         4,270
+diodes on nets with ten or more             7,344 (329)   2,426 (120)
+antenna nets after five rounds              8             1
+placed cells (taps apart)                   53,263        48,988
+diodes among placed cells                   17.0%         8.7%
+cell area (taps apart)                      592,806 um2   584,195 um2
+==========================================  ============  ============
+
+The split costs 0.15 ns of setup at ss on global-route parasitics, and
+the stage's repair reported RSZ-0062 (setup not fully repaired); the
+paths were not read. The 120 nets that still carry ten or more diodes are
+mostly the 77 left unsplit, whose sinks lie 150 to 640 um apart. The
+change is on branch trial/antenna-split (flow/long_wires.tcl and the
+stage); it is not in the flow on main, which REL5 runs.

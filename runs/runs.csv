@@ -65,3 +65,7 @@ eco_19 S6,ECO trial (S5 with copies of the driver in place of buffers among slow
 trim T1,clock trim trial on S6's routed ECO (stage 5_4: buffers at slow clock pins; delay cells chosen by measured delay at early drivers; repair),0.194,0.000,0.059,0,not measured,not measured,not measured,S6's routed ECO database; branch trial/trim; 370 clock cells (169 rx 185 tx 13 axi 3 at slow pins); skew at ss predicted on extracted arrivals 0.529 0.529 0.520 0.527 ns; setup and hold are the session's own; its first route stopped with DRT-1231 at u_control.u_rx_counters.count[38] RESET_B and the next cut 18 of 36 trunk nets short (rx_clk port trunk 666 to 125 um) so that the clock check read skew 0.605 and 0.650 ns on rx and tx from open trees; not signed off
 trim TR1,clock trim with hold per test mode and the trim route (trunks whole; other nets of changed cells drawn again; open-wire check),0.203,0.000,0.058,0,0,not measured,not measured,R's build; branch trial/trim c1e11b8; 8 threads; ECO equal to S6; 742 nets changed and 6546 drawn again; antenna nets 11 then 0 then 0; no wire short of its pins' span; mode timing on the extracted trim route: shift +3.035 ns setup and +0.097 ns hold; capture +0.203 and +0.097 ns; the machine stopped during the hand-off views so no sign-off ran and the build was lost
 REL4,clean checkout make signoff at 8042304 (eco_19 ECO and clock trim stage 5_4 in the flow; every stage from synthesis),0.202,0.000,0.060,0,0,629070,not measured,fresh clone; empty build folder and HOME; 8 threads; 5 h 54 min; ECO as S6 (antenna nets 137 then 12 then 1 then 0); trim as TR1 (func setup +0.203 ns at ss and hold +0.058 ns at ff on its extraction); own checks 11 passed 1 open (clock tree: skew at ss 0.536 0.579 0.563 0.529 ns met; insertion at ss 5.630 5.008 5.248 2.944 ns) 1 failed (signoff); SIGNOFF FAIL with 28 checks passing and record failing (cell area 629070 um2; excepted endpoints 17224; power 184.32 mW against release 1.1's record); runs/clean_checkout_8042304.txt
+ant_1,global-route trial (diodes of nets with ten or more removed after antenna repair; buf_4 every 300 um on the straight line from driver to sinks),not measured,not measured,not measured,not measured,not run,not measured,not measured,TD build of 32c1872 from 4_2_cts_repair.odb; 4 threads; stopped with EST-0104 at the first buffer (global-route estimate after the diodes were removed)
+ant_2,global-route trial (ant_1 with buffers inserted on the placement estimate),-0.419,-2.548,0.074,1,not run,not measured,not measured,TD build of 32c1872; 4 threads; 280 nets split with 446 buffers; figures on the route after the split (no repair); stopped on the overflow
+ant_3,global-route trial (every diode of a trial antenna repair removed before timing repair; split as ant_2; then the stage's repair),-1.147,-30.833,0.023,3,not run,not measured,not measured,TD build of 32c1872; 4 threads; figures after the split before repair; overflow 3 in the middle channel's mouths also after repair; stopped
+ant_4,global-route trial (ant_3 with each buffer placed on the net's own global route),-0.166,-0.229,0.031,0,not run,584195,48988,TD build of 32c1872; 4 threads; area and cells at the stage with taps apart; 276 nets split with 531 buffers and 77 left; diodes 4270 (8.7% of cells) against 9046 (17.0%); antenna nets after five rounds 1 against 8; figures after repair on global-route parasitics against -0.016 -0.016 +0.020 for the stage; branch trial/antenna-split
