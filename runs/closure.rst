@@ -829,3 +829,30 @@ paths were not read. The 120 nets that still carry ten or more diodes are
 mostly the 77 left unsplit, whose sinks lie 150 to 640 um apart. The
 change is on branch trial/antenna-split (flow/long_wires.tcl and the
 stage); it is not in the flow on main, which REL5 runs.
+
+ant_4's database then went through the stage's detailed route and
+extraction (flow/detail_route.tcl and flow/extract.tcl, 7 threads, 70
+minutes), against REL5's own detailed route of the same build:
+
+==========================================  ============  ============
+Detailed route, extracted                   REL5 (5_2)    ant_4
+==========================================  ============  ============
+setup WNS / TNS at ss                       -0.207 /      -0.650 /
+                                            -0.499 ns     -2.363 ns
+hold WNS at ff                              -0.019 ns     +0.050 ns
+router violations at the end                0             0
+antenna nets after the route, then after    107, then 8   111, then 9
+one round of diodes
+==========================================  ============  ============
+
+Setup at ss lost 0.44 ns, and the failing paths were read. Five of the
+seven run through the split buffers: ``u_rx_path.u_parser.record_1[1]``
+D (-0.11 ns) behind a chain of seven buf_4 cells on a 2.4 mm route (3.1
+ns of it), and the forward read data ``u_fwd_sram.rd_data[16]``,
+``[17]``, ``[29]`` and ``[14]`` from macro 0 (-0.65 to -0.13 ns) behind
+two to five split buffers, after nine ``wire`` buffers that repair had
+put on the same line before. The read-data registers, which the plan
+places beside their macro, stand far from it here, so these are long
+wires in any case. We did not carry ant_4 into the ECO stage. Before it
+goes into the flow, the split must leave out nets on paths with little
+setup slack, and the far read-data registers need a cause of their own.

@@ -69,3 +69,4 @@ ant_1,global-route trial (diodes of nets with ten or more removed after antenna 
 ant_2,global-route trial (ant_1 with buffers inserted on the placement estimate),-0.419,-2.548,0.074,1,not run,not measured,not measured,TD build of 32c1872; 4 threads; 280 nets split with 446 buffers; figures on the route after the split (no repair); stopped on the overflow
 ant_3,global-route trial (every diode of a trial antenna repair removed before timing repair; split as ant_2; then the stage's repair),-1.147,-30.833,0.023,3,not run,not measured,not measured,TD build of 32c1872; 4 threads; figures after the split before repair; overflow 3 in the middle channel's mouths also after repair; stopped
 ant_4,global-route trial (ant_3 with each buffer placed on the net's own global route),-0.166,-0.229,0.031,0,not run,584195,48988,TD build of 32c1872; 4 threads; area and cells at the stage with taps apart; 276 nets split with 531 buffers and 77 left; diodes 4270 (8.7% of cells) against 9046 (17.0%); antenna nets after five rounds 1 against 8; figures after repair on global-route parasitics against -0.016 -0.016 +0.020 for the stage; branch trial/antenna-split
+ant_4 route,detailed route and extraction of ant_4 (flow/detail_route.tcl and flow/extract.tcl),-0.650,-2.363,0.050,0,0,not measured,not measured,ant_4's global-route database; 7 threads; 70 min; antenna nets 111 then 9 after one round (REL5's stage: 107 then 8); against REL5's detailed route -0.207 -0.499 -0.019; five of seven failing paths run through split buffers (up to seven buf_4 on one 2.4 mm route); not carried into the ECO
