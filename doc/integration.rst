@@ -9,9 +9,9 @@ PCS from its east edge. These notes give what the chip needs beyond the
 ports and registers (doc/interface.rst), the constraints
 (doc/constraints.rst) and the function (doc/specification.rst).
 
-Every figure below names the run that made it. REL3 is the clean checkout
-of release 1.1 (commit 2c1fe38), every stage from synthesis, with its final
-database, own checks and full sign-off (runs/clean_checkout_2c1fe38.txt).
+Every figure below names the run that made it. REL5 is the clean checkout
+of release 1.2 (commit 32c1872), every stage from synthesis, with its final
+database, own checks and full sign-off (runs/clean_checkout_32c1872.txt).
 eco_16 is the ECO stage of release 1.0 and eco_11 an earlier one
 (runs/closure.rst, runs/eco.rst). The first pass is the run of
 runs/first_pass.rst, on the database drt_2 before the ECO. Figures through the SRAMs rest on a typical-only model and
@@ -127,10 +127,10 @@ The chip must:
 ===================== ============== ============================================
 Figure                Value          Run and assumption
 ===================== ============== ============================================
-static IR drop        0.074% on VDD, signoff ``ir``, REL3, against 3% per rail;
+static IR drop        0.074% on VDD, signoff ``ir``, REL5, against 3% per rail;
                       0.071% on VSS  ideal sources at every met4 pin shape of the
                                      north and south edges, SRAMs at 5 mW each
-power on the workload 175.1 mW at tt signoff ``power``, REL3; estimate
+power on the workload 184.3 mW at tt signoff ``power``, REL5; estimate
 ===================== ============== ============================================
 
 The drop covers the block alone. The chip's own drop up to the strap ends
@@ -160,20 +160,20 @@ or inserting idle words. Further apart, the latency leaves its bounds.
 Each clock drives its own tree inside the block. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin, counted
 from the clock pin, with the SDC's 5% late derate (tests/clock/run.sh on
-REL3's final database). The mean arrival, which the port budgets count
+REL5's final database). The mean arrival, which the port budgets count
 from, is given beside it.
 
 ====== ================ ================ ================ ================
 Corner rx_clk           tx_clk           axi_clk          dux_clk
        latest (mean)    latest (mean)    latest (mean)    latest (mean)
 ====== ================ ================ ================ ================
-ss     6.06 (5.50) ns   5.08 (4.29) ns   5.19 (4.49) ns   3.51 (2.78) ns
-tt     3.40 (3.07) ns   2.82 (2.38) ns   2.87 (2.48) ns   1.96 (1.55) ns
-ff     2.22 (2.02) ns   1.83 (1.56) ns   1.90 (1.65) ns   1.29 (1.03) ns
+ss     5.63 (5.24) ns   5.01 (4.55) ns   5.25 (4.79) ns   2.94 (2.60) ns
+tt     3.11 (2.92) ns   2.78 (2.53) ns   2.89 (2.64) ns   1.65 (1.44) ns
+ff     2.04 (1.93) ns   1.81 (1.66) ns   1.92 (1.76) ns   1.09 (0.97) ns
 ====== ================ ================ ================ ================
 
 The capture controllers' own registers sit ahead of the trees, at 1.30 ns
-(rx_clk) and 1.13 ns (tx_clk) at ss.
+(rx_clk) and 1.12 ns (tx_clk) at ss.
 
 Resets
 ------
@@ -279,7 +279,7 @@ Scan
 The eight chains each stay inside one domain. Their lengths are those that
 tests/scan/run.sh traced on the detail-placed database of placement run 5
 (doc/test_checks.rst). The chains are stitched after global placement, and
-the shift check passes on REL3's final netlist.
+the shift check passes on REL5's final netlist.
 
 ===== =============================== ======= ======
 Chain Ports                           Domain  Length
@@ -324,7 +324,7 @@ as follows:
    tx_clk domain. In the capture check the first pulse came 39.9 to 48.9 ns
    after ``scan_en`` fell, and no pulse followed the second
    (tests/capture/run.sh on the RTL and the final netlist of the first pass,
-   runs/capture_pulses.txt). The check passes on REL3 as well.
+   runs/capture_pulses.txt). The check passes on REL5 as well.
 4. Give one scan_clk pulse after the second functional pulse. It captures the
    axi_clk and dux_clk domains, which run on scan_clk in this mode. The check
    gives it near the end of a 400 ns window after the fall of ``scan_en``.
@@ -355,21 +355,21 @@ macro.
 Open items
 ----------
 
-Sign-off passes at release 1.1 (SIGNOFF PASS, REL3). The own clock check
-is still open, on the pending list (signoff/pending). Setup and hold are
+Sign-off passes at release 1.2 (SIGNOFF PASS, REL5). The own clock check
+is still open for the insertion delay, on the pending list (signoff/pending). Setup and hold are
 met in every mode at every corner, slew and capacitance everywhere, and
 the antenna rule on every net.
 
 ========================== ================================================================ ======
 Item                       Figure                                                           Run
 ========================== ================================================================ ======
-clock trees                insertion at ss 6.06, 5.08, 5.19 and 3.51 ns against             REL3
-                           3.5 ns, skew at ss 0.84, 1.04, 1.01 and 0.90 ns against
-                           0.6 ns (rx, tx, axi, dux); tt and ff pass
+clock trees                insertion at ss 5.63, 5.01 and 5.25 ns against 3.5 ns on         REL5
+                           rx, tx and axi (dux 2.94 ns); skew at ss 0.54, 0.58, 0.56
+                           and 0.53 ns, within 0.6 ns; tt and ff pass
 ========================== ================================================================ ======
 
 The SRAM address and mask pins meet the flow's 0.5 ns at every corner
-(0.227 ns worst at ss, tests/sram_slew on REL3), but every delay through
+(0.233 ns worst at ss, tests/sram_slew on REL5), but every delay through
 them is still extrapolated beyond the views' 0.04 ns slew tables.
 
 The IR drop is judged with ideal supplies at every strap end, since the

@@ -11,82 +11,73 @@ is implemented in sky130hd at 78.125 MHz in three modes (`func`, `shift`,
 
 ![Routed dunlin_fxu](runs/dunlin_fxu_routed.png)
 
-**Release 1.1** is commit 2c1fe38 (tag `v1.1`). A clean checkout of it ran
-`make signoff` uninterrupted and ended **SIGNOFF PASS** at `dunlin_fxu`:
-every check of the command passes, in every mode and corner
-(runs/clean_checkout_2c1fe38.txt). One own check is still open, on the
-pending list (signoff/pending), so the block's targets are not all met:
+**Release 1.2** is commit 32c1872 (tag `v1.2`). A clean checkout of it
+(REL5: fresh clone, empty build folder and HOME, 8 threads) ran `make
+signoff` uninterrupted in 5 h 04 min and ended **SIGNOFF PASS** at
+`dunlin_fxu`: all 29 checks of the command pass, in every mode and corner,
+`record` among them (runs/clean_checkout_32c1872.txt). Of the own checks,
+12 pass and one is open on the pending list (signoff/pending), so **the
+block is not signed off against all of its targets**:
 
-- the own clock check at ss: insertion delay 6.06 ns (rx_clk), 5.08
-  (tx_clk), 5.19 (axi_clk) and 3.51 (dux_clk) against 3.5 ns, after four
-  different trees, and skew 0.84, 1.04, 1.01 and 0.90 ns against 0.6 ns.
-  At tt and ff both pass. A trial after the release (eco_19, below) splits
-  the slow clock nets and balances the gated branches in the ECO.
+- the clock insertion delay at ss: 5.63 ns on rx_clk, 5.01 on tx_clk and
+  5.25 on axi_clk against 3.5 ns (dux_clk 2.94 ns), after four different
+  trees and two routed-database clock steps (runs/cts.rst,
+  runs/closure.rst). At tt and ff it passes, and the skew at ss (0.54,
+  0.58, 0.56 and 0.53 ns) meets 0.6 ns on every clock.
 
-**Commit 8042304** puts the eco_19 ECO and the clock trim on the routed
-database (stage 5_4) into the flow. Its clean checkout (REL4,
-runs/clean_checkout_8042304.txt) ran `make signoff` uninterrupted in
-5 h 54 min and ended **SIGNOFF FAIL** on `record` alone: 28 checks pass,
-`clocks`, `slack`, `antenna`, DRC and LVS among them, and the record's
-cell area, excepted endpoints and power are release 1.1's. The record was
-then renewed from REL4's final database at commit 03b59c7 (runs/signoff.csv, `signoff run
---record`), so a clean checkout after that commit is the next sign-off
-run; none has run yet. REL4 meets the skew at ss on every clock (0.54,
-0.58, 0.56 and 0.53 ns) and leaves the insertion delay at ss (5.63, 5.01,
-5.25 and 2.94 ns) as the one open own check.
-
-Setup and hold are met in every mode at every corner, slew and capacitance
-everywhere, and the antenna rule on every net. Release 1.0 (commit
-31a62f0, tag `v1.0`) ended SIGNOFF OPEN on 2 antenna nets
-(runs/clean_checkout_31a62f0.txt).
+Release 1.2 adds to release 1.1 the eco_19 ECO (driver copies among slow
+clock pins, leaf-driver balance) and the clock trim on the routed,
+extracted database (stage 5_4), which took the skew at ss from 0.84 to
+1.04 ns down to 0.53 to 0.58 ns. Setup and hold are met in every mode at
+every corner, slew and capacitance everywhere, and the antenna rule on
+every net. Release 1.1 (2c1fe38, tag `v1.1`) and release 1.0 (31a62f0,
+tag `v1.0`) are recorded in runs/clean_checkout_2c1fe38.txt and
+runs/clean_checkout_31a62f0.txt.
 
 The test command is `make ci`.
 
 ## Targets and results
 
-Figures come from the run named in each row. "W18" is the ECO stage of
-release 1.1's flow (eco_18, commit dfcf36c) run on 8 threads in a working
-build from the routed database of run R (the clean checkout at 8b60da9),
-then its final database, hand-off views, own checks and full `signoff`
-run (runs/closure.rst). "REL3" is the clean checkout of release 1.1
-(2c1fe38), which rebuilt every stage from synthesis on 8 threads
-(runs/clean_checkout_2c1fe38.txt). The SRAMs have a typical Liberty view
+Figures come from the run named in each row. "REL5" is the clean checkout
+of release 1.2 (commit 32c1872), which rebuilt every stage from synthesis
+on 8 threads and ran the own checks and the whole `signoff` command
+(runs/clean_checkout_32c1872.txt). "REL3" is the clean checkout of
+release 1.1 (2c1fe38, runs/clean_checkout_2c1fe38.txt). The SRAMs have a typical Liberty view
 only, so every figure through a macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| first word in to first word out at the minimum hop delay | at most 17 tx_clk cycles | 16 | tests/workload on the RTL, REL3 |
-| latency with rx_clk at +100 / -100 ppm | (figure for hand-off) | 15 to 17 / 15 to 16 cycles at H = 16, 13 columns deleted / 10 idle words inserted | tests/workload on the RTL, REL3 |
-| forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | signoff `bench`, REL3 |
-| extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | signoff `bench`, REL3 |
-| extract drops at 75% local load | 0 | 0 | signoff `bench`, REL3 |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.3% of branches | signoff `coverage`, REL3 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff `mutants`, REL3 |
-| gate-level bench | synthesized and final netlist | 24 of 24 | signoff `gatesim`, REL3 |
-| setup at ss, `func` / `shift` / `capture`, extracted | 0 | +0.160 / +3.188 / +0.163 ns | signoff `slack`, REL3 |
-| hold, every mode | 0 | met at every corner: +0.093 ns at ff in `func` and `shift`, +0.092 in `capture` | signoff `slack`, REL3 |
-| capture mode closed at 78.125 MHz | closed | setup and hold met at every corner | signoff `slack`, REL3 |
-| slew and capacitance | Liberty and 1.5 ns | met at every corner | signoff `electrical`, REL3 |
-| SRAM address and mask slew | 0.5 ns (the flow's figure) | ss 0.227 ns, tt 0.138, ff 0.098 | tests/sram_slew, REL3 |
-| skew within each domain | 0.6 ns | ss: rx 0.54, tx 0.58, axi 0.56, dux 0.53 ns; tt within 0.35, ff within 0.23 (REL3: 0.84 to 1.04 at ss) | tests/clock on the final database, REL4 |
-| clock pin slew at tt | 150 ps | met (39 of 39 items) | signoff `clocks`, REL4 |
-| insertion delay | 3.5 ns | ss: rx 5.63, tx 5.01, axi 5.25, dux 2.94 ns (not met on three clocks); tt at most 3.11 | tests/clock, REL4 |
-| starting utilization | 46% | 46.00% at the floorplan | tests/check_floorplan.tcl, REL3 |
-| die outline | final at RTL freeze | 4,254.54 x 1,213.12 um (5,161,268 um2, the limit) | signoff `goals`, REL3 |
-| cells | about 36,000 (estimate) | 37,797 synthesized (35,802 without buffers and ties); 54,548 placed and routed, 9,594 antenna diodes among them | signoff `size` and figures, REL3 |
-| routing on met1 to met4 | clean | 0 violations, no open or short | signoff `routing`, REL3 |
-| antenna | clean | 0 nets over the rule | signoff `antenna`, REL3 |
-| DRC | clean | no violation (density not checked) | signoff `drc`, REL3 |
-| LVS | clean | pass | signoff `lvs`, REL3 |
-| static IR drop | 3% per rail | 0.074% (estimate: SRAMs at 5 mW each, supplies at every met4 pin shape) | signoff `ir`, REL3 |
-| power on the workload | (figure for hand-off) | 175.1 mW at tt (estimate: SRAMs 68.3 mW of it) | signoff `power`, REL3 |
-| scan shift through every chain | eight chains, one domain each | pass on the final netlist | tests/scan, REL3 |
-| capture pulses | two functional pulses from each controller | pass on the RTL and the final netlist | tests/capture, REL3 |
-| control outputs known after reset | no X | pass on the final netlist | tests/xcheck, REL3 |
-| hand-off views read alone | every view | 65 checks pass | tests/views, REL3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at release 1.1 | full `signoff`, clean checkout at 2c1fe38 (runs/clean_checkout_2c1fe38.txt) |
-| sign-off of the flow with the clock trim | SIGNOFF PASS | SIGNOFF FAIL on `record` alone (28 checks pass; setup +0.202 ns at ss, hold +0.060 ns at ff, power 184.3 mW); record renewed after it | full `signoff`, clean checkout at 8042304 (REL4, runs/clean_checkout_8042304.txt) |
-| sign-off from a clean checkout | `make signoff` | release 1.1 (2c1fe38) uninterrupted from a fresh clone; own checks: clock tree open (pending), the rest pass | runs/clean_checkout_2c1fe38.txt |
+| first word in to first word out at the minimum hop delay | at most 17 tx_clk cycles | 16 | tests/workload on the RTL, REL5 |
+| latency with rx_clk at +100 / -100 ppm | (figure for hand-off) | 15 to 17 / 15 to 16 cycles at H = 16, 13 columns deleted / 10 idle words inserted | tests/workload on the RTL, REL5 |
+| forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | signoff `bench`, REL5 |
+| extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | signoff `bench`, REL5 |
+| extract drops at 75% local load | 0 | 0 | signoff `bench`, REL5 |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.3% of branches | signoff `coverage`, REL5 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff `mutants`, REL5 |
+| gate-level bench | synthesized and final netlist | 24 of 24 | signoff `gatesim`, REL5 |
+| setup at ss, `func` / `shift` / `capture`, extracted | 0 | +0.202 / +3.035 / +0.202 ns | signoff `slack`, REL5 |
+| hold, every mode | 0 | met at every corner: +0.060 ns at ff in `func`, +0.097 in `shift` and `capture` | signoff `slack`, REL5 |
+| capture mode closed at 78.125 MHz | closed | setup and hold met at every corner | signoff `slack`, REL5 |
+| slew and capacitance | Liberty and 1.5 ns | met at every corner | signoff `electrical`, REL5 |
+| SRAM address and mask slew | 0.5 ns (the flow's figure) | ss 0.233 ns, tt 0.142, ff 0.101 | tests/sram_slew, REL5 |
+| skew within each domain | 0.6 ns | ss: rx 0.54, tx 0.58, axi 0.56, dux 0.53 ns; tt within 0.35, ff within 0.23 (REL3: 0.84 to 1.04 at ss) | tests/clock on the final database, REL5 |
+| clock pin slew at tt | 150 ps | met (39 of 39 items; 136.5 ps worst) | signoff `clocks`, REL5 |
+| insertion delay | 3.5 ns | ss: rx 5.63, tx 5.01, axi 5.25, dux 2.94 ns (**not met** on three clocks); tt at most 3.11 | tests/clock, REL5 |
+| starting utilization | 46% | 46.00% at the floorplan | tests/check_floorplan.tcl, REL5 |
+| die outline | final at RTL freeze | 4,254.54 x 1,213.12 um (5,161,268 um2, the limit) | signoff `goals`, REL5 |
+| cells | about 36,000 (estimate) | 37,797 synthesized (35,802 without buffers and ties); 55,278 placed and routed, 9,688 antenna diodes among them | signoff `size` and figures, REL5 |
+| routing on met1 to met4 | clean | 0 violations, no open or short | signoff `routing`, REL5 |
+| antenna | clean | 0 nets over the rule | signoff `antenna`, REL5 |
+| DRC | clean | no violation (density not checked) | signoff `drc`, REL5 |
+| LVS | clean | pass | signoff `lvs`, REL5 |
+| static IR drop | 3% per rail | 0.074% on VDD, 0.071% on VSS (estimate: SRAMs at 5 mW each, supplies at every met4 pin shape) | signoff `ir`, REL5 |
+| power on the workload | (figure for hand-off) | 184.3 mW at tt (estimate: SRAMs 68.3 mW, clock 43.2 mW of it) | signoff `power`, REL5 |
+| scan shift through every chain | eight chains, one domain each | pass on the final netlist | tests/scan, REL5 |
+| capture pulses | two functional pulses from each controller | pass on the RTL and the final netlist | tests/capture, REL5 |
+| control outputs known after reset | no X | pass on the final netlist | tests/xcheck, REL5 |
+| hand-off views read alone | every view | 65 checks pass | tests/views, REL5 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at release 1.2 (29 checks, `record` among them) | full `signoff`, clean checkout at 32c1872 (REL5, runs/clean_checkout_32c1872.txt) |
+| sign-off from a clean checkout | `make signoff` | release 1.2 (32c1872) uninterrupted from a fresh clone in 5 h 04 min; own checks: clock tree open (pending), the other 12 pass | runs/clean_checkout_32c1872.txt |
 
 ## RTL freeze and outline
 
@@ -102,13 +93,14 @@ The specification, interface, design review, reference model, RTL,
 testbench, constraints for the three modes, the whole flow to GDS, the
 hand-off views and the integration notes (doc/integration.rst) are in
 place. `make signoff` rebuilds everything from a clean checkout, runs the
-own checks and the whole `signoff` command. Release 1.1 is commit 2c1fe38
-(tag `v1.1`): its clean checkout ran `make signoff` uninterrupted and
-ended SIGNOFF PASS (runs/clean_checkout_2c1fe38.txt). Release 1.0
-(31a62f0) ended SIGNOFF OPEN on 2 antenna nets. Since commit 8042304 the
-flow on main also splits slow clock nets and balances leaf drivers in the
-ECO (eco_19) and trims the clock trees on the routed, extracted database
-in stage 5_4 (runs/closure.rst). CI
+own checks and the whole `signoff` command. Release 1.2 is commit 32c1872
+(tag `v1.2`): its clean checkout ran `make signoff` uninterrupted and
+ended SIGNOFF PASS (runs/clean_checkout_32c1872.txt), with the clock
+insertion delay open on the pending list. Its flow splits slow clock nets
+and balances leaf drivers in the ECO (eco_19) and trims the clock trees on
+the routed, extracted database in stage 5_4 (runs/closure.rst). Release
+1.1 (2c1fe38) also ended SIGNOFF PASS, and release 1.0 (31a62f0) SIGNOFF
+OPEN on 2 antenna nets. CI
 runs the bench, coverage and mutants through `signoff`, the workload
 figures, the flow through placement, `signoff --early` on the placed
 database, placed timing by mode and the floorplan check.
@@ -120,17 +112,19 @@ Closed:
   filled and streamed to GDS, with LEF, Liberty per corner, netlist, SPEF
   per corner and SDC per mode (`make views`), each read back alone
   (tests/views);
-- sign-off: SIGNOFF PASS from a clean checkout at release 1.1, in every
+- sign-off: SIGNOFF PASS from a clean checkout at release 1.2, in every
   mode and corner;
+- the clock skew at ss within 0.6 ns on every clock (0.54, 0.58, 0.56 and
+  0.53 ns at release 1.2);
 - setup and hold in every mode at every corner, slew and capacitance, and
   clock pin slew, after the ECO stage. Hold in `capture` and `shift` is
   repaired in one session for each mode and corner, read as sign-off reads
   it: one corner loaded, parasitics before the SDC (runs/closure.rst);
 - the antenna rule on every net: the ECO puts a buffer halfway on each net
-  whose sinks lie over 800 um from a driver weaker than an _8 cell (47
-  nets), and three rounds of diodes leave no net over the rule (124, 9, 2,
-  then 0 nets);
-- the SRAM address and mask slew against the flow's 0.5 ns (0.227 ns at
+  whose sinks lie over 800 um from a driver weaker than an _8 cell, three
+  rounds of diodes follow (137, 12, 1, then 0 nets at release 1.2), and
+  the trim route leaves none;
+- the SRAM address and mask slew against the flow's 0.5 ns (0.233 ns at
   ss), with a buffer at each slow pin;
 - the own checks on the final netlist and database: scan shift, capture
   pulses, reset unknowns, SRAM address slew, hand-off views, utilization,
@@ -140,22 +134,24 @@ Closed:
 - `MATCH_ENTRIES` set to 16 from the cell count (doc/specification.rst,
   Sizing).
 
-Open (signoff/pending; figures of REL3 unless REL4 is named):
+Open (figures of REL5, release 1.2):
 
-- the clock insertion delay at ss on REL4: 5.63 ns on rx_clk, 5.01 on
-  tx_clk and 5.25 on axi_clk against 3.5 ns, after four different trees,
-  the last a designed trunk that reached 3.72 ns at the tree but missed
-  skew (runs/cts.rst). The ECO's split of slow clock nets and the clock
-  trim of stage 5_4 met the skew but only add delay (runs/closure.rst);
-- a clean checkout with the renewed record has not run yet, so the flow
-  at 8042304 is not signed off;
+- the clock insertion delay at ss (signoff/pending): 5.63 ns on rx_clk,
+  5.01 on tx_clk and 5.25 on axi_clk against 3.5 ns, after four different
+  trees, the last a designed trunk that reached 3.72 ns at the tree but
+  missed skew (runs/cts.rst). The ECO's split of slow clock nets and the
+  clock trim of stage 5_4 met the skew but only add delay
+  (runs/closure.rst);
 - the parasitic estimate before routing: the extraction-fitted RC
   (runs/rc_compare.rst) overflowed the global route in the flow (rc_1), so
   the platform's figures stay;
-- the antenna diodes: 9,594 on the final database, 17.6% of the placed
+- the antenna diodes: 9,688 on the final database, 17.5% of the placed
   cells, most of them on about 330 single wires of 300 to 1,400 um. A
   400 um wire-length limit at placement (wire_1) added 1,959 buffers and
-  overflowed the global route;
+  overflowed the global route. Cutting those wires on their own global
+  route (ant_4, ant_5, branch trial/antenna-split) halves the diodes with
+  no overflow, but costs 0.17 to 0.44 ns of setup at ss after detailed
+  routing and has not gone through the ECO (runs/closure.rst);
 - the IR drop is judged with the supplies at every met4 pin shape, since
   the chip's bump plan is not known here.
 
@@ -171,8 +167,8 @@ Open (signoff/pending; figures of REL3 unless REL4 is named):
 | doc/test_checks.rst | own checks: scan shift, capture pulses, reset-X, clock trees, workload figures |
 | doc/macro_pins.rst | SRAM macro pin table (generated by flow/macro_pins.tcl) |
 | doc/integration.rst | chip integration: pin map, supplies, clocks and insertion delay, resets, port budgets, scan and capture, SRAM view caveats, open items |
-| runs/ | run table (runs/runs.csv), run records (runs/route.rst, runs/eco.rst, runs/cts.rst, runs/closure.rst, runs/rc_compare.rst, runs/views.txt), sign-off records (runs/first_pass.rst, runs/signoff_eco11.txt, runs/signoff_eco13.txt, runs/clean_checkout_fd427f5.txt, runs/clean_checkout_b49f951.txt, runs/clean_checkout_8b60da9.txt, runs/signoff_eco16.txt, runs/clean_checkout_31a62f0.txt, runs/signoff_eco18.txt, runs/clean_checkout_2c1fe38.txt) |
-| runs/signoff.csv | figures of the clean checkout at 8042304 (REL4), written by `signoff run --record` on its final database |
+| runs/ | run table (runs/runs.csv), run records (runs/route.rst, runs/eco.rst, runs/cts.rst, runs/closure.rst, runs/rc_compare.rst, runs/views.txt), sign-off records (runs/first_pass.rst, runs/signoff_eco11.txt, runs/signoff_eco13.txt, runs/clean_checkout_fd427f5.txt, runs/clean_checkout_b49f951.txt, runs/clean_checkout_8b60da9.txt, runs/signoff_eco16.txt, runs/clean_checkout_31a62f0.txt, runs/signoff_eco18.txt, runs/clean_checkout_2c1fe38.txt, runs/clean_checkout_8042304.txt, runs/clean_checkout_32c1872.txt) |
+| runs/signoff.csv | figures of the clean checkout at 8042304 (REL4), written by `signoff run --record` on its final database; REL5 (32c1872) measured every recorded figure equal |
 
 ## Tools
 
