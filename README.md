@@ -11,7 +11,7 @@ is implemented in sky130hd at 78.125 MHz in three modes (`func`, `shift`,
 
 ![Routed dunlin_fxu](runs/dunlin_fxu_routed.png)
 
-**Release 1.2** is commit 32c1872 (tag `v1.2`). A clean checkout of it
+**Release 1.2** is commit 32c1872. A clean checkout of it
 (REL5: fresh clone, empty build folder and HOME, 8 threads) ran `make
 signoff` uninterrupted in 5 h 04 min and ended **SIGNOFF PASS** at
 `dunlin_fxu`: all 29 checks of the command pass, in every mode and corner,
@@ -30,8 +30,7 @@ clock pins, leaf-driver balance) and the clock trim on the routed,
 extracted database (stage 5_4), which took the skew at ss from 0.84 to
 1.04 ns down to 0.53 to 0.58 ns. Setup and hold are met in every mode at
 every corner, slew and capacitance everywhere, and the antenna rule on
-every net. Release 1.1 (2c1fe38, tag `v1.1`) and release 1.0 (31a62f0,
-tag `v1.0`) are recorded in runs/clean_checkout_2c1fe38.txt and
+every net. Release 1.1 (2c1fe38) and release 1.0 (31a62f0) are recorded in runs/clean_checkout_2c1fe38.txt and
 runs/clean_checkout_31a62f0.txt.
 
 The test command is `make ci`.
@@ -93,8 +92,8 @@ The specification, interface, design review, reference model, RTL,
 testbench, constraints for the three modes, the whole flow to GDS, the
 hand-off views and the integration notes (doc/integration.rst) are in
 place. `make signoff` rebuilds everything from a clean checkout, runs the
-own checks and the whole `signoff` command. Release 1.2 is commit 32c1872
-(tag `v1.2`): its clean checkout ran `make signoff` uninterrupted and
+own checks and the whole `signoff` command. Release 1.2 is commit 32c1872:
+its clean checkout ran `make signoff` uninterrupted and
 ended SIGNOFF PASS (runs/clean_checkout_32c1872.txt), with the clock
 insertion delay open on the pending list. Its flow splits slow clock nets
 and balances leaf drivers in the ECO (eco_19) and trims the clock trees on
