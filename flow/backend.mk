@@ -30,7 +30,7 @@ $(BUILD)/keys/cts_repair: $(BUILD)/keys/cts FORCE
 	$(call write_key, cat $<; sha256sum flow/post_cts.tcl flow/cts_repair.tcl $(FLOW_SDC))
 
 $(BUILD)/keys/global_route: $(BUILD)/keys/cts_repair FORCE
-	$(call write_key, cat $<; sha256sum flow/global_route.tcl)
+	$(call write_key, cat $<; sha256sum flow/global_route.tcl flow/long_wires.tcl)
 
 $(BUILD)/keys/detail_route: $(BUILD)/keys/global_route FORCE
 	$(call write_key, cat $<; sha256sum flow/detail_route.tcl)

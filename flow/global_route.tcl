@@ -42,6 +42,51 @@ set overflow [route_and_count $build_dir/5_1_congestion.rpt]
 estimate_parasitics -global_routing
 timing_figures $build_dir/5_1_before_repair.rpt
 
+# LONG WIRES
+# Antenna repair put 9,046 diodes on 969 nets, 7,344 of them on the 329 nets
+# that took ten or more. Those are single wires of 300 to 1,400 um into an
+# SRAM pin or a flop's D or SCD, where one diode raises the allowed ratio by
+# only about 170 and each further one less, so repair added diodes round
+# after round. A trial repair finds those nets, and each is cut into pieces
+# of at most 300 um by buf_4 cells placed on its own global route, so that
+# the split takes no new tracks. Every diode of the trial comes out again.
+source flow/long_wires.tcl
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+set diodes [diode_count trial]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { odb::dbInst_destroy $inst }
+}
+
+# The macros with a 5 um margin, where no buffer can stand
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macros [list [expr {[$box xMin] - 5000}] [expr {[$box yMin] - 5000}] \
+    [expr {[$box xMax] + 5000}] [expr {[$box yMax] + 5000}]]
+}
+
+# insert_buffer stopped with EST-0104 on the global-route estimate once the
+# diodes were gone, so the buffers go in on the placement estimate.
+estimate_parasitics -placement
+set split_nets 0
+set split_buffers 0
+dict for {name count} $diodes {
+  if {$count < 10} continue
+  set added [split_long_wire [$block findNet $name] 300000 $macros]
+  if {$added > 0} {
+    incr split_nets
+    incr split_buffers $added
+  }
+}
+puts "antenna: $split_nets long wires split with $split_buffers buffers"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_connect
+set overflow [route_and_count $build_dir/5_1_congestion_split.rpt]
+estimate_parasitics -global_routing
+timing_figures $build_dir/5_1_after_split.rpt
+
 # Repair on global routes is worth its run time only once the routes fit.
 # The repaired cells are legalized and the whole design is routed again.
 # An incremental route after repair left one overflow on placement run 5,
@@ -70,6 +115,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 
 # ANTENNAS
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+diode_count final
 check_antennas -report_file $build_dir/5_1_antenna.rpt
 
 # CLOCK TRUNKS
