@@ -53,6 +53,20 @@ timing_figures $build_dir/5_1_before_repair.rpt
 source flow/long_wires.tcl
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 set diodes [diode_count trial]
+
+# Setup slack at each such net's sinks, on the trial's routes before repair
+estimate_parasitics -global_routing
+set net_slack [dict create]
+dict for {name count} $diodes {
+  if {$count < 10} continue
+  set worst 1e9
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  dict set net_slack $name $worst
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { odb::dbInst_destroy $inst }
 }
@@ -73,7 +87,7 @@ set split_nets 0
 set split_buffers 0
 dict for {name count} $diodes {
   if {$count < 10} continue
-  set added [split_long_wire [$block findNet $name] 300000 $macros]
+  set added [split_long_wire [$block findNet $name] 300000 $macros [dict get $net_slack $name]]
   if {$added > 0} {
     incr split_nets
     incr split_buffers $added

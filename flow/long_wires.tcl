@@ -113,8 +113,9 @@ proc inside_macro {x y macros} {
 
 # Splits a net into pieces of at most segment_length along its global route
 # with buf_4 cells, placed clear of the macros. Nets whose sinks lie far
-# apart, or whose route is short, are left as they are.
-proc split_long_wire {net segment_length macros} {
+# apart, whose route is short or whose setup slack cannot pay for the
+# buffers are left as they are.
+proc split_long_wire {net segment_length macros slack} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { return 0 }
   lassign [$driver getAvgXY] found driver_x driver_y
@@ -153,6 +154,10 @@ proc split_long_wire {net segment_length macros} {
   if {$length <= $segment_length} { return 0 }
 
   set stages [expr {int(ceil(double($length) / $segment_length)) - 1}]
+
+  # Each buf_4 stage cost 0.38 to 0.48 ns at ss (ant_4), and extraction
+  # read up to 0.44 ns worse than the global-route estimate.
+  if {$slack < 0.5 * $stages + 0.45} { return 0 }
   set loads $pins
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
     set wanted [expr {$length * double($stage) / ($stages + 1)}]
