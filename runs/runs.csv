@@ -68,7 +68,7 @@ REL4,clean checkout make signoff at 8042304 (eco_19 ECO and clock trim stage 5_4
 ant_1,global-route trial (diodes of nets with ten or more removed after antenna repair; buf_4 every 300 um on the straight line from driver to sinks),not measured,not measured,not measured,not measured,not run,not measured,not measured,TD build of 32c1872 from 4_2_cts_repair.odb; 4 threads; stopped with EST-0104 at the first buffer (global-route estimate after the diodes were removed)
 ant_2,global-route trial (ant_1 with buffers inserted on the placement estimate),-0.419,-2.548,0.074,1,not run,not measured,not measured,TD build of 32c1872; 4 threads; 280 nets split with 446 buffers; figures on the route after the split (no repair); stopped on the overflow
 ant_3,global-route trial (every diode of a trial antenna repair removed before timing repair; split as ant_2; then the stage's repair),-1.147,-30.833,0.023,3,not run,not measured,not measured,TD build of 32c1872; 4 threads; figures after the split before repair; overflow 3 in the middle channel's mouths also after repair; stopped
-ant_4,global-route trial (ant_3 with each buffer placed on the net's own global route),-0.166,-0.229,0.031,0,not run,584195,48988,TD build of 32c1872; 4 threads; area and cells at the stage with taps apart; 276 nets split with 531 buffers and 77 left; diodes 4270 (8.7% of cells) against 9046 (17.0%); antenna nets after five rounds 1 against 8; figures after repair on global-route parasitics against -0.016 -0.016 +0.020 for the stage; branch trial/antenna-split
+ant_4,global-route trial (ant_3 with each buffer placed on the net's own global route),-0.166,-0.229,0.031,0,not run,584195,48988,TD build of 32c1872; 4 threads; area and cells at the stage with taps apart; 276 nets split with 531 buffers and 77 left; diodes 4270 (8.7% of cells) against 9046 (17.0%); antenna nets after five rounds 1 against 8; figures after repair on global-route parasitics against -0.016 -0.016 +0.020 for the stage; code in commit 86e51b5 (branch trial/antenna-split)
 ant_4 route,detailed route and extraction of ant_4 (flow/detail_route.tcl and flow/extract.tcl),-0.650,-2.363,0.050,0,0,not measured,not measured,ant_4's global-route database; 7 threads; 70 min; antenna nets 111 then 9 after one round (REL5's stage: 107 then 8); against REL5's detailed route -0.207 -0.499 -0.019; five of seven failing paths run through split buffers (up to seven buf_4 on one 2.4 mm route); not carried into the ECO
 ant_5,global-route trial (ant_4 leaving out nets whose sinks had less setup slack than 0.5 ns a buffer plus 0.45 ns before repair) then detailed route and extraction,-0.379,-1.800,0.047,0,0,not measured,not measured,TD build of 32c1872; 7 threads; 87 min; 246 nets split with 449 buffers and 107 left; at global route after repair -0.206 ns and 4573 diodes; extracted after the route -0.379 -1.800 +0.047 against REL5's -0.207 -0.499 -0.019; no split buffer on the five failing paths (match table and parser); antenna nets 143 then 5 after one round; not carried into the ECO
 REL5,clean checkout make signoff at 32c1872 (release 1.2; the flow of 8042304 with the record renewed from REL4),0.202,0.000,0.060,0,0,629066,55278,fresh clone; empty build folder and HOME; 8 threads; 5 h 04 min; every figure equals REL4; own checks 12 passed 1 open (clock tree insertion at ss 5.630 5.008 5.248 2.944 ns; skew at ss 0.536 0.579 0.563 0.529 ns met) 0 failed; SIGNOFF PASS with 29 checks passing (record among them); 9688 antenna diodes on the final database; runs/clean_checkout_32c1872.txt

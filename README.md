@@ -148,7 +148,7 @@ Open (figures of REL5, release 1.2):
   cells, most of them on about 330 single wires of 300 to 1,400 um. A
   400 um wire-length limit at placement (wire_1) added 1,959 buffers and
   overflowed the global route. Cutting those wires on their own global
-  route (ant_4, ant_5, branch trial/antenna-split) halves the diodes with
+  route (ant_4, ant_5; commit 86e51b5 on branch trial/antenna-split) halves the diodes with
   no overflow, but costs 0.17 to 0.44 ns of setup at ss after detailed
   routing and has not gone through the ECO (runs/closure.rst);
 - the IR drop is judged with the supplies at every met4 pin shape, since
