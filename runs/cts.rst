@@ -172,7 +172,9 @@ root buffer down. This round places each domain's entry and trunk by script
 (flow/clock_trunk.tcl, sourced by flow/cts.tcl) and lets the builder work
 only below the taps. The structure and its stage delays are derived in
 doc/specification.rst (Clock trees) on the branch trial/cts-trunk (commit
-d92efab), which holds the scripts as tried. The flow on main keeps the
+d92efab), which held the scripts as tried. That commit is not in this
+repository, since it was never merged, so this record is what remains of
+the structure and its figures. The flow on main keeps the
 cts_2 tree, because the designed trunk missed skew in three domains and its
 global route overflowed (see Results below). Every trial ran on placement run 5,
 rebuilt from the working tree in a trial folder on 4 threads. The rebuilt
