@@ -22,6 +22,7 @@ Command                                 Checks
 ``tests/capture/run.sh [NETLIST]``      two capture pulses per controller, RTL and netlist
 ``tests/xcheck/run.sh [NETLIST]``       no unknown control output after reset
 ``tests/clock/run.sh [ODB]``            skew and insertion delay at every corner
+``tests/clock/insertion.sh``            insertion delay at ss of rx_clk, tx_clk and axi_clk
 ``tests/workload/run.sh [LOG...]``      latency, rates and loss of the workload runs
 ``tests/sram_slew/run.sh [ODB]``        SRAM address and mask slew at every corner
 ``tests/views/run.sh [VIEWS_DIR]``      every hand-off view read alone in a fresh sta
@@ -244,9 +245,21 @@ parasitics   every pin on a clock net is covered by the SPEF
 Skew here is the spread of late arrivals over the whole domain, with the
 SDC's 5% late derate, not the skew of each launch and capture pair.
 
+make signoff judges the results under two keys. ``clock_insertion``
+(tests/clock/insertion.sh) reads the results of run.sh and judges only the
+measured insertion at ss of rx_clk, tx_clk and axi_clk, the one miss on the
+pending list. It exits 1 when a figure is over the limit and 2 when a figure
+is missing. ``clock_tree`` runs run.sh with ``CLOCK_GROUP=tree`` and judges
+every other item, a corner that did not run included. That key is not on the
+pending list, so any skew failure fails make signoff. tests/signoff.sh counts
+a listed key as open only on exit 1.
+
 tests/clock/run_bad.sh writes a copy of the database with two
 ``clkdlybuf4s50_1`` cells ahead of the clock pin of the latest dux_clk
-register, and passes only when the check then fails the dux_clk skew at tt.
+register, and passes only when the ``clock_tree`` group then fails the
+dux_clk skew at tt with exit 1, ``clock_tree`` is absent from the pending
+list, and insertion.sh exits 2 on the copy's results, which hold no ss
+figures.
 On the routed trial of placement run 3 the copy read
 ``FAIL skew dux_clk tt 1.305 > 0.600``, against 0.324 ns on the original.
 

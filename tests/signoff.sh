@@ -10,8 +10,9 @@ passed=0
 open=0
 failed=0
 
-# An own check that fails counts as open only while signoff/pending lists
-# its key (a row whose key has no colon).
+# An own check that fails with exit 1 counts as open only while
+# signoff/pending lists its key (a row whose key has no colon). Any other
+# exit means the check could not judge, which always fails.
 listed() {
   [ -f signoff/pending ] && grep -q -E "^$1([[:space:]]|$)" signoff/pending
 }
@@ -20,17 +21,19 @@ step() {
   local key=$1
   shift
   echo "=== $key"
-  if "$@" > "$logs/$key.log" 2>&1; then
+  "$@" > "$logs/$key.log" 2>&1
+  local status=$?
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS $key"
-  elif listed "$key"; then
+  elif [ "$status" -eq 1 ] && listed "$key"; then
     open=$((open + 1))
     echo "OPEN $key (listed in signoff/pending)"
   else
     failed=$((failed + 1))
-    echo "FAIL $key"
+    echo "FAIL $key (exit $status)"
   fi
-  grep -E "^(FAIL|[0-9]+ passed)" "$logs/$key.log" | head -20
+  grep -E "^(FAIL|[0-9]+ passed|tree group)" "$logs/$key.log" | head -20
 }
 
 # OWN CHECKS
@@ -38,7 +41,8 @@ step floorplan make check-floorplan
 step scan_shift tests/scan/run.sh
 step capture_pulses tests/capture/run.sh
 step reset_unknowns tests/xcheck/run.sh
-step clock_tree tests/clock/run.sh
+step clock_tree env CLOCK_GROUP=tree tests/clock/run.sh
+step clock_insertion tests/clock/insertion.sh
 step clock_tree_fails tests/clock/run_bad.sh
 step workload tests/workload/run.sh
 step workload_fails tests/workload/run_bad.sh

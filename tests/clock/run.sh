@@ -1,6 +1,8 @@
 #!/bin/bash
 # Usage: tests/clock/run.sh [ODB]
 # CLOCK_ODB, SPEF_DIR, MACRO_DIR, CORNERS and CLOCK_WORK override the defaults.
+# CLOCK_GROUP=tree leaves the measured ss insertion of rx_clk, tx_clk and
+# axi_clk out of the exit status; tests/clock/insertion.sh judges those.
 set -uo pipefail
 
 skew_limit=0.600
@@ -125,9 +127,13 @@ for corner in $corners; do
 done
 
 # RESULTS
+# Only a measured figure can leave the tree group. A corner that did not run
+# fails its insertion items here, under the tree group.
 [ -s "$results" ] || fail "no corner was checked"
+insertion_item='^(PASS|FAIL) insertion (rx_clk|tx_clk|axi_clk) ss [0-9]+\.[0-9]{3} (<=|>) 3\.500$'
 passed=$(grep -c "^PASS " "$results")
 failed=$(grep -c "^FAIL " "$results")
+tree_failed=$(grep "^FAIL " "$results" | grep -c -v -E "$insertion_item")
 {
   echo
   cat "$extremes"
@@ -136,4 +142,10 @@ failed=$(grep -c "^FAIL " "$results")
   echo "$passed passed, $failed failed"
 } >> "$report"
 cat "$report"
-[ "$failed" -eq 0 ]
+case ${CLOCK_GROUP:-all} in
+  all) [ "$failed" -eq 0 ] ;;
+  tree)
+    echo "tree group (every item but the measured ss insertion of rx_clk, tx_clk and axi_clk): $tree_failed failed"
+    [ "$tree_failed" -eq 0 ] ;;
+  *) echo "FAIL CLOCK_GROUP=${CLOCK_GROUP} is not all or tree"; exit 2 ;;
+esac
