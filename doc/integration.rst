@@ -156,6 +156,9 @@ rising edges aligned at the block's pins, and any skew between the two pins
 comes off the slack of those paths. rx_clk may differ from tx_clk by up to
 100 ppm either way, which the forward FIFO absorbs by deleting idle columns
 or inserting idle words. Further apart, the latency leaves its bounds.
+rx_clk and tx_clk must run while software reads that domain's counters or
+commits toward it, because such a request is answered only once the clock
+runs, and the AXI channel waits meanwhile.
 
 Each clock drives its own tree inside the block. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin, counted

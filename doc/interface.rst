@@ -166,7 +166,13 @@ match commit during traffic                  each frame is decided in one cycle 
 hop-delay commit during traffic              frames in flight keep their place; the new delay is
                                              reached by inserting idle words between frames (longer)
                                              or deleting idle columns (shorter), never inside a frame
+timing commit during traffic                 each frame takes its default action at its match
+                                             decision and its hop advance and numerology at its
+                                             rewrite, so a frame can pair the old action with the
+                                             new rewrite, never the reverse
 counter read while counting                  a value the counter held between acceptance and response
+counter read or commit while rx_clk or       answered only once that clock runs again, and the AXI
+tx_clk is stopped (no reset)                 channel waits meanwhile
 COMMIT while the same kind is busy           held until the earlier commit completes (B delayed)
 axi_rst_n during a commit                    the commit completes with the values committed
 rx_rst_n, tx_rst_n or dux_rst_n alone        as in the specification, Resets; both FIFOs' sides

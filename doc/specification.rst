@@ -93,8 +93,9 @@ headers at fixed offsets.
   and the payload size (bytes 2 and 3, big-endian).
 - Message types 0 (IQ data) and 2 (real-time control) carry the eAxC in bytes
   4 and 5 of the eCPRI header. Only these are matched.
-- Every other frame, and a frame too short to hold the eAxC, is forwarded and
-  never extracted.
+- Every other frame, and a frame too short to hold the eAxC (both eAxC bytes
+  must arrive before /T/, FCS bytes included), is forwarded and never
+  extracted.
 
 Match table
 ~~~~~~~~~~~
@@ -135,7 +136,8 @@ The subtraction borrows one level at a time:
 *mu* is the programmed numerology (0 to 4). Fields outside their range go
 through the same arithmetic unchanged in kind. Only the forwarded copy is
 rewritten. The extracted copy keeps the received header. A frame that ends
-before byte 3 of the application header is not rewritten.
+before byte 3 of the application header is not rewritten (byte 3 must arrive
+before /T/, FCS bytes included).
 
 Forward FIFO
 ------------
@@ -255,7 +257,10 @@ counted. A free word is one not yet written, counting unpublished words as
 used.
 
 Extraction drains at one word per dux_clk cycle (7.86 Gb/s), which covers
-local traffic up to 75% of the 10 Gb/s link.
+local traffic up to 75% of the 10 Gb/s link as a long-run share. Back-to-back
+local traffic at the full link rate fills the FIFO by about 21% of its words,
+so such a run may last about 1,200 words (19 KB) before the 256-word FIFO is
+full.
 
 Hop delay and latency
 ---------------------
@@ -510,8 +515,8 @@ These rules settle cases that the sections above leave open.
 - A frame cut by Start before Terminate raises only the error event, because
   it has no /T/. For the extract copy, the cutting /S/ acts as the end: the
   last message byte is the fifth byte before it, and the message is bad.
-- After a column deletion a stored word can hold two starts or two ends only
-  for frames under 16 bytes. The later start wins, and a frame that would need
+- A stored word can hold two starts or two ends only for frames under 16
+  bytes, as received or after a column deletion. The later start wins, and a frame that would need
   a second end in that word is not forwarded.
 - Idle columns may be deleted from the idles after a reset, before any /T/.
 - The forward map entry of a word is written at the edge that publishes it.

@@ -247,9 +247,10 @@ The bench relies on these readings where the documents leave room:
   bits 15:8).
 - A control character inside a frame is stored and sent as a data byte with
   its own value (0xFE for /E/), and the stomped FCS covers that byte.
-- A frame is too short to hold the eAxC, or to be rewritten, when those bytes
-  are not before its last four. The bench sends no frame whose eAxC or
-  application header falls within its last four bytes.
+- A frame is too short to hold the eAxC when its /T/ comes before the second
+  eAxC byte, and too short to be rewritten when its /T/ comes before byte 3
+  of the application header. FCS bytes count in both. The bench sends no
+  frame whose eAxC or application header falls within its last four bytes.
 - The abort word holds the complement of the FCS of the frame data sent
   before it, lowest byte first.
 - For a frame cut by Start before Terminate, the extracted message is exact

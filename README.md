@@ -50,7 +50,7 @@ only, so every figure through a macro is an estimate.
 | latency with rx_clk at +100 / -100 ppm | (figure for hand-off) | 15 to 17 / 15 to 16 cycles at H = 16, 13 columns deleted / 10 idle words inserted | tests/workload on the RTL, REL5 |
 | forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | signoff `bench`, REL5 |
 | extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | signoff `bench`, REL5 |
-| extract drops at 75% local load | 0 | 0 | signoff `bench`, REL5 |
+| extract drops at 75% local load (workload run: minimum gap, frames up to 1,518 bytes and one of 9,000 bytes) | 0 | 0 | signoff `bench`, REL5 |
 | coverage | 90% of lines and branches | 99.4% of lines, 97.3% of branches | signoff `coverage`, REL5 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff `mutants`, REL5 |
 | gate-level bench | synthesized and final netlist | 24 of 24 | signoff `gatesim`, REL5 |
