@@ -174,3 +174,71 @@ Second pass
      - Every crossing is bounded by the shorter of the two periods less
        0.8 ns of launch skew (12.0 ns wherever rx_clk or tx_clk is involved).
      - sign-off timing (constrained, exceptions) on the crossing bounds
+
+Idle insertion inside a word
+----------------------------
+
+Back-to-back frames of 12 modulo 16 bytes sent from lane 12 at the minimum
+gap leave no word boundary outside a frame, so with rx_clk 100 ppm slow the
+reader found no place for an idle word. The read side was changed to split a
+word that closes one frame and starts the next (specification, Read
+decision). The change was reviewed as the plan was, against the requirements
+and the specification alone, before it was accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - rx_clk 100 ppm slow, 1,500-byte frames from lane 12 at the 12-byte
+       gap: each frame takes exactly 95 words and every gap lies inside one
+       word. The latency fell from 16 to 14 cycles by frame 150 and, over 700
+       frames, two frames ran the FIFO empty and were aborted.
+     - serious
+     - A word that closes the open frame and starts the next is split when
+       read below *T*: the reader pauses a cycle and the framer sends the
+       word twice, first as the end and then as the start.
+     - ppm_minus_full; tx unit bench, 100 ppm section
+   * - 20
+     - With the split defined only by "occupancy below *T* and the next word
+       closes and starts", a hop delay raised by 3 sent the first half three
+       times, so three /T/ went out in the gap with no frame open.
+     - serious
+     - The split is decided from the word just read, and after the pause
+       the reader is inside the next frame, so a word is split at most once
+       and a raise takes one idle word per such gap.
+     - tx unit bench: *H* raised from 16 to 20 at full rate in exactly four
+       split words
+   * - 21
+     - If both sends carried the word's map entry, the first send would open
+       the next frame and the second would send its /S/ again.
+     - minor
+     - The first send carries the end only and the second the start only.
+     - tx unit bench: both halves checked byte for byte, FCS included
+   * - 22
+     - Deciding the split from the map entry at the read pointer puts the
+       512-entry map read in series with the read decision, the designed
+       critical path.
+     - minor
+     - The split is decided from the registered map bits of the word just
+       read, which adds one side input to the decision's last gate.
+     - signoff timing at ss on the routed database
+   * - 23
+     - A split inserts no whole idle word between frames, so an insertion
+       count of idle words alone would miss it.
+     - minor
+     - IDLE_INSERTS counts the pause of each split as one inserted idle word.
+     - tx unit bench, insertion count
+   * - 24
+     - Start before Terminate in column 0 leaves a four-byte gap on the line
+       (/T/ in lane 12 of the previous word), below the five bytes that
+       column deletion keeps. This predates the split.
+     - minor
+     - None. It follows only a frame cut by an error, whose input had no gap
+       at all. The integration notes state it.
+     - errors: Start before Terminate at the minimum gap

@@ -199,11 +199,26 @@ Read decision
 
 The reader compares the occupancy in tx_clk (synchronized write pointer minus
 read pointer) with the threshold *T*. In each cycle it either advances (reads
-the next word) or inserts one idle word. It inserts an idle word only when the
-occupancy is below *T* and the next stored word does not continue a frame. It
-never splits a frame. When rx_clk is slow, the occupancy falls below *T* and
-idle words are inserted between frames. A raised hop delay is reached the same
-way. A lowered hop delay is reached by column deletion on the receive side.
+the next word) or inserts one idle word. When rx_clk is slow, the occupancy
+falls below *T* and idle words are inserted into the gaps between frames, in
+one of two ways:
+
+- at a word boundary outside a frame, the reader does not read, and a whole
+  idle word goes out,
+- in a word that closes the open frame and then starts the next one (its /T/
+  lane before its /S/ column), read while the occupancy is below *T*, the
+  reader pauses for one cycle and the framer sends that word twice (a split
+  word, below).
+
+Every gap either holds a word boundary or lies inside one word, so every gap
+can take an idle word, and the reader never interrupts a frame. A split word
+is read once and inserts exactly one idle word, after which the reader is
+inside the next frame, so a full-rate stream whose gaps all lie inside words
+takes one idle word per gap. A raised hop delay is reached the same way. A
+lowered hop delay is reached by column deletion on the receive side. A word
+that starts and ends one fragment is never split. A word cut by Start before
+Terminate in column 1 to 3 holds the cut frame's end before the new /S/ and
+can be split like any other.
 
 The frame state at a word boundary follows from the maps: after word *w* the
 reader is inside a frame if *w* has a start bit and no end bit after the start
@@ -221,6 +236,11 @@ For each word the framer sends:
 - /S/ in the start lane, and the stored bytes of the frame as data,
 - the regenerated FCS in the four bytes before /T/, complemented (stomped)
   when the frame is bad, then /T/ and /I/ to the end of the word.
+
+A split word is sent first as the end of the open frame, with /I/ from /T/ to
+lane 15 and no /S/, and in the next cycle as the start of the next frame,
+with /I/ up to the /S/. The framer holds the word for the second send, so the
+FIFO is read once.
 
 The FCS is CRC-32 over the frame data from the destination address to the byte
 before the FCS, so a rewritten C-plane message leaves with a good FCS. A
@@ -526,6 +546,8 @@ These rules settle cases that the sections above leave open.
   never let a FIFO overflow.
 - The read address of the forward macros is the read pointer register, and
   the read decision drives only the read enable.
+- The pause of a split word is not an underrun. A flush or underrun in the
+  cycles that follow aborts the frame open on the line as specified.
 - After an underrun abort, the rest of the frame is sent as idles until the
   next start bit. A frame cut by a start bit with no end bit (possible only
   after an overflow) is sent up to the new /S/ with no /T/.
