@@ -23,6 +23,7 @@ module fxu_fwd_reader (
   output logic [3:0] word_end_lane,
   output logic       word_bad,
   output logic       word_open_out,
+  output logic       word_repeat,
   output logic       next_valid,
   output logic       next_close,
   output logic [3:0] next_end_lane,
@@ -70,6 +71,7 @@ module fxu_fwd_reader (
   logic       threshold_reached;
   logic       in_frame;
   logic       advance;
+  logic       split_here;
   logic       underrun;
 
   // The read limit is the read pointer plus the threshold, prepared a cycle
@@ -86,8 +88,8 @@ module fxu_fwd_reader (
   assign has_word = (write_pointer + ~read_pointer) < 10'd512;
   assign threshold_reached = (write_pointer - read_limit) < 10'd512;
 
-  assign advance = !fwd_flush_tx && has_word && (threshold_reached || in_frame);
-  assign underrun = !fwd_flush_tx && in_frame && !has_word;
+  assign advance = !fwd_flush_tx && has_word && (threshold_reached || (in_frame && !split_here));
+  assign underrun = !fwd_flush_tx && in_frame && !has_word && !split_here;
 
   // The macros take the read pointer register as the address, so only the
   // read enable waits for the decision.
@@ -106,10 +108,20 @@ module fxu_fwd_reader (
   logic       fragment_end;
   logic       open_after_word;
   logic       underrun_seen;
+  logic       split_pause;
+  logic       split_second;
 
   assign fragment_end = map_start && map_end && (map_end_lane > {map_start_col, 2'b00});
   assign open_after_word = map_start ? !fragment_end : (frame_open && !map_end);
   assign in_frame = read_valid ? open_after_word : frame_open;
+
+  // A word that closes the open frame and starts the next one is sent twice
+  // when the occupancy is below T, so the gap inside it gains an idle word.
+  // The read stops for a cycle and the framer repeats the word, first as the
+  // close and then as the start. split_here uses map registers only, so it
+  // adds no depth to the decision.
+  assign split_here = read_valid && frame_open && map_start && map_end && !fragment_end;
+  assign split_pause = !fwd_flush_tx && split_here && !threshold_reached;
 
   assign frame_abort = underrun_seen || fwd_flush_tx;
 
@@ -128,13 +140,15 @@ module fxu_fwd_reader (
       read_valid <= 1'b0;
       frame_open <= 1'b0;
       underrun_seen <= 1'b0;
+      split_second <= 1'b0;
       event_idle_insert <= 1'b0;
     end else begin
       threshold <= cfg_tx_hop_delay - PIPELINE_LATENCY;
       read_valid <= advance;
-      frame_open <= advance && in_frame;
+      frame_open <= !fwd_flush_tx && in_frame && (has_word || split_here);
       underrun_seen <= underrun;
-      event_idle_insert <= !fwd_flush_tx && !advance && !in_frame;
+      split_second <= split_pause;
+      event_idle_insert <= !fwd_flush_tx && !advance && (!in_frame || split_here);
 
       if (fwd_flush_tx) begin
         read_pointer <= '0;
@@ -171,6 +185,8 @@ module fxu_fwd_reader (
 
   // WORD TAGS
   // Aligned with fwd_rd_data: the word read at edge n is tagged from edge n + 1.
+  // A split word is tagged twice, first as the close and then, with
+  // word_repeat, as the start.
   always_ff @(posedge tx_clock or negedge tx_reset_n) begin
     if (!tx_reset_n) begin
       word_valid <= 1'b0;
@@ -182,16 +198,18 @@ module fxu_fwd_reader (
       word_end_lane <= '0;
       word_bad <= 1'b0;
       word_open_out <= 1'b0;
+      word_repeat <= 1'b0;
     end else begin
-      word_valid <= read_valid && !frame_abort;
-      word_open_in <= frame_open;
-      word_start <= map_start;
+      word_valid <= (read_valid || split_second) && !frame_abort;
+      word_open_in <= frame_open && !split_second;
+      word_start <= map_start && !split_pause;
       word_start_col <= map_start_col;
-      word_close <= next_close;
+      word_close <= next_close && !split_second;
       word_fragment <= fragment_end;
       word_end_lane <= next_end_lane;
       word_bad <= next_bad;
-      word_open_out <= open_after_word;
+      word_open_out <= open_after_word && !split_pause;
+      word_repeat <= split_second;
     end
   end
 

@@ -12,6 +12,7 @@ module fxu_tx_framer (
   input  logic [3:0]   word_end_lane,
   input  logic         word_bad,
   input  logic         word_open_out,
+  input  logic         word_repeat,
   input  logic         next_valid,
   input  logic         next_close,
   input  logic [3:0]   next_end_lane,
@@ -161,8 +162,12 @@ module fxu_tx_framer (
   logic         transport_data_begins;
   logic         transport_restart;
 
+  // The second send of a split word takes its data from this register,
+  // because nothing is read for it.
   always_ff @(posedge tx_clock) begin
-    transport_data <= fwd_rd_data;
+    if (!word_repeat) begin
+      transport_data <= fwd_rd_data;
+    end
   end
 
   always_ff @(posedge tx_clock or negedge tx_reset_n) begin

@@ -30,6 +30,7 @@ module fxu_tx_path (
   logic [3:0] word_end_lane;
   logic       word_bad;
   logic       word_open_out;
+  logic       word_repeat;
   logic       next_valid;
   logic       next_close;
   logic [3:0] next_end_lane;
@@ -60,6 +61,7 @@ module fxu_tx_path (
     .word_end_lane     (word_end_lane),
     .word_bad          (word_bad),
     .word_open_out     (word_open_out),
+    .word_repeat       (word_repeat),
     .next_valid        (next_valid),
     .next_close        (next_close),
     .next_end_lane     (next_end_lane),
@@ -81,6 +83,7 @@ module fxu_tx_path (
     .word_end_lane  (word_end_lane),
     .word_bad       (word_bad),
     .word_open_out  (word_open_out),
+    .word_repeat    (word_repeat),
     .next_valid     (next_valid),
     .next_close     (next_close),
     .next_end_lane  (next_end_lane),
