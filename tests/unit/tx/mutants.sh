@@ -39,8 +39,13 @@ mutant keep_aligned_words fxu_tx_framer.sv "/ALIGNED WORD/,/CRC\$/ s/end else if
 mutant fold_lane fxu_tx_framer.sv "s/4'(5'd16 - data_length)/4'(5'd15 - data_length)/"
 mutant no_preset fxu_tx_framer.sv "s/(transport_data_begins || aligned_restart) ?/aligned_restart ?/"
 mutant latency_short fxu_fwd_reader.sv "s/PIPELINE_LATENCY = 9'd13/PIPELINE_LATENCY = 9'd11/"
-mutant split_frame fxu_fwd_reader.sv "s/has_word \&\& (threshold_reached || in_frame)/has_word \&\& threshold_reached/"
+mutant split_frame fxu_fwd_reader.sv "s/has_word \&\& (threshold_reached || (in_frame \&\& !split_here))/has_word \&\& threshold_reached/"
 mutant fragment_stays_open fxu_fwd_reader.sv "s/assign open_after_word = map_start ? !fragment_end/assign open_after_word = map_start ? 1'b1/"
-mutant no_idle_event fxu_fwd_reader.sv "s/event_idle_insert <= !fwd_flush_tx \&\& !advance \&\& !in_frame/event_idle_insert <= 1'b0/"
+mutant no_idle_event fxu_fwd_reader.sv "s/event_idle_insert <= !fwd_flush_tx \&\& !advance \&\& (!in_frame || split_here)/event_idle_insert <= 1'b0/"
+mutant no_split fxu_fwd_reader.sv "s/assign split_here = read_valid/assign split_here = 1'b0 \&\& read_valid/"
+mutant split_not_counted fxu_fwd_reader.sv "s/(!in_frame || split_here)/!in_frame/"
+mutant split_start_twice fxu_fwd_reader.sv "s/word_start <= map_start \&\& !split_pause;/word_start <= map_start;/"
+mutant split_open_in fxu_fwd_reader.sv "s/word_open_in <= frame_open \&\& !split_second;/word_open_in <= frame_open;/"
+mutant split_data_not_held fxu_tx_framer.sv "s/if (!word_repeat) begin/if (1'b1) begin/"
 
 exit $survivors

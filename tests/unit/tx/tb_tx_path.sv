@@ -12,10 +12,15 @@ module tb_tx_path;
 
   always #(TX_PERIOD / 2.0) tx_clock = ~tx_clock;
 
+  // Edges are placed from a running real time, so the 1 ps rounding of each
+  // delay does not add up (6.40064 ns alone would round to 156 ppm slow).
   initial begin
+    realtime next_edge;
     #3.1;
+    next_edge = $realtime;
     forever begin
-      #(rx_half_period) rx_clock = ~rx_clock;
+      next_edge += rx_half_period;
+      #(next_edge - $realtime) rx_clock = ~rx_clock;
     end
   end
 
@@ -233,11 +238,17 @@ module tb_tx_path;
   int      frames_seen = 0;
   int      aborts_seen = 0;
   int      idle_inserts = 0;
+  int      splits_seen = 0;
+  int      split_shapes[int];
+  int      latency_low = 1000;
+  int      latency_high = -1000;
   int      latency_count[int];
   int      latency_slack = 1;
   bit      aborts_allowed = 1'b0;
   bit      trace = 1'b0;
   bit      resync = 1'b0;
+  bit      split_open = 1'b0;
+  bit      latency_free = 1'b0;
   bit      out_in_frame = 1'b0;
   logic [7:0] out_bytes[$];
 
@@ -298,7 +309,21 @@ module tb_tx_path;
     if (data[31:0] != crc) fail($sformatf("abort CRC %08x, expected %08x", data[31:0], crc));
     aborts_seen++;
     out_in_frame = 1'b0;
+    split_open = 1'b0;
     resync = 1'b1;
+  endfunction
+
+  // A word that ends one frame and starts the next may leave in two halves:
+  // up to its /T/ with idles after it, then idles up to its /S/.
+  function automatic bit is_first_half(stim_word_t word, logic [127:0] data, logic [15:0] ctrl);
+    int start_lane = 4 * word.start_col;
+    if (!(word.start && word.end_bit && word.end_lane < start_lane)) return 1'b0;
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [7:0] want = lane < start_lane ? word.expect_data[8*lane +: 8] : 8'h07;
+      logic       want_ctrl = lane < start_lane ? word.expect_ctrl[lane] : 1'b1;
+      if (data[8*lane +: 8] != want || ctrl[lane] != want_ctrl) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   // Returns 1 for an abort word, which the frame tracking must not see.
@@ -330,6 +355,16 @@ module tb_tx_path;
       fail("word with no expected word");
       return 1'b0;
     end
+    if (split_open) begin
+      first_lane = 4 * expected[0].word.start_col;
+      split_open = 1'b0;
+    end else if (out_in_frame && is_first_half(expected[0].word, data, ctrl)) begin
+      splits_seen++;
+      split_shapes[4 * expected[0].word.end_lane + expected[0].word.start_col]++;
+      words_checked++;
+      split_open = 1'b1;
+      return 1'b0;
+    end
     head = expected.pop_front();
     for (int lane = 0; lane < 16; lane++) begin
       logic [7:0] want = lane < first_lane ? 8'h07 : head.word.expect_data[8*lane +: 8];
@@ -347,7 +382,9 @@ module tb_tx_path;
     if (head.word.start) begin
       latency = int'((now - head.sampled) / TX_PERIOD);
       latency_count[1000 * int'(cfg_tx_hop_delay) + latency - int'(cfg_tx_hop_delay)]++;
-      if (latency < cfg_tx_hop_delay - 1 || latency > cfg_tx_hop_delay + latency_slack) begin
+      latency_low = latency < latency_low ? latency : latency_low;
+      latency_high = latency > latency_high ? latency : latency_high;
+      if (!latency_free && (latency < cfg_tx_hop_delay - 1 || latency > cfg_tx_hop_delay + latency_slack)) begin
         fail($sformatf("latency %0d cycles with H = %0d", latency, cfg_tx_hop_delay));
       end
     end
@@ -402,6 +439,7 @@ module tb_tx_path;
     tx_cycles(4);
     drop_generation();
     resync = 1'b0;
+    split_open = 1'b0;
     out_in_frame = 1'b0;
     fwd_flush_tx <= 1'b0;
     rx_running = 1'b1;
@@ -424,23 +462,48 @@ module tb_tx_path;
     end
   endtask
 
-  int inserts_before;
+  // Frames back to back at the 12-byte gap from lane 12. With 12 mod 16 bytes
+  // of frame data, FCS included, every gap lies inside one word. A size of 0
+  // steps through 76 to 1,500 bytes.
+  function automatic void add_full_rate(int frames, int frame_bytes);
+    for (int index = 0; index < frames; index++) begin
+      add_frame(12, (frame_bytes > 0 ? frame_bytes : 76 + 16 * (index % 90)) - 4, 1'b0, 12);
+    end
+  endfunction
 
-  initial begin
-    building = blank_word();
-    trace = $test$plusargs("trace");
-    tx_cycles(3);
-    tx_reset_n = 1'b1;
-    restart(6);
+  // Gaps mostly inside one word, over every /T/ lane and Start column, with
+  // short frames, two-word fragments, stomped frames and four-byte cuts. A cut
+  // frame ends four bytes before the next Start, as the writer marks it.
+  function automatic void add_tight_frames(int count);
+    bit cut = 1'b0;
+    for (int index = 0; index < count; index++) begin
+      int gap = cut ? 4 : 5;
+      int first_column = ((lane_position + 15) % 16 + gap + 3) / 4;
+      int start_lane = 4 * ($urandom % 4);
+      int end_lane = ($urandom % 5 != 0) ? $urandom % 8 : $urandom % 16;
+      bit bad = ($urandom % 4) == 0;
+      bit cut_next = bad && $urandom % 2 == 0;
+      if (cut) begin
+        start_lane = 4 * (first_column % 4);
+      end else if (first_column <= 3 && $urandom % 4 != 0) begin
+        start_lane = 4 * (first_column + $urandom % (4 - first_column));
+      end
+      if (cut_next) begin
+        end_lane = 4 * ($urandom % 4);
+      end
+      cut = 1'b0;
+      if (start_lane == 12 && $urandom % 8 == 0) begin
+        add_fragment(12, 5 + $urandom % 7, bad, gap);
+      end else if ($urandom % 5 == 0) begin
+        add_frame(start_lane, $urandom % 5, bad, gap);
+      end else begin
+        add_frame(start_lane, 46 + (end_lane - start_lane + 22) % 16 + 16 * ($urandom % 6), bad, gap);
+        cut = cut_next;
+      end
+    end
+  endfunction
 
-    // every start lane with every end lane, good and stomped
-    $display("%t every start and end lane", $realtime);
-    all_lanes(50, 1'b1);
-    wait_drained();
-    if (idle_inserts > cfg_tx_hop_delay) fail($sformatf("%0d idle words inserted at equal rates", idle_inserts));
-
-    // shared words, fragments and a cut frame with a four-byte gap
-    $display("%t fragments and shared words", $realtime);
+  function automatic void add_shared_words();
     add_frame(0, 46, 1'b0);
     add_frame(0, 2, 1'b1);
     add_fragment(4, 9, 1'b1);
@@ -462,6 +525,45 @@ module tb_tx_path;
     add_fragment(12, 10, 1'b1);
     add_frame(8, 1, 1'b1);
     add_frame(0, 3, 1'b0);
+  endfunction
+
+  int inserts_before;
+  int splits_before;
+  int frames_before;
+  int aborts_before;
+
+  task automatic start_section(string name);
+    $display("%t %s", $realtime, name);
+    inserts_before = idle_inserts;
+    splits_before = splits_seen;
+    frames_before = frames_seen;
+    aborts_before = aborts_seen;
+    latency_low = 1000;
+    latency_high = -1000;
+  endtask
+
+  function automatic void report_section();
+    $display("%t   %0d frames, %0d aborted, %0d idle words inserted, %0d of them by split words, latency %0d to %0d",
+             $realtime, frames_seen - frames_before, aborts_seen - aborts_before, idle_inserts - inserts_before,
+             splits_seen - splits_before, latency_low, latency_high);
+  endfunction
+
+  initial begin
+    building = blank_word();
+    trace = $test$plusargs("trace");
+    tx_cycles(3);
+    tx_reset_n = 1'b1;
+    restart(6);
+
+    // every start lane with every end lane, good and stomped
+    $display("%t every start and end lane", $realtime);
+    all_lanes(50, 1'b1);
+    wait_drained();
+    if (idle_inserts > cfg_tx_hop_delay) fail($sformatf("%0d idle words inserted at equal rates", idle_inserts));
+
+    // shared words, fragments and a cut frame with a four-byte gap
+    $display("%t fragments and shared words", $realtime);
+    add_shared_words();
     add_idle_words(3);
     wait_drained();
 
@@ -477,6 +579,58 @@ module tb_tx_path;
     rx_half_period = TX_PERIOD / 2.0;
     if (idle_inserts == inserts_before) fail("no idle word inserted with rx_clk slow");
     $display("%t   %0d idle words inserted", $realtime, idle_inserts - inserts_before);
+
+    // full rate at 100 ppm slow: idle words can only come from split words
+    start_section("rx_clk 100 ppm slow, 1,500-byte frames at the minimum gap");
+    latency_slack = 2;
+    rx_half_period = 1.0001 * TX_PERIOD / 2.0;
+    add_full_rate(700, 1500);
+    wait_drained();
+    rx_half_period = TX_PERIOD / 2.0;
+    report_section();
+    if (frames_seen - frames_before != 700) fail($sformatf("%0d of 700 frames sent", frames_seen - frames_before));
+    if (splits_seen - splits_before < 5) fail($sformatf("%0d split words in 66,500 words at 100 ppm", splits_seen - splits_before));
+
+    start_section("rx_clk 0.1% slow, frames of 76 to 1,500 bytes at the minimum gap");
+    rx_half_period = 1.001 * TX_PERIOD / 2.0;
+    add_full_rate(180, 0);
+    wait_drained();
+    rx_half_period = TX_PERIOD / 2.0;
+    report_section();
+    if (splits_seen - splits_before < 6) fail($sformatf("%0d split words in 9,090 words at 0.1%%", splits_seen - splits_before));
+
+    start_section("rx_clk 3% slow, shared words, fragments and cuts");
+    rx_half_period = 1.03 * TX_PERIOD / 2.0;
+    split_shapes.delete();
+    add_tight_frames(1000);
+    add_idle_words(3);
+    wait_drained();
+    rx_half_period = TX_PERIOD / 2.0;
+    report_section();
+    $display("%t   split words with %0d of the 15 pairs of /T/ lane and Start column", $realtime, split_shapes.size());
+    foreach (split_shapes[key]) $display("    /T/ lane %0d, Start column %0d: %0d", key / 4, key % 4, split_shapes[key]);
+    if (split_shapes.size() < 14) fail($sformatf("split words with only %0d /T/ lane and Start column pairs", split_shapes.size()));
+    latency_slack = 1;
+
+    // a hop delay raised by 4 at full rate takes exactly four split words
+    start_section("hop delay 16 to 20 at the minimum gap");
+    add_full_rate(60, 0);
+    repeat (5) wait_output_start();
+    latency_free = 1'b1;
+    inserts_before = idle_inserts;
+    splits_before = splits_seen;
+    cfg_tx_hop_delay = 9'd20;
+    while (idle_inserts - inserts_before < 4 && stimulus.size() > 0) begin
+      @(posedge tx_clock);
+    end
+    tx_cycles(20);
+    if (idle_inserts - inserts_before != 4 || splits_seen - splits_before != 4) begin
+      fail($sformatf("%0d idle words and %0d split words for a raise of 4", idle_inserts - inserts_before,
+                     splits_seen - splits_before));
+    end
+    latency_free = 1'b0;
+    wait_drained();
+    report_section();
 
     // a raised hop delay is reached by idle insertion
     $display("%t hop delay 60", $realtime);
