@@ -23,6 +23,7 @@ class tb_forward_item;
   bit          optional;       // may be missing
   bit          may_abort;      // may end with the abort word
   bit          may_truncate;   // may stop with idles
+  bit          may_lose;       // lost words in a full FIFO: may go missing, or leave cut or with a bad FCS
   bit          counted;
   int          latency_low;
   int          latency_high;
@@ -99,6 +100,8 @@ module dunlin_fxu_tb;
   real rx_phase = 1.0;
   real dux_phase = 1.0;
   bit  clocks_run = 0;
+  bit  rx_clock_stopped = 0;
+  bit  dux_clock_stopped = 0;
 
   initial begin
     realtime edge_time;
@@ -106,15 +109,20 @@ module dunlin_fxu_tb;
     edge_time = rx_phase;
     forever begin
       #(edge_time - $realtime);
-      rx_clk = 1;
+      if (!rx_clock_stopped)
+        rx_clk = 1;
       #(edge_time + rx_period / 2.0 - $realtime);
       rx_clk = 0;
       edge_time += rx_period;
     end
   end
 
-  // axi_clk rises with every other rising edge of tx_clk, and stops with it.
+  // axi_clk rises with every other rising edge of tx_clk, and stops with it
+  // unless axi_clock_free is set. tx_fall_ticks counts the falling edges that
+  // tx_clk has or would have, for sampling the AXI port while tx_clk stops.
   bit  tx_clock_stopped = 0;
+  bit  axi_clock_free = 0;
+  int  tx_fall_ticks = 0;
 
   initial begin
     realtime edge_time;
@@ -122,12 +130,13 @@ module dunlin_fxu_tb;
     edge_time = tx_period;
     forever begin
       #(edge_time - $realtime);
-      if (!tx_clock_stopped) begin
+      if (!tx_clock_stopped)
         tx_clk = 1;
+      if (!tx_clock_stopped || axi_clock_free)
         axi_clk = !axi_clk;
-      end
       #(edge_time + tx_period / 2.0 - $realtime);
       tx_clk = 0;
+      tx_fall_ticks++;
       edge_time += tx_period;
     end
   end
@@ -138,7 +147,8 @@ module dunlin_fxu_tb;
     edge_time = dux_phase;
     forever begin
       #(edge_time - $realtime);
-      dux_clk = 1;
+      if (!dux_clock_stopped)
+        dux_clk = 1;
       #(edge_time + dux_period / 2.0 - $realtime);
       dux_clk = 0;
       edge_time += dux_period;
@@ -521,6 +531,10 @@ module dunlin_fxu_tb;
     int          tolerant_delivered = 0;
     int          extract_cut = 0;           // delivered early with ext_error
     int          reset_word_messages = 0;   // ended by the zero word of an rx reset
+    int          damaged_frames = 0;        // may_lose frames that left cut or with a bad FCS
+    bit          extract_blocked = 0;       // local frames sampled now must never reach ext
+    tb_extract_item extract_forbidden[$];
+    int          blocked_messages = 0;
 
     function void count_certain(int counter, bit condition = 1);
         if (condition) begin
@@ -624,6 +638,7 @@ module dunlin_fxu_tb;
         item.optional = forward_optional;
         item.may_abort = 0;
         item.may_truncate = 0;
+        item.may_lose = 0;
         if (info.forward)
           item.image = forward_image(frame.body, info, verdict.bad, frame.cut, config_rx.advance, config_rx.numerology);
         else
@@ -656,12 +671,20 @@ module dunlin_fxu_tb;
         item.may_cut = frame.extract_tolerant;
         item.may_reset_word = 0;
         item.counted = !item.optional;
-        if (item.optional)
+        if (extract_blocked) begin
+          item.counted = 0;
           count_possible(COUNTER_EXT_MESSAGES);
-        else
-          count_certain(COUNTER_EXT_MESSAGES);
-        count_possible(COUNTER_EXT_DROPS, frame.extract_tolerant);
-        extract_expected.push_back(item);
+          count_possible(COUNTER_EXT_DROPS);
+          extract_forbidden.push_back(item);
+          blocked_messages++;
+        end else begin
+          if (item.optional)
+            count_possible(COUNTER_EXT_MESSAGES);
+          else
+            count_certain(COUNTER_EXT_MESSAGES);
+          count_possible(COUNTER_EXT_DROPS, frame.extract_tolerant);
+          extract_expected.push_back(item);
+        end
       end
     endfunction
 
@@ -834,7 +857,23 @@ module dunlin_fxu_tb;
             || (item.has_alternative && prefix_of(image, item.alternative, image.size())))
           return 1;
       end
+      // Only the preamble is compared, because the frame may have kept no
+      // more than its start word.
+      if (item.may_lose && prefix_of(image, item.image, PREAMBLE_BYTES)) begin
+        kind = "damaged";
+        if (!terminated || !good_check(image))
+          return 1;
+      end
       return 0;
+    endfunction
+
+    function bit good_check(ref byte unsigned image[$]);
+      bit [31:0] seen;
+      int        size = image.size();
+      if (size < PREAMBLE_BYTES + 4)
+        return 0;
+      seen = {image[size - 1], image[size - 2], image[size - 3], image[size - 4]};
+      return seen == frame_check(image, PREAMBLE_BYTES, size - 4 - PREAMBLE_BYTES);
     endfunction
 
     function void accept_forward(tb_forward_item item, string kind);
@@ -843,6 +882,8 @@ module dunlin_fxu_tb;
         aborted_frames++;
       if (kind == "truncated")
         truncated_frames++;
+      if (kind == "damaged")
+        damaged_frames++;
       tx_previous_cut = item.frame.cut;
       if (kind == "complete") begin
         int latency = to_cycles(tx_start_time - item.frame.rx_time);
@@ -892,7 +933,8 @@ module dunlin_fxu_tb;
       begin
         tb_forward_item item = forward_expected.pop_front();
         fail($sformatf("tx frame of %0d bytes (%s) does not match frame %0d of %0d bytes", image.size(),
-                       terminated ? "ended by /T/" : "cut by idles", item.frame.id, item.image.size()));
+                       !terminated ? "cut by idles" : good_check(image) ? "ended by /T/, good FCS"
+                       : "ended by /T/, bad FCS", item.frame.id, item.image.size()));
         for (int index = 0; index < image.size() && index < item.image.size(); index++)
           if (image[index] != item.image[index]) begin
             fail($sformatf("frame %0d first differs at byte %0d after /S/: sent %02x, expected %02x",
@@ -923,6 +965,24 @@ module dunlin_fxu_tb;
       end
     endtask
 
+    // A frame that lost its end in a full FIFO may run up to the next /S/.
+    bit           start_may_cut = 0;
+
+    function void tx_frame_start(int lane);
+      if (lane % 4 != 0)
+        fail($sformatf("/S/ in tx lane %0d", lane));
+      else
+        tx_start_lanes[lane / 4]++;
+      if (tx_gap_known && tx_gap < (tx_previous_cut ? 4 : 5))
+        fail($sformatf("tx gap of %0d bytes", tx_gap));
+      tx_inside = 1;
+      tx_image.delete();
+      tx_start_time = $realtime - tx_period / 2.0;
+      tx_start_cycle = tx_cycle;
+      tx_start_busy = tx_busy_words - 1;
+      tx_frames_seen++;
+    endfunction
+
     function void tx_word(bit [15:0] word_ctrl, bit [127:0] word_data);
       if (word_ctrl !== 16'hFFFF || word_data !== {16{CHAR_IDLE}})
         tx_busy_words++;
@@ -932,20 +992,9 @@ module dunlin_fxu_tb;
         if (!tx_inside) begin
           if (control && value == CHAR_IDLE)
             tx_gap++;
-          else if (control && value == CHAR_START) begin
-            if (lane % 4 != 0)
-              fail($sformatf("/S/ in tx lane %0d", lane));
-            else
-              tx_start_lanes[lane / 4]++;
-            if (tx_gap_known && tx_gap < (tx_previous_cut ? 4 : 5))
-              fail($sformatf("tx gap of %0d bytes", tx_gap));
-            tx_inside = 1;
-            tx_image.delete();
-            tx_start_time = $realtime - tx_period / 2.0;
-            tx_start_cycle = tx_cycle;
-            tx_start_busy = tx_busy_words - 1;
-            tx_frames_seen++;
-          end else
+          else if (control && value == CHAR_START)
+            tx_frame_start(lane);
+          else
             fail($sformatf("tx lane %0d holds %s %02x outside a frame", lane, control ? "control" : "data", value));
         end else begin
           if (!control)
@@ -960,6 +1009,11 @@ module dunlin_fxu_tb;
             tx_gap = 1;
             tx_gap_known = 0;
             deliver_forward(tx_image, 0, lane);
+          end else if (value == CHAR_START && lane % 4 == 0 && start_may_cut) begin
+            tx_inside = 0;
+            tx_gap_known = 0;
+            deliver_forward(tx_image, 0, lane);
+            tx_frame_start(lane);
           end else begin
             fail($sformatf("control %02x in tx lane %0d inside a frame", value, lane));
             tx_image.push_back(value);
@@ -1073,6 +1127,13 @@ module dunlin_fxu_tb;
         if (ahead == 0)
           head_reason = reason;
       end
+      foreach (extract_forbidden[index])
+        if (extract_matches(extract_forbidden[index], bytes, error, reason)) begin
+          fail($sformatf("message of frame %0d reached ext, but the frame was sampled while the extract FIFO had to stay flushed",
+                         extract_forbidden[index].frame.id));
+          extract_forbidden.delete(index);
+          return;
+        end
       if (extract_expected.size() == 0) begin
         fail($sformatf("unexpected ext message of %0d words", bytes.size() / 16));
         return;
@@ -1156,7 +1217,7 @@ module dunlin_fxu_tb;
     // Outputs are sampled a tx_clk cycle after the falling edge of axi_clk, far from both edges.
     task axi_sample();
         do
-        @(negedge tx_clk);
+        @(tx_fall_ticks);
       while (axi_clk !== 1'b0);
     endtask
 
@@ -2599,7 +2660,380 @@ module dunlin_fxu_tb;
       commit_timing(HOP_DELAY_MIN);
     endtask
 
+    // FAULT CASES
+    // Frames of low to high bytes, gaps sized for percent load.
+    task send_load(int words, int low, int high, int percent, bit local_streams = 0);
+      longint line = 0;
+      while (line < 16 * longint'(words)) begin
+        int      length = random_range(low, high);
+        int      gap = (length + 8) * (100 - percent) / percent;
+        tb_frame frame;
+        if (gap < 12)
+          gap = 12;
+        if (local_streams)
+          frame = ecpri_frame(0, stream(random_chance(50) ? STREAM_LOCAL : STREAM_BOTH), length - 22, 0, length);
+        else
+          frame = plain_frame(length);
+        send_frame(frame, gap);
+        line += 1 + PREAMBLE_BYTES + length + gap;
+      end
+    endtask
+
+    // A slow rx_clk with no word boundary outside a frame: lengths of 12
+    // modulo 16 bytes from lane 12 at the minimum gap take whole words.
+    task test_ppm_minus_full();
+      longint words = 0;
+      int     frames = 0;
+      commit_timing(HOP_DELAY_MIN);
+      latency_record = 1;
+      line_wait_room();
+      while (line_position % 16 != 12)
+        line_push(1, CHAR_IDLE);
+      while (words < longint'(48000 * length_scale)) begin
+        int length = 76 + 16 * random_range(0, 89);
+        send_frame(plain_frame(length));
+        words += (length + 20) / 16;
+        frames++;
+      end
+      final_drain();
+      check_counters(test_name);
+      note($sformatf("%0d frames in %0d words from lane 12, latency %0d..%0d cycles", frames, words, latency_min,
+                     latency_max));
+      if (aborted_frames != 0)
+        fail($sformatf("%0d frames aborted at -100 ppm", aborted_frames));
+    endtask
+
+    // Phase for a clock that is absent when the resets are released
+    // (0 rx_clk, 1 tx_clk): STATUS shows its domain in reset, and a counter
+    // read and two timing commits are answered within axi_timeout_cycles.
+    task release_resets();
+      int order[4] = '{0, 1, 2, 3};
+      for (int index = 3; index > 0; index--) begin
+        int other = random_range(0, index);
+        int value = order[index];
+        order[index] = order[other];
+        order[other] = value;
+      end
+      foreach (order[step]) begin
+        #(random_range(10, 60));
+        case (order[step])
+          0:       rx_reset_drive = 1;
+          1:       tx_reset_drive = 1;
+          2:       dux_reset_drive = 1;
+          default: axi_reset_drive = 1;
+        endcase
+      end
+      note($sformatf("resets released in the order %0d %0d %0d %0d (rx, tx, dux, axi = 0..3)", order[0], order[1],
+                     order[2], order[3]));
+    endtask
+
+    task absent_clock_phase(int domain);
+      string     clock_name = domain == 0 ? "rx_clk" : "tx_clk";
+      bit [11:0] address = counter_address(domain == 0 ? COUNTER_RX_FRAMES : COUNTER_TX_FRAMES);
+      bit [31:0] value;
+      realtime   start;
+      int        polls;
+
+      release_resets();
+      repeat (8)
+        axi_edge();
+      checking = 1;
+      axi_timeout_cycles = 24;
+
+      // status while the clock is absent
+      repeat (3) begin
+        axi_read(REG_STATUS, value);
+        if (value[3:0] != 4'(1 << domain))
+          fail($sformatf("%s absent: STATUS %08x, expected %08x", clock_name, value, 1 << domain));
+        repeat (10)
+          axi_edge();
+      end
+      repeat (4)
+        axi_edge();
+
+      // counter read and commits toward the domain in reset
+      start = $realtime;
+      axi_read(address, value);
+      note($sformatf("%s absent: counter read ended with %08x after %0.1f axi_clk cycles", clock_name, value,
+                     ($realtime - start) / (2.0 * tx_period)));
+      if (value != 0)
+        fail($sformatf("%s absent: counter %03x reads %08x", clock_name, address, value));
+      axi_write(REG_HOP_DELAY, 40);
+      axi_write(REG_COMMIT, 32'h1);
+      repeat (16)
+        axi_edge();
+      axi_read(REG_COMMIT, value);
+      if (value[0])
+        fail($sformatf("%s absent: COMMIT reads %08x 16 axi_clk cycles after a timing commit", clock_name, value));
+      start = $realtime;
+      axi_write(REG_COMMIT, 32'h1);
+      note($sformatf("%s absent: second COMMIT ended after %0.1f axi_clk cycles", clock_name,
+                     ($realtime - start) / (2.0 * tx_period)));
+      repeat (16)
+        axi_edge();
+      axi_read(REG_COMMIT, value);
+      if (value[0])
+        fail($sformatf("%s absent: COMMIT reads %08x after the second timing commit", clock_name, value));
+      axi_read(REG_STATUS, value);
+      if (value[3:0] != 4'(1 << domain))
+        fail($sformatf("%s absent: STATUS %08x after the commits, expected %08x", clock_name, value, 1 << domain));
+      axi_timeout_cycles = 400;
+
+      // The clock starts. Responses still owed after a failure above are
+      // taken here so that the next transaction starts clean.
+      if (domain == 0)
+        rx_clock_stopped = 0;
+      else
+        tx_clock_stopped = 0;
+      note($sformatf("%s running", clock_name));
+      axi_rready_drive = 1;
+      axi_bready_drive = 1;
+      repeat (400)
+        axi_edge();
+      axi_clear();
+
+      // power-up steps
+      polls = 0;
+      do begin
+        axi_read(REG_STATUS, value);
+        if (++polls > 50) begin
+          fail($sformatf("%s running: STATUS stays %08x", clock_name, value));
+          break;
+        end
+      end while (value[2:0] != 0);
+      repeat (4)
+        axi_edge();
+      read_build();
+      commit_timing(HOP_DELAY_MIN);
+      load_standard_table();
+      send_mix(300, 60);
+      final_drain();
+      check_counters($sformatf("%s started late", clock_name));
+    endtask
+
+    task test_clock_absent();
+      #(100.0 + random_range(0, 100));
+      absent_clock_phase(0);
+
+      // all resets again, tx_clk stopped under them
+      checking = 0;
+      rx_reset_drive = 0;
+      tx_reset_drive = 0;
+      dux_reset_drive = 0;
+      axi_reset_drive = 0;
+      axi_clear();
+      rx_cycles(4);
+      tx_clock_stopped = 1;
+      note("all resets low, tx_clk stopped");
+      clear_rx_counters();
+      tx_frames_seen = 0;
+      config_rx.clear();
+      config_rx_previous = config_rx.clone();
+      clear_staging();
+      tx_hop_delay = HOP_DELAY_MIN;
+      hop_settled = 1;
+      hop_commit_pending = 0;
+      hop_envelope_low = HOP_DELAY_MIN;
+      hop_envelope_high = HOP_DELAY_MIN;
+      tx_inside = 0;
+      tx_gap_known = 0;
+      extract_inside = 0;
+      extract_stalled = 0;
+      axi_b_stalled = 0;
+      axi_r_stalled = 0;
+      #(200.0 + random_range(0, 100));
+      absent_clock_phase(1);
+    endtask
+
+    // tx_clk stops for stop_cycles rx_clk cycles, then runs again. Frames
+    // in the FIFO wait that much longer, and frames sampled meanwhile are
+    // held to the bound of a full FIFO.
+    task stop_tx_clock(int stop_cycles);
+      tx_clock_stopped = 1;
+      note("tx_clk stopped");
+      hop_overflowed();
+      rx_cycles(stop_cycles);
+      tx_clock_stopped = 0;
+      note("tx_clk running");
+      foreach (forward_expected[index])
+        forward_expected[index].latency_high += stop_cycles + 2;
+      hop_overflowed();
+    endtask
+
+    // Frames sampled from since to latest may have lost words.
+    function void mark_lossy(realtime since, realtime latest);
+      int marked = 0;
+      foreach (forward_expected[index]) begin
+        tb_forward_item item = forward_expected[index];
+        if (item.frame.rx_time >= since && item.frame.rx_time <= latest) begin
+          item.may_lose = 1;
+          item.optional = 1;
+          if (item.counted) begin
+            item.counted = 0;
+            counter_low[COUNTER_FWD_FRAMES]--;
+          end
+          marked++;
+        end
+      end
+      note($sformatf("%0d frames sampled from %0.1f to %0.1f ns may have lost words", marked, since, latest));
+    endfunction
+
+    task test_overflow_splice();
+      int        stop_cycles = 700;
+      int        damaged_before;
+      realtime   stop_time;
+      bit [31:0] overflows;
+      tb_frame   long_frame;
+      commit_timing(HOP_DELAY_MIN);
+      axi_clock_free = 1;
+      start_may_cut = 1;
+
+      // The FIFO fills inside a frame and tx_clk returns inside a later one.
+      // No word can be discarded before the FIFO has taken 512 words less
+      // the occupancy at the stop, so frames sampled in the first 400 cycles
+      // of the stop must leave whole.
+      fork
+        send_load(1600, 300, 500, 95);
+        begin
+          rx_cycles(300);
+          stop_time = $realtime;
+          stop_tx_clock(stop_cycles);
+          rx_cycles(50);
+          mark_lossy(stop_time + 400 * rx_period, $realtime);
+        end
+      join
+      read_counter(COUNTER_FWD_OVERFLOWS, overflows);
+      note($sformatf("FWD_OVERFLOWS %0d after a stop of %0d cycles", overflows, stop_cycles));
+      if (overflows == 0)
+        fail("the forward FIFO never filled");
+      send_sparse(24, 100, 120);
+      wait_quiet();
+      hop_require_settled();
+      if (damaged_frames == 0)
+        fail("no frame left cut or with a bad FCS after the FIFO filled inside frames");
+
+      // Only middle words lost: tx_clk stops as a 9000-byte frame arrives
+      // and returns before its end reaches the FIFO.
+      damaged_before = damaged_frames;
+      send_load(200, 300, 500, 95);
+      long_frame = plain_frame(9000);
+      fork
+        begin
+          send_frame(long_frame);
+          send_load(300, 300, 500, 95);
+        end
+        begin
+          while (long_frame.rx_time == 0)
+            @(posedge rx_clk);
+          stop_tx_clock(530);
+          mark_lossy(long_frame.rx_time, long_frame.rx_time);
+        end
+      join
+      send_sparse(24, 100, 120);
+      wait_quiet();
+      hop_require_settled();
+      begin
+        bit [31:0] total;
+        read_counter(COUNTER_FWD_OVERFLOWS, total);
+        note($sformatf("FWD_OVERFLOWS %0d after a stop of 530 cycles", total - overflows));
+        if (total == overflows)
+          fail("the forward FIFO never filled during the 9000-byte frame");
+      end
+      if (damaged_frames != damaged_before + 1)
+        fail($sformatf("the 9000-byte frame that lost middle words left with no cut or bad FCS (%0d damaged frames)",
+                       damaged_frames - damaged_before));
+      overflow_low = 2;
+      overflow_high = stop_cycles + 530;
+      final_drain();
+      check_counters(test_name);
+      note($sformatf("%0d frames left cut or with a bad FCS, %0d optional frames lost", damaged_frames,
+                     optional_lost));
+    endtask
+
+    // tx_clk stops, tx_rst_n pulses and tx_clk returns 400 cycles later. The
+    // rx side must stay flushed until the handshake ends, so frames sampled
+    // meanwhile may go missing, and any frame that leaves does so at H.
+    task test_reset_stopped_clock();
+      commit_timing(HOP_DELAY_MIN);
+      load_standard_table();
+      axi_clock_free = 1;
+      send_load(300, 64, 600, 50);
+      fork
+        send_load(3000, 64, 600, 50);
+        begin
+          rx_cycles(200);
+          tx_clock_stopped = 1;
+          tx_recovery_until = 1.0e15;
+          note("tx_clk stopped");
+          rx_cycles(50);
+          reset_tx_pulse(256.0);
+          tx_recovery_until = 1.0e15;
+          rx_cycles(400);
+          tx_clock_stopped = 0;
+          tx_recovery_until = $realtime + 600.0;
+          note("tx_clk running");
+        end
+      join
+      wait_quiet();
+      commit_timing(HOP_DELAY_MIN);
+
+      // The same for the extract FIFO, three times. Local frames sampled from
+      // just after dux_rst_n falls until just before dux_clk returns must
+      // never reach ext.
+      repeat (3) begin
+        int stop_cycles = random_range(50, 100);
+        int reset_cycles = random_range(10, 30);
+        int absent_cycles = random_range(100, 700);
+        int blocked_before = blocked_messages;
+        fork
+          send_load(1200, 64, 600, 50, 1);
+          begin
+            rx_cycles(200);
+            dux_clock_stopped = 1;
+            dux_recovery_until = 1.0e15;
+            note($sformatf("dux_clk stopped, dux_rst_n low %0d cycles later for %0d cycles, dux_clk back %0d cycles after that",
+                           stop_cycles, reset_cycles, absent_cycles));
+            rx_cycles(stop_cycles);
+            fork
+              reset_dux_pulse(reset_cycles * rx_period);
+              begin
+                rx_cycles(5);
+                extract_blocked = 1;
+              end
+            join
+            dux_recovery_until = 1.0e15;
+            rx_cycles(absent_cycles - 10);
+            extract_blocked = 0;
+            rx_cycles(10);
+            dux_clock_stopped = 0;
+            dux_recovery_until = $realtime + 600.0;
+            note("dux_clk running");
+          end
+        join
+        wait_quiet();
+        note($sformatf("%0d local frames sampled while the extract FIFO had to stay flushed",
+                       blocked_messages - blocked_before));
+        if (blocked_messages == blocked_before)
+          fail("no local frame arrived while the extract FIFO had to stay flushed");
+      end
+      final_drain();
+      check_counters(test_name);
+    endtask
+
     // RUN
+    task read_build();
+      bit [31:0] build;
+      axi_read(REG_BUILD, build);
+      entry_count = build[7:0];
+      if (entry_count < 16 || entry_count > 64) begin
+        fail($sformatf("BUILD gives %0d match entries", entry_count));
+        entry_count = 16;
+      end
+      config_rx.entry_count = entry_count;
+      config_rx_previous.entry_count = entry_count;
+      staged.entry_count = entry_count;
+    endtask
+
     task run();
       void'($value$plusargs("test=%s", test_name));
       if (!$value$plusargs("seed=%d", seed))
@@ -2620,9 +3054,10 @@ module dunlin_fxu_tb;
       rate_last_frame = null;
 
       case (test_name)
-        "ppm_plus":  rx_ppm = 100.0;
-        "ppm_minus": rx_ppm = -100.0;
-        default:     rx_ppm = 0.0;
+        "ppm_plus":       rx_ppm = 100.0;
+        "ppm_minus":      rx_ppm = -100.0;
+        "ppm_minus_full": rx_ppm = -100.0;
+        default:          rx_ppm = 0.0;
       endcase
       offset_clock = rx_ppm != 0.0;
       tx_period = period_ns;
@@ -2633,12 +3068,17 @@ module dunlin_fxu_tb;
         "workload":  watchdog_us = 1500;
         "ppm_plus":  watchdog_us = 1500;
         "ppm_minus": watchdog_us = 1500;
+        "ppm_minus_full": watchdog_us = 1500;
         "hop_max":   watchdog_us = 1500;
         default:     watchdog_us = 1000;
       endcase
       $display("run %s, seed %0d, rx %0.6f ns, tx %0.3f ns, rx phase %0.3f ns", test_name, seed, rx_period, tx_period,
                rx_phase);
 
+      if (test_name == "clock_absent") begin
+        axi_clock_free = 1;
+        rx_clock_stopped = 1;
+      end
       clocks_run = 1;
       fork
         run_rx_driver();
@@ -2654,28 +3094,18 @@ module dunlin_fxu_tb;
       join_none
 
       // resets released one domain at a time
-      #(100.0 + random_range(0, 100));
-      rx_reset_drive = 1;
-      #(random_range(10, 60));
-      tx_reset_drive = 1;
-      #(random_range(10, 60));
-      dux_reset_drive = 1;
-      #(random_range(10, 60));
-      axi_reset_drive = 1;
-      tx_cycles(40);
-      checking = 1;
-
-      begin
-        bit [31:0] build;
-        axi_read(REG_BUILD, build);
-        entry_count = build[7:0];
-        if (entry_count < 16 || entry_count > 64) begin
-          fail($sformatf("BUILD gives %0d match entries", entry_count));
-          entry_count = 16;
-        end
-        config_rx.entry_count = entry_count;
-        config_rx_previous.entry_count = entry_count;
-        staged.entry_count = entry_count;
+      if (test_name != "clock_absent") begin
+        #(100.0 + random_range(0, 100));
+        rx_reset_drive = 1;
+        #(random_range(10, 60));
+        tx_reset_drive = 1;
+        #(random_range(10, 60));
+        dux_reset_drive = 1;
+        #(random_range(10, 60));
+        axi_reset_drive = 1;
+        tx_cycles(40);
+        checking = 1;
+        read_build();
       end
 
       case (test_name)
@@ -2691,6 +3121,10 @@ module dunlin_fxu_tb;
         "tags":         test_tags();
         "cplane":       test_cplane();
         "axi":          test_axi();
+        "ppm_minus_full":      test_ppm_minus_full();
+        "clock_absent":        test_clock_absent();
+        "overflow_splice":     test_overflow_splice();
+        "reset_stopped_clock": test_reset_stopped_clock();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
 
