@@ -99,7 +99,11 @@
       "+test=errors",
       "+test=tags",
       "+test=cplane",
-      "+test=axi"
+      "+test=axi",
+      "+test=ppm_minus_full",
+      "+test=clock_absent",
+      "+test=overflow_splice",
+      "+test=reset_stopped_clock"
     ]
   },
   "spec": "doc/specification.rst",
