@@ -2879,38 +2879,43 @@ module dunlin_fxu_tb;
     endfunction
 
     task test_overflow_splice();
-      int        stop_cycles = 700;
+      int        stops[3] = '{700, 680, 720};
       int        damaged_before;
-      realtime   stop_time;
-      bit [31:0] overflows;
+      bit [31:0] overflows = 0;
       tb_frame   long_frame;
       commit_timing(HOP_DELAY_MIN);
       axi_clock_free = 1;
       start_may_cut = 1;
 
-      // The FIFO fills inside a frame and tx_clk returns inside a later one.
-      // No word can be discarded before the FIFO has taken 512 words less
-      // the occupancy at the stop, so frames sampled in the first 400 cycles
-      // of the stop must leave whole.
-      fork
-        send_load(1600, 300, 500, 95);
-        begin
-          rx_cycles(300);
-          stop_time = $realtime;
-          stop_tx_clock(stop_cycles);
-          rx_cycles(50);
-          mark_lossy(stop_time + 400 * rx_period, $realtime);
-        end
-      join
-      read_counter(COUNTER_FWD_OVERFLOWS, overflows);
-      note($sformatf("FWD_OVERFLOWS %0d after a stop of %0d cycles", overflows, stop_cycles));
-      if (overflows == 0)
-        fail("the forward FIFO never filled");
-      send_sparse(24, 100, 120);
-      wait_quiet();
-      hop_require_settled();
-      if (damaged_frames == 0)
-        fail("no frame left cut or with a bad FCS after the FIFO filled inside frames");
+      // The FIFO fills inside a frame and tx_clk returns inside a later one,
+      // three times with different stops. No word can be discarded before
+      // the FIFO has taken 512 words less the occupancy at the stop, so
+      // frames sampled in the first 400 cycles of a stop must leave whole.
+      foreach (stops[index]) begin
+        realtime   stop_time;
+        bit [31:0] total;
+        damaged_before = damaged_frames;
+        fork
+          send_load(1600, 300, 500, 95);
+          begin
+            rx_cycles(300);
+            stop_time = $realtime;
+            stop_tx_clock(stops[index]);
+            rx_cycles(50);
+            mark_lossy(stop_time + 400 * rx_period, $realtime);
+          end
+        join
+        read_counter(COUNTER_FWD_OVERFLOWS, total);
+        note($sformatf("FWD_OVERFLOWS %0d after a stop of %0d cycles", total - overflows, stops[index]));
+        if (total == overflows)
+          fail($sformatf("the forward FIFO never filled in a stop of %0d cycles", stops[index]));
+        overflows = total;
+        send_sparse(24, 100, 120);
+        wait_quiet();
+        hop_require_settled();
+        if (damaged_frames == damaged_before)
+          fail($sformatf("no frame left cut or with a bad FCS after a stop of %0d cycles", stops[index]));
+      end
 
       // Only middle words lost: tx_clk stops as a 9000-byte frame arrives
       // and returns before its end reaches the FIFO.
@@ -2942,8 +2947,8 @@ module dunlin_fxu_tb;
       if (damaged_frames != damaged_before + 1)
         fail($sformatf("the 9000-byte frame that lost middle words left with no cut or bad FCS (%0d damaged frames)",
                        damaged_frames - damaged_before));
-      overflow_low = 2;
-      overflow_high = stop_cycles + 530;
+      overflow_low = 4;
+      overflow_high = stops[0] + stops[1] + stops[2] + 530;
       final_drain();
       check_counters(test_name);
       note($sformatf("%0d frames left cut or with a bad FCS, %0d optional frames lost", damaged_frames,
