@@ -2891,10 +2891,11 @@ module dunlin_fxu_tb;
       // three times with different stops. No word can be discarded before
       // the FIFO has taken 512 words less the occupancy at the stop, so
       // frames sampled in the first 400 cycles of a stop must leave whole.
+      // A stop whose fill lands in a gap damages no frame, so only the three
+      // together must leave one cut or with a bad FCS.
       foreach (stops[index]) begin
         realtime   stop_time;
         bit [31:0] total;
-        damaged_before = damaged_frames;
         fork
           send_load(1600, 300, 500, 95);
           begin
@@ -2913,9 +2914,10 @@ module dunlin_fxu_tb;
         send_sparse(24, 100, 120);
         wait_quiet();
         hop_require_settled();
-        if (damaged_frames == damaged_before)
-          fail($sformatf("no frame left cut or with a bad FCS after a stop of %0d cycles", stops[index]));
+        note($sformatf("%0d frames so far left cut or with a bad FCS", damaged_frames));
       end
+      if (damaged_frames == 0)
+        fail("no frame left cut or with a bad FCS after three stops that filled the FIFO");
 
       // Only middle words lost: tx_clk stops as a 9000-byte frame arrives
       // and returns before its end reaches the FIFO.
