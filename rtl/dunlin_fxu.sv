@@ -340,6 +340,7 @@ module dunlin_fxu #(
     .rx_reset_n             (rx_reset_n),
     .tx_clock               (tx_clock),
     .tx_reset_n             (tx_reset_n),
+    .dux_reset_n            (dux_reset_n),
     .rx_raw_reset_n         (rx_rst_n),
     .tx_raw_reset_n         (tx_rst_n),
     .dux_raw_reset_n        (dux_rst_n),

@@ -9,6 +9,9 @@ module fxu_axi_regs #(
   input  logic        rx_raw_reset_n,
   input  logic        tx_raw_reset_n,
   input  logic        dux_raw_reset_n,
+  input  logic        rx_reset_n,            // each domain's own reset, after its synchronizer
+  input  logic        tx_reset_n,
+  input  logic        dux_reset_n,
 
   input  logic [11:2] axi_awaddr,
   input  logic        axi_awvalid,
@@ -77,17 +80,23 @@ module fxu_axi_regs #(
   localparam logic [7:0]  MATCH_ENTRIES_VALUE = 8'(MATCH_ENTRIES);
 
   // DESTINATION RESETS
-  // Each destination's reset is caught in axi_clock by a reset synchronizer and
-  // then sampled by a two-flop synchronizer, so a pulse of any width is seen as
-  // a clean level. The handshake registers toward a destination are reset only
-  // while both axi and that destination are in reset (power-up), never by an
-  // axi reset alone, so a commit in flight completes across an axi reset.
+  // Each destination's raw reset is caught in axi_clock by a reset
+  // synchronizer, so a pulse of any width is seen. The domain's own reset
+  // is sampled as well, because it stays asserted while that domain's clock
+  // is stopped, long after the raw reset is released. The domain counts as
+  // running only once both agree, two axi_clock cycles later. The handshake
+  // registers toward a destination are reset only while both axi and that
+  // destination are in reset (power-up), never by an axi reset alone, so a
+  // commit in flight completes across an axi reset.
   logic rx_caught_n;
   logic tx_caught_n;
   logic dux_caught_n;
   logic rx_link_reset_n;
   logic tx_link_reset_n;
   logic dux_link_reset_n;
+  logic rx_released;
+  logic tx_released;
+  logic dux_released;
   logic rx_running;
   logic tx_running;
   logic dux_running;
@@ -134,24 +143,45 @@ module fxu_axi_regs #(
     .reset_out_n (dux_link_reset_n)
   );
 
+  fxu_sync u_rx_released_sync (
+    .clock    (axi_clock),
+    .reset_n  (rx_link_reset_n),
+    .async_in (rx_reset_n),
+    .sync_out (rx_released)
+  );
+
+  fxu_sync u_tx_released_sync (
+    .clock    (axi_clock),
+    .reset_n  (tx_link_reset_n),
+    .async_in (tx_reset_n),
+    .sync_out (tx_released)
+  );
+
+  fxu_sync u_dux_released_sync (
+    .clock    (axi_clock),
+    .reset_n  (dux_link_reset_n),
+    .async_in (dux_reset_n),
+    .sync_out (dux_released)
+  );
+
   fxu_sync u_rx_running_sync (
     .clock    (axi_clock),
     .reset_n  (rx_link_reset_n),
-    .async_in (rx_caught_n),
+    .async_in (rx_caught_n & rx_released),
     .sync_out (rx_running)
   );
 
   fxu_sync u_tx_running_sync (
     .clock    (axi_clock),
     .reset_n  (tx_link_reset_n),
-    .async_in (tx_caught_n),
+    .async_in (tx_caught_n & tx_released),
     .sync_out (tx_running)
   );
 
   fxu_sync u_dux_running_sync (
     .clock    (axi_clock),
     .reset_n  (dux_link_reset_n),
-    .async_in (dux_caught_n),
+    .async_in (dux_caught_n & dux_released),
     .sync_out (dux_running)
   );
 
