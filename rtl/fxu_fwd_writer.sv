@@ -222,6 +222,17 @@ module fxu_fwd_writer (
     end
   end
 
+  // LOST WORDS
+  // A word dropped at a full FIFO leaves no mark in the maps, so the reader
+  // would close its frame at the next stored end and send a good FCS over
+  // the spliced bytes. After a forwarded frame loses a word, the next stored
+  // end that closes the frame open before it is marked bad. A stored start
+  // resynchronizes the reader, so it clears the mark too.
+  logic lost;             // a forwarded frame lost a word since the last stored boundary
+  logic stop_closes_open;
+
+  assign stop_closes_open = keep_stop && !(keep_start && |(stop_select & stop_after_start));
+
   // STAGING
   assign write = word_ready && !full;
 
@@ -267,6 +278,18 @@ module fxu_fwd_writer (
     end
   end
 
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      lost <= 1'b0;
+    end else if (flush) begin
+      lost <= 1'b0;
+    end else if (word_ready && full) begin
+      lost <= lost || stored_open || keep_start || keep_stop;
+    end else if (word_ready && (keep_start || keep_stop)) begin
+      lost <= 1'b0;
+    end
+  end
+
   // The map entry goes with the staged word and is written at the edge that
   // publishes it, which keeps the resolution logic off the map's fan-out.
   logic       staged_start;
@@ -283,7 +306,7 @@ module fxu_fwd_writer (
     staged_start_column <= out_start_column;
     staged_stop <= out_stop;
     staged_stop_lane <= out_stop_lane;
-    staged_bad <= out_bad;
+    staged_bad <= out_bad || (lost && stop_closes_open);
   end
 
   // MAPS
