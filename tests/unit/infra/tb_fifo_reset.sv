@@ -1,4 +1,4 @@
-// Reset handshake of one FIFO: pulse widths, both sides, and resets during the handshake.
+// Reset handshake of one FIFO: pulse widths, both sides, resets during the handshake and stopped clocks.
 `timescale 1ns/1ps
 module tb_fifo_reset;
 
@@ -19,8 +19,12 @@ module tb_fifo_reset;
   int errors = 0;
   int races = 0;
 
-  always #(a_half) a_clock = ~a_clock;
-  always #(b_half) b_clock = ~b_clock;
+  // A stopped clock finishes its high phase and stays low
+  logic a_run = 1'b1;
+  logic b_run = 1'b1;
+
+  always #(a_half) if (a_run || a_clock) a_clock = ~a_clock;
+  always #(b_half) if (b_run || b_clock) b_clock = ~b_clock;
 
   fxu_reset_sync u_a_reset (
     .clock       (a_clock),
@@ -119,6 +123,30 @@ module tb_fifo_reset;
     end
   end
 
+  // A side must not drop flush while the other side's own reset is still
+  // asserted, which it stays while that side's clock is stopped. The same
+  // race allowance applies from the fall of that reset.
+  real a_domain_fall = 0.0;
+  real b_domain_fall = 0.0;
+  int  held_flushes = 0;
+
+  always @(negedge a_reset_n) a_domain_fall = $realtime;
+  always @(negedge b_reset_n) b_domain_fall = $realtime;
+
+  always @(negedge a_flush) begin
+    if (!b_reset_n && b_raw_reset_n && $realtime - b_domain_fall > 6.0 * a_half) begin
+      $display("ERROR %0t: a_flush fell while b was still in reset after its release", $time);
+      errors++;
+    end
+  end
+
+  always @(negedge b_flush) begin
+    if (!a_reset_n && a_raw_reset_n && $realtime - a_domain_fall > 6.0 * b_half) begin
+      $display("ERROR %0t: b_flush fell while a was still in reset after its release", $time);
+      errors++;
+    end
+  end
+
   // Both flushes must fall within this time of the last reset release.
   real timeout_ns = 0.0;
   real worst_handshake = 0.0;
@@ -195,6 +223,32 @@ module tb_fifo_reset;
              a_release_time - last_release, b_release_time - last_release);
   endtask
 
+  // One side's reset while its clock is stopped: released with the clock
+  // still stopped, which starts again later. The other side must stay
+  // flushed until then and both must leave together afterwards.
+  task automatic stopped_clock(input string what, input int side, input real lead, input real width,
+                               input real stop_after_release);
+    real start;
+    #(5.77);
+    if (side == 0) a_run = 1'b0; else b_run = 1'b0;
+    #(lead);
+    if (side == 0) pulse_a(width); else pulse_b(width);
+    #(stop_after_release);
+    if ((side == 0 ? b_flush : a_flush) !== 1'b1) begin
+      $display("ERROR %0t: %s: the running side is not flushed while the other waits for its clock", $time, what);
+      errors++;
+    end else begin
+      held_flushes++;
+    end
+    if (side == 0) a_run = 1'b1; else b_run = 1'b1;
+    start = $realtime;
+    last_release = $realtime;
+    wait_idle(what);
+    $display("%-28s handshake ends %7.1f ns after the clock restarts (a %0.1f, b %0.1f)", what,
+             (a_release_time > b_release_time ? a_release_time : b_release_time) - start,
+             a_release_time - start, b_release_time - start);
+  endtask
+
   real width;
   real gap;
   int kind;
@@ -243,6 +297,13 @@ module tb_fifo_reset;
       end
     end
 
+    // STOPPED CLOCKS, as in the forward and extract FIFO cases
+    stopped_clock("b stopped, 256 ns reset", 1, 50.0 * 2.0 * a_half, 256.0, 400.0 * 2.0 * a_half);
+    stopped_clock("a stopped, 256 ns reset", 0, 50.0 * 2.0 * b_half, 256.0, 400.0 * 2.0 * b_half);
+    stopped_clock("b stopped, 1 ns reset", 1, 75.0 * 2.0 * a_half, 1.0, 100.0 * 2.0 * a_half);
+    stopped_clock("a stopped, 1 ns reset", 0, 75.0 * 2.0 * b_half, 1.0, 100.0 * 2.0 * b_half);
+    stopped_clock("b stopped, 20 cycle reset", 1, 100.0 * 2.0 * a_half, 40.0 * a_half, 700.0 * 2.0 * a_half);
+
     // RANDOM SEQUENCES
     for (int run = 0; run < random_runs; run++) begin
       #($urandom_range(0, 40000) / 1000.0);
@@ -262,8 +323,19 @@ module tb_fifo_reset;
           pulse_both(width);
         end
         gap = $urandom_range(0, 600000) / 1000.0;
+        // now and then one clock stops across the next gap
+        if ($urandom_range(0, 7) == 0) begin
+          if ($urandom_range(0, 1) == 0) a_run = 1'b0; else b_run = 1'b0;
+        end
         #(gap);
+        if ($urandom_range(0, 1) == 0) begin
+          a_run = 1'b1;
+          b_run = 1'b1;
+        end
       end
+      a_run = 1'b1;
+      b_run = 1'b1;
+      last_release = $realtime;
       wait_idle("random");
     end
 
@@ -278,7 +350,8 @@ module tb_fifo_reset;
     end
     a_raw_reset_n = 1'b1;
 
-    $display("worst handshake after the last release %0.1f ns, worst release skew %0.1f ns, reset races %0d", worst_handshake, worst_skew, races);
+    $display("worst handshake after the last release %0.1f ns, worst release skew %0.1f ns, reset races %0d, flushes held for a stopped clock %0d",
+             worst_handshake, worst_skew, races, held_flushes);
     if (errors == 0) begin
       $display("PASS tb_fifo_reset");
     end else begin
