@@ -1,4 +1,4 @@
-// Control path unit bench: AXI protocol, staging, commits, counter reads and resets of each domain.
+// Control path unit bench: AXI protocol, staging, commits, counter reads, resets of each domain and stopped clocks.
 `timescale 1ns/1ps
 module tb_control;
 
@@ -11,15 +11,20 @@ module tb_control;
 
   // CLOCKS
   // tx_clk and axi_clk rise together, rx_clk runs 50 ppm slow at its own phase.
+  // rx_clk and tx_clk can be stopped low.
   real rx_half = 6.40032;
   logic rx_clk = 1'b0;
   logic tx_clk = 1'b0;
   logic axi_clk = 1'b0;
+  logic dux_clk = 1'b0;
+  logic rx_run = 1'b1;
+  logic tx_run = 1'b1;
+  logic dux_run = 1'b1;
 
   initial begin
     #2.3;
     forever begin
-      rx_clk = 1'b1;
+      rx_clk = rx_run;
       #(rx_half);
       rx_clk = 1'b0;
       #(rx_half);
@@ -28,8 +33,16 @@ module tb_control;
 
   initial begin
     forever begin
-      #6.4 tx_clk = 1'b1;
+      #6.4 tx_clk = tx_run;
       #6.4 tx_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.1;
+    forever begin
+      #8.138 dux_clk = dux_run;
+      #8.138 dux_clk = 1'b0;
     end
   end
 
@@ -52,10 +65,12 @@ module tb_control;
   logic rx_reset_n;
   logic tx_reset_n;
   logic axi_reset_n;
+  logic dux_reset_n;
 
   fxu_reset_sync u_rx_reset (.clock(rx_clk), .reset_in_n(rx_rst_n), .test_mode(test_mode), .reset_out_n(rx_reset_n));
   fxu_reset_sync u_tx_reset (.clock(tx_clk), .reset_in_n(tx_rst_n), .test_mode(test_mode), .reset_out_n(tx_reset_n));
   fxu_reset_sync u_axi_reset (.clock(axi_clk), .reset_in_n(axi_rst_n), .test_mode(test_mode), .reset_out_n(axi_reset_n));
+  fxu_reset_sync u_dux_reset (.clock(dux_clk), .reset_in_n(dux_rst_n), .test_mode(test_mode), .reset_out_n(dux_reset_n));
 
   // DUT
   logic [11:0] awaddr = '0;
@@ -101,6 +116,7 @@ module tb_control;
     .rx_reset_n             (rx_reset_n),
     .tx_clock               (tx_clk),
     .tx_reset_n             (tx_reset_n),
+    .dux_reset_n            (dux_reset_n),
     .rx_raw_reset_n         (rx_rst_n),
     .tx_raw_reset_n         (tx_rst_n),
     .dux_raw_reset_n        (dux_rst_n),
@@ -1176,6 +1192,131 @@ module tb_control;
     check_shadows("commit after tx reset");
   endtask
 
+  // A domain whose clock is stopped stays in its own reset after the raw
+  // reset is released, at power-up or later. STATUS must show it, and a
+  // counter read or commit toward it must be answered at once.
+  task automatic test_stopped_clock(input int side, input bit power_up);
+    logic [31:0] data;
+    logic [31:0] stopped_bit;
+    logic [11:0] counter;
+    string       what;
+    int          start;
+    int          polls;
+    what = $sformatf("%s clock stopped%s", side == 0 ? "rx" : "tx", power_up ? " at power-up" : "");
+    stopped_bit = side == 0 ? 32'd1 : 32'd2;
+    counter = side == 0 ? RX_FRAMES : TX_FRAMES;
+    if (side == 0) rx_run = 1'b0; else tx_run = 1'b0;
+    settle(4);
+
+    if (power_up) begin
+      rx_rst_n = 1'b0;
+      tx_rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      dux_rst_n = 1'b0;
+      #200;
+      // released in a different order for each side
+      if (side == 0) begin
+        rx_rst_n = 1'b1;
+        #37 dux_rst_n = 1'b1;
+        #51 axi_rst_n = 1'b1;
+        #13 tx_rst_n = 1'b1;
+      end else begin
+        axi_rst_n = 1'b1;
+        #29 tx_rst_n = 1'b1;
+        #5 rx_rst_n = 1'b1;
+        #61 dux_rst_n = 1'b1;
+      end
+      model_reset();
+      wait (axi_reset_n);
+    end else begin
+      if (side == 0) rx_rst_n = 1'b0; else tx_rst_n = 1'b0;
+      #256;
+      if (side == 0) rx_rst_n = 1'b1; else tx_rst_n = 1'b1;
+    end
+
+    // power-up steps: STATUS, four cycles, a counter read, HOP_DELAY and COMMIT
+    settle(12);
+    expect_read(STATUS, stopped_bit, {what, ": STATUS"});
+    settle(4);
+    axi_read(counter, data);
+    if (data !== 32'd0 || r_edge - ar_edge > 12) begin
+      $display("ERROR %0t: %s: counter read %h after %0d cycles", $time, what, data, r_edge - ar_edge);
+      errors++;
+    end
+    expect_read(STATUS, stopped_bit, {what, ": STATUS after the counter read"});
+    model_hop = 9'd40;
+    write(HOP_DELAY, 32'd40);
+    start = axi_cycle;
+    commit(2'b01);
+    if (b_edge - start > 8) begin
+      $display("ERROR %0t: %s: commit answered after %0d cycles", $time, what, b_edge - start);
+      errors++;
+    end
+    settle(50);
+    expect_read(COMMIT, 32'd0, {what, ": commit abandoned"});
+    start = axi_cycle;
+    commit(2'b01);
+    if (b_edge - start > 8) begin
+      $display("ERROR %0t: %s: second commit answered after %0d cycles", $time, what, b_edge - start);
+      errors++;
+    end
+    wait_idle();
+    settle(4);
+    if (side == 0 && (rx_tuple !== RX_RESET_TUPLE || cfg_tx_hop_delay !== 9'd40)) begin
+      $display("ERROR %0t: %s: rx %h tx %0d", $time, what, rx_tuple, cfg_tx_hop_delay);
+      errors++;
+    end
+    if (side == 1 && (rx_tuple !== model_rx_tuple() || cfg_tx_hop_delay !== 9'd16)) begin
+      $display("ERROR %0t: %s: rx %h tx %0d", $time, what, rx_tuple, cfg_tx_hop_delay);
+      errors++;
+    end
+
+    // the clock starts: STATUS clears and a commit loads both sides
+    if (side == 0) rx_run = 1'b1; else tx_run = 1'b1;
+    polls = 0;
+    do begin
+      axi_read(STATUS, data);
+      polls++;
+    end while (data[2:0] != 3'b000 && polls < 20);
+    if (data[2:0] != 3'b000) begin
+      $display("ERROR %0t: %s: STATUS %h after the clock started", $time, what, data);
+      errors++;
+    end
+    settle(4);
+    commit(2'b01);
+    wait_idle();
+    settle(4);
+    check_shadows({what, ": commit after the clock started"});
+  endtask
+
+  // dux has no register behind the slave, only its STATUS bit
+  task automatic test_dux_stopped();
+    logic [31:0] data;
+    int          polls;
+    dux_run = 1'b0;
+    settle(4);
+    dux_rst_n = 1'b0;
+    #1 dux_rst_n = 1'b1;
+    settle(12);
+    expect_read(STATUS, 32'd4, "dux clock stopped: STATUS");
+    model_hop = 9'd55;
+    write(HOP_DELAY, 32'd55);
+    commit(2'b01);
+    wait_idle();
+    settle(4);
+    check_shadows("dux clock stopped: commit");
+    dux_run = 1'b1;
+    polls = 0;
+    do begin
+      axi_read(STATUS, data);
+      polls++;
+    end while (data[2:0] != 3'b000 && polls < 20);
+    if (data[2:0] != 3'b000) begin
+      $display("ERROR %0t: dux clock stopped: STATUS %h after the clock started", $time, data);
+      errors++;
+    end
+  endtask
+
   task automatic check_counter_read(input logic [11:0] address);
     logic [31:0] data;
     int unsigned low;
@@ -1356,6 +1497,11 @@ module tb_control;
     test_first_access_after_axi_reset();
     test_status();
     test_destination_reset();
+    test_stopped_clock(0, 1'b0);
+    test_stopped_clock(1, 1'b0);
+    test_stopped_clock(0, 1'b1);
+    test_stopped_clock(1, 1'b1);
+    test_dux_stopped();
     test_counters();
     test_stress();
 
