@@ -4,8 +4,9 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$(mkdir -p "$1" && cd "$1" && pwd)
 shift
-tests=${*:-"mix delete extfull flush"}
+tests=${*:-"mix delete extfull flush fwdfull"}
 
+rm -f "$build/obj/tb_rx_path" "$build/units/tb_rx_units"
 verilator --cc --exe --build -j 2 -Wall -Wno-fatal --top-module fxu_rx_path \
   -Mdir "$build/obj" -o tb_rx_path -CFLAGS "-O1 -std=c++17" \
   "$root/rtl/fxu_sync.sv" \

@@ -9,6 +9,7 @@
 #include <cstring>
 #include <map>
 #include <random>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -541,7 +542,7 @@ FrameSpec random_frame(std::mt19937& random, bool errors) {
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   std::string test = argc > 1 ? argv[1] : "mix";
-  if (test != "mix" && test != "delete" && test != "extfull" && test != "flush") {
+  if (test != "mix" && test != "delete" && test != "extfull" && test != "flush" && test != "fwdfull") {
     std::printf("unknown test %s\n", test.c_str());
     return 2;
   }
@@ -558,10 +559,10 @@ int main(int argc, char** argv) {
   config.default_local = test == "extfull";
 
   Generator generator;
-  generator.random.seed(test == "mix" ? 7 : test == "delete" ? 11 : test == "flush" ? 17 : 13);
+  generator.random.seed(test == "mix" ? 7 : test == "delete" ? 11 : test == "flush" ? 17 : test == "fwdfull" ? 19 : 13);
   std::mt19937& random = generator.random;
   for (int index = 0; index < 64; index++) generator.control(IDLE);
-  bool errors = test != "extfull";
+  bool errors = test != "extfull" && test != "fwdfull";
   for (int index = 0; index < frame_count; index++) {
     if (errors && index % 37 == 5) {
       // one-word fragment: /S/ in lane 0, /T/ in lane 10
@@ -579,6 +580,13 @@ int main(int argc, char** argv) {
       spec.data_length = 400 + int(random() % 1000);
       spec.payload_size = uint16_t(spec.data_length - 26 - 4 * spec.tags);
       spec.message_type = 0;
+    }
+    if (test == "fwdfull") {
+      // 300 to 500 bytes at about 95% load
+      spec.data_length = 300 + int(random() % 201);
+      spec.payload_size = uint16_t(spec.data_length - 26 - 4 * spec.tags);
+      generator.frame(spec, 5 + random() % 12);
+      continue;
     }
     int gap = int(random() % 8);
     generator.frame(spec, gap == 0 ? 5 + random() % 4 : 12 + (gap == 1 ? random() % 40 : 0));
@@ -615,6 +623,12 @@ int main(int argc, char** argv) {
     if (test == "extfull" && word == words / 2) bench.ext_stall = false;
     if (test == "extfull") bench.fwd_stall = word >= words / 4 && word < words / 4 + 700;
     if (test == "flush") bench.flushing = word >= words / 3 && word < words / 3 + 30;
+    if (test == "fwdfull") {
+      // The reader stops for 515 to 814 words every 2000, so the FIFO runs
+      // full for a few words (middle words lost) up to a few frames.
+      size_t round = word / 2000;
+      bench.fwd_stall = word % 2000 >= 500 && word % 2000 < 500 + 515 + (round * 131) % 300;
+    }
   }
   bench.set_word(idle_word);
   for (int index = 0; index < 40; index++) bench.step();
@@ -631,6 +645,7 @@ int main(int argc, char** argv) {
   }
   size_t stored_index = 0;
   size_t forwarded = 0;
+  size_t edge_frames = 0;
   for (size_t index = 0; index < frames.size(); index++) {
     const Expected& frame = expected[index];
     if (!frame.forward) continue;
@@ -641,6 +656,25 @@ int main(int argc, char** argv) {
     if (stored_index >= stored_clean.size()) {
       fail("forwarded frame %zu (start %zu) missing", index, frames[index].start);
       continue;
+    }
+    // Near a discard the input-side estimate can be a cycle off the write
+    // cycles, so a frame may count as disturbed on one side only. Such
+    // frames are passed over here and still face the whole-frame check below.
+    if (test == "fwdfull") {
+      while (stored_index < stored_clean.size() && stored_clean[stored_index]->bytes != frame.stored &&
+             bench.disturbed(stored_clean[stored_index]->start_cycle, stored_clean[stored_index]->end_cycle, 8)) {
+        stored_index++;
+        edge_frames++;
+      }
+      if (stored_index < stored_clean.size() && stored_clean[stored_index]->bytes != frame.stored &&
+          bench.disturbed(first, last, 8)) {
+        edge_frames++;
+        continue;
+      }
+      if (stored_index >= stored_clean.size()) {
+        fail("forwarded frame %zu (start %zu) missing", index, frames[index].start);
+        continue;
+      }
     }
     const StoredFrame& got = *stored_clean[stored_index++];
     if (got.bytes != frame.stored) fail("frame %zu (start %zu): stored %zu bytes, expected %zu, contents differ", index, frames[index].start, got.bytes.size(), frame.stored.size());
@@ -658,6 +692,23 @@ int main(int argc, char** argv) {
     }
   }
   if (stored_index == 0) fail("no forwarded frame compared");
+
+  // Whatever the FIFO discarded, a frame stored with a good end must be
+  // exactly one whole good frame, never a shortened or spliced one.
+  std::set<std::vector<uint8_t>> good_frames;
+  for (size_t index = 0; index < frames.size(); index++) {
+    if (expected[index].forward && !expected[index].bad) good_frames.insert(expected[index].stored);
+  }
+  size_t bad_after_loss = 0;
+  for (const StoredFrame& frame : stored) {
+    if (frame.bad) {
+      bad_after_loss += bench.disturbed(frame.start_cycle, frame.end_cycle, 4);
+    } else if (!good_frames.count(frame.bytes)) {
+      fail("stored frame at word %llu: %zu bytes with a good end, not a whole frame", (unsigned long long)frame.start_word, frame.bytes.size());
+    }
+  }
+  if (test == "fwdfull" && bad_after_loss == 0) fail("no frame lost words");
+  if (test == "fwdfull") std::printf("%s: %zu frames next to a discard passed over in the ordered comparison\n", test.c_str(), edge_frames);
   if (stored_index != stored_clean.size()) fail("%zu stored frames, %zu matched", stored_clean.size(), stored_index);
   if (resyncs) fail("%d stored starts inside a frame", resyncs);
   if (short_gaps) fail("%d stored gaps under five bytes", short_gaps);
@@ -673,8 +724,9 @@ int main(int argc, char** argv) {
   // EXTRACT FIFO
   std::vector<const Bench::Message*> messages;
   for (const Bench::Message& message : bench.messages) {
-    // the first word is published about eight cycles after the frame's start word is staged
-    if (!bench.disturbed(message.begin - 8, message.end, 10)) messages.push_back(&message);
+    // the first word is published about eight cycles after the frame's start word is staged;
+    // forward discards leave the extract FIFO alone
+    if (test == "fwdfull" || !bench.disturbed(message.begin - 8, message.end, 10)) messages.push_back(&message);
   }
   size_t message_index = 0;
   size_t local_frames = 0;
@@ -739,7 +791,7 @@ int main(int argc, char** argv) {
   check_event("rx_error", errors_expected);
   check_event("fwd_frame", start_bits);
   if (test == "mix" || test == "delete") check_event("fwd_frame", forwarded);
-  if (test == "extfull") {
+  if (test == "extfull" || test == "fwdfull") {
     if (bench.events["fwd_overflow"] == 0) fail("forward FIFO never overflowed");
   } else {
     check_event("fwd_overflow", 0);
@@ -763,11 +815,11 @@ int main(int argc, char** argv) {
   for (const Frame& frame : frames) start_lanes[(frame.start % 16) / 4]++;
   std::printf("%s: %zu frames (start lanes %d/%d/%d/%d), %zu forwarded (%zu compared), %zu local, %zu messages "
               "(%zu compared, %zu cut, %zu dropped), %llu deletions, %llu overflows, max occupancy %u, "
-              "events frame %llu bad_fcs %llu runt %llu error %llu\n",
+              "%zu stored bad after lost words, events frame %llu bad_fcs %llu runt %llu error %llu\n",
               test.c_str(), frames.size(), start_lanes[0], start_lanes[1], start_lanes[2], start_lanes[3], forwarded,
               stored_index, local_frames, bench.messages.size(), message_index, cut_messages, dropped,
               (unsigned long long)bench.events["column_delete"], (unsigned long long)bench.events["fwd_overflow"],
-              bench.fwd_max_occupancy,
+              bench.fwd_max_occupancy, bad_after_loss,
               (unsigned long long)bench.events["rx_frame"], (unsigned long long)bench.events["rx_bad_fcs"],
               (unsigned long long)bench.events["rx_runt"], (unsigned long long)bench.events["rx_error"]);
   std::printf("%s: %s (%d failures)\n", test.c_str(), failures ? "FAIL" : "PASS", failures);
