@@ -202,6 +202,10 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks rx_clk]
   set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks axi_clk]
   set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks axi_clk]
+
+  # dux reset level toward STATUS, dux_clk less 0.8 ns and rounded down
+  set_max_delay 15.4 -ignore_clock_latency -from [get_clocks dux_clk] -to [get_clocks axi_clk]
+  set_false_path -hold -from [get_clocks dux_clk] -to [get_clocks axi_clk]
 }
 
 if {$mode eq "capture"} {

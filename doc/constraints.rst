@@ -112,8 +112,9 @@ Every path between unrelated clocks is bounded by ``set_max_delay
 shorter of the two periods less 0.8 ns of launch skew, which the bound does
 not see because it ignores clock latency:
 
-- rx_clk or tx_clk on either side (dux_clk and axi_clk meet only rx_clk):
-  12.8 - 0.8 = 12.0 ns,
+- rx_clk or tx_clk on either side: 12.8 - 0.8 = 12.0 ns,
+- dux_clk to axi_clk, which carries only the dux reset level:
+  16.276 - 0.8 = 15.476 ns, rounded down to 15.4 ns,
 - ``axi_rst_n``, which stays inside axi_clk: 25.6 - 0.8 = 24.8 ns,
 - scan chain ends in capture, whose bound also carries the 12.8 ns port
   budget: 12.8 + 12.0 = 24.8 ns.
@@ -133,7 +134,9 @@ rx_clk to dux_clk                            func           12.0   extract write
 dux_clk to rx_clk                            func           12.0   extract read pointer (Gray), reset handshake levels
 axi_clk to rx_clk                            func           12.0   commit requests, timing and match hold registers, counter
                                                                    read requests and select
-rx_clk to axi_clk                            func           12.0   commit and counter acknowledges, counter copy
+rx_clk to axi_clk                            func           12.0   commit and counter acknowledges, counter copy, rx reset
+                                                                   level toward STATUS
+dux_clk to axi_clk                           func           15.4   dux reset level toward STATUS
 rx_clk, tx_clk to scan_clk                   capture        12.0   the axi_clk and dux_clk domains capture on scan_clk, so
                                                                    every path above towards them, and tx_clk to axi_clk,
                                                                    crosses here
@@ -168,19 +171,23 @@ The sign-off configuration names the scheme of every crossing, by the
 registers' output nets in the flat netlist:
 
 - synchronizer: the four Gray pointers, the FIFO reset catch flops (read on
-  their own side and echoed back to the side that was reset), and the commit
-  and counter-read requests and acknowledges,
-- qualified: the commit hold registers, the counter select and copies, and
-  the forward and extract maps,
+  their own side and echoed back to the side that was reset), the FIFO reset
+  busy levels (each holds the other side's flush until it falls), the rx and
+  dux domain resets sampled in axi_clk for STATUS, and the commit and
+  counter-read requests and acknowledges,
+- qualified: the commit hold registers, the match table's action fields
+  (loaded only under the synchronized load strobe), the counter select and
+  copies, and the forward and extract maps,
 - reset: every raw reset in func, released through an ``fxu_reset_sync``,
 - other, with a written reason:
 
   - the raw reset at the FIFO reset catch flops (``a_seen``, ``b_seen``),
-    which it sets, and which their own loop holds set until the flush,
+    which it sets. After a long reset the flop's D input is already 0, so
+    the release of the set can meet a clock edge. The flop is read only
+    through ``fxu_sync`` pairs, and its clear condition holds for two more
+    cycles,
   - the capture controller counters, reset by the raw reset and idle while
     ``scan_en`` is low,
-  - the match table's action fields, sampled every cycle and used only in the
-    cycle after the synchronized load strobe,
   - every raw reset in shift and capture, where the reset synchronizers pass
     it straight through,
   - the ends of the rx_clk and tx_clk chains at ``scan_out`` in capture, which
@@ -188,6 +195,8 @@ registers' output nets in the flat netlist:
 
 The tx_clk requests and acknowledges cross only in capture, because tx_clk
 and axi_clk are declared related.
+The tx reset level sampled for STATUS is no crossing in func for the same
+reason, and in test mode every domain reset is the raw reset.
 
 Derates and limits
 ------------------

@@ -83,6 +83,23 @@ reason = "FIFO reset handshake: each catch flop is read through an fxu_sync by i
 [[crossing]]
 scheme = "synchroniser"
 from = [
+  "u_fwd_fifo_reset.a_busy",
+  "u_fwd_fifo_reset.b_busy",
+  "u_ext_fifo_reset.a_busy",
+  "u_ext_fifo_reset.b_busy",
+]
+reason = "FIFO reset handshake: each side's busy level is set by that side's own synchronized reset, which stays asserted while its clock is stopped, and clears once the acknowledge is seen; it reaches the other side through an fxu_sync and holds that side's flush until it has fallen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_reset_sync.released", "u_dux_reset_sync.released"]
+to = ["u_control.u_axi_regs.u_rx_released_sync.meta", "u_control.u_axi_regs.u_dux_released_sync.meta"]
+modes = ["func"]
+reason = "the rx and dux domain resets after their own synchronizers, levels that stay asserted while that domain's clock is stopped, are each sampled in axi_clk by an fxu_sync; together with the caught raw reset they give the STATUS bits and decide whether commits and counter reads start or are abandoned. tx_clk and axi_clk are related, so the tx one is no crossing in func, and in test mode each of them is the raw reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
   "u_control.rx_timing_request_n",
   "u_control.tx_timing_request_n",
   "u_control.match_request_n",
@@ -118,7 +135,7 @@ reason = "counter reads: the select is stable while the request is raised and th
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_path.u_fwd_writer.map_*", "u_rx_path.u_ext_writer.map_*"]
-reason = "map entries are read only below the synchronized write pointer, so each entry is stable when taken"
+reason = "the forward reader takes a map entry only when it advances, and advances only below the synchronized write pointer. The extract reader samples the entry at its read pointer on every dux_clk edge, so in a pause it can catch the writer's last, unpublished word while its end and error bits are written, but that capture is used only in the cycle after an issued read, whose entry lies below the synchronized write pointer and is stable"
 
 [[crossing]]
 scheme = "other"
@@ -130,7 +147,7 @@ to = [
   "u_ext_fifo_reset.b_seen",
 ]
 modes = ["func"]
-reason = "the FIFO reset catch flop is set by the other side's raw reset and cleared only while its own side is flushed, and is read only through fxu_sync instances; its hold loop keeps it set, so the release of the set changes nothing"
+reason = "the FIFO reset catch flop is set by the other side's raw reset and cleared only while its own side is flushed, and is read only through fxu_sync instances. After a reset shorter than about three cycles of its own clock the hold loop keeps it set, so the release of the set changes nothing. After a longer reset its side has already synchronized the flop and raised its flush, so the flop's D input is 0 and the release of the set can meet a clock edge. That is safe because the flop is read only through fxu_sync pairs and its clear condition (the synchronized request and the flush) holds for two more cycles, so it settles to 0"
 
 [[crossing]]
 scheme = "other"
