@@ -27,7 +27,7 @@
 // holds off the check until a_seen_echo carries a sample taken after the
 // release, because the synchronizer resets to 0.
 //
-// B keeps its flush until it has seen a_busy fall. a_busy is cleared by
+// B keeps its flush until it has seen a_busy fall. a_busy is held set by
 // a_reset_n, which stays asserted while A's clock is stopped, so B can't
 // leave the flush before A runs again, however early the raw reset was
 // released. The hold only ever extends a flush, and a flush never waits on
