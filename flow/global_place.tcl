@@ -5,8 +5,10 @@ load_stage $build_dir/2_3_scan.odb
 # The cells fill little of the free core, so the target density sets how
 # tightly each unit clusters around its macros and pins. At 0.55 the receive
 # logic packed the middle channel's west mouth and the route estimate
-# overflowed there, and at 0.40 it routed without overflow.
-set density 0.40
+# overflowed there, and 0.40 routed without overflow until the synthesized
+# design grew by 2%, when the global route overflowed seven gcells, five of
+# them in that mouth. 0.35 packs the peak 12% less than 0.40.
+set density 0.35
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
