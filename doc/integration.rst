@@ -195,12 +195,13 @@ At power up:
    transfer).
 2. Release the resets in any order. Each FIFO leaves its reset handshake only
    when both its clocks run, rx_clk and tx_clk for the forward FIFO, rx_clk
-   and dux_clk for the extract FIFO. Until then that FIFO's sides stay
-   flushed.
+   and dux_clk for the extract FIFO. Until then both sides of that FIFO stay
+   flushed, the side whose reset was released included.
 3. Software polls STATUS until bits 0 to 2 read 0, waits four more axi_clk
-   cycles, then programs the registers and commits. A commit or counter read
-   made earlier is abandoned: its busy bit clears and nothing is loaded, and
-   a counter reads 0.
+   cycles, then programs the registers and commits. A domain whose clock has
+   not yet run reads as in reset. A commit or counter read made earlier is
+   abandoned at once: its busy bit clears and nothing is loaded, and a
+   counter reads 0.
 
 A reset of one domain alone, while the others run, is seen at the ports as
 follows. The specification (Resets) gives what happens inside.

@@ -85,7 +85,9 @@ Offset Name           Access Fields
 0x000  ID             RO     0x44465855
 0x004  BUILD          RO     [7:0] MATCH_ENTRIES, [15:8] minimum hop delay (16)
 0x008  STATUS         RO     [0] rx in reset, [1] tx in reset, [2] dux in reset, [3] axi
-                             commit busy (either kind), as seen in axi_clk
+                             commit busy (either kind), as seen in axi_clk. A domain is in
+                             reset until its own clock has released its reset, so a domain
+                             whose clock has not run since the release reads 1
 0x010  HOP_DELAY      RW     [8:0] hop delay *H* in tx_clk cycles, staging (reset 16)
 0x014  CPLANE         RW     [3:0] hop advance in symbols, [10:8] numerology mu, staging
                              (reset 0, 0)
@@ -128,7 +130,8 @@ cycles). Staging registers may be written while a commit is busy. A COMMIT
 write whose kind is still busy is held: its write response is delayed until
 the earlier commit completes, and the new commit then starts. A commit toward a
 domain that is in reset is abandoned when the reset is seen, and its busy bit
-clears.
+clears. A domain whose clock has not run since its reset was released is in
+reset for this purpose, so such a commit is abandoned at once.
 
 Counter reads
 ~~~~~~~~~~~~~
@@ -137,7 +140,8 @@ A read of a counter in rx_clk or tx_clk asks that domain for a copy through a
 request and acknowledge, so ``axi_rvalid`` follows ``axi_arvalid`` by up to
 about eight axi_clk cycles. The value returned is the counter's value at some
 cycle between the read's acceptance and its response. If the counter's domain
-is in reset, the read returns 0.
+is in reset, its clock absent since the release included, the read returns 0
+within a few axi_clk cycles.
 
 AXI protocol
 ~~~~~~~~~~~~
@@ -183,6 +187,8 @@ extract FIFO full                            the message in progress is cut and 
                                              of the frame dropped and counted in EXT_DROPS
 forward FIFO full                            cannot happen while tx_clk runs; a word that finds it
                                              full is discarded and counted in FWD_OVERFLOWS, and the
-                                             reader resynchronizes at the next start
+                                             reader resynchronizes at the next start. A frame that lost
+                                             a word, or that the reader closes with another frame's
+                                             end, leaves with a stomped FCS
 forward FIFO empty inside a frame            the framer aborts the frame (stomped FCS, /T/)
 ============================================ =====================================================

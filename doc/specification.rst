@@ -470,8 +470,11 @@ synchronous to that side's clock:
    synchronously. B then acknowledges.
 3. A's ``flush`` stays high after A's own reset is released until A has seen
    B's acknowledge, so A never runs ahead of B.
-4. B drops ``flush`` once A's reset is released and the request flip-flop has
-   been cleared. Both sides then start from empty.
+4. B drops ``flush`` once A's reset is released, the request flip-flop has
+   been cleared, and A's own busy level, synchronized into B, has fallen. A
+   is busy from its reset until it has seen the acknowledge, and its reset
+   stays asserted while its clock is stopped, so B stays flushed until A's
+   clock runs. Both sides then start from empty.
 
 What each reset does:
 
@@ -544,6 +547,12 @@ These rules settle cases that the sections above leave open.
   read it.
 - Both full flags are registered and may report full one word early. They
   never let a FIFO overflow.
+- A word discarded at a full forward FIFO leaves no mark in the maps. After a
+  forwarded frame loses a word (its start, end or any word inside it), the
+  next stored end that closes the frame open before it is marked bad, so the
+  reader, which may close the frame there with another frame's bytes, sends
+  a stomped FCS. A stored start clears the mark, because the reader
+  resynchronizes there.
 - The read address of the forward macros is the read pointer register, and
   the read decision drives only the read enable.
 - The pause of a split word is not an underrun. A flush or underrun in the
