@@ -72,3 +72,6 @@ ant_4,global-route trial (ant_3 with each buffer placed on the net's own global 
 ant_4 route,detailed route and extraction of ant_4 (flow/detail_route.tcl and flow/extract.tcl),-0.650,-2.363,0.050,0,0,not measured,not measured,ant_4's global-route database; 7 threads; 70 min; antenna nets 111 then 9 after one round (REL5's stage: 107 then 8); against REL5's detailed route -0.207 -0.499 -0.019; five of seven failing paths run through split buffers (up to seven buf_4 on one 2.4 mm route); not carried into the ECO
 ant_5,global-route trial (ant_4 leaving out nets whose sinks had less setup slack than 0.5 ns a buffer plus 0.45 ns before repair) then detailed route and extraction,-0.379,-1.800,0.047,0,0,not measured,not measured,TD build of 32c1872; 7 threads; 87 min; 246 nets split with 449 buffers and 107 left; at global route after repair -0.206 ns and 4573 diodes; extracted after the route -0.379 -1.800 +0.047 against REL5's -0.207 -0.499 -0.019; no split buffer on the five failing paths (match table and parser); antenna nets 143 then 5 after one round; not carried into the ECO
 REL5,clean checkout make signoff at 32c1872 (release 1.2; the flow of 8042304 with the record renewed from REL4),0.202,0.000,0.060,0,0,629066,55278,fresh clone; empty build folder and HOME; 8 threads; 5 h 04 min; every figure equals REL4; own checks 12 passed 1 open (clock tree insertion at ss 5.630 5.008 5.248 2.944 ns; skew at ss 0.536 0.579 0.563 0.529 ns met) 0 failed; SIGNOFF PASS with 29 checks passing (record among them); 9688 antenna diodes on the final database; runs/clean_checkout_32c1872.txt
+REL6a,fresh clone make signoff at 067f838 (RTL mends; density 0.40); stopped at global route,-3.507,-87.550,-0.110,7,not run,533754,42749,fresh clone; empty build folder and HOME; 8 threads; 14 min; 38486 cells synthesized (REL5 37797); placement +0.221 ns at ss; 7 overflowed gcells before repair (5 in the middle channel's west mouth); timing is on global routes before repair
+TRB,global-route trial of density 0.40 with routability-driven global placement on REL6a's scan database,-0.033,0.000,not measured,0,not run,533807,42835,4 threads; placement +0.144 ns; before repair -0.878 ns; no overflow before or after repair; not adopted
+REL6 grt,global route of REL6 (density 0.35 at 7e167af; REL6a's clone rebuilt from global placement),0.062,0.000,not measured,0,not run,534375,42733,8 threads; placement +0.236 ns; before repair -0.749 ns; no overflow before or after repair
