@@ -469,7 +469,8 @@ synchronous to that side's clock:
    progress with an error, and holds its pointers and synchronizers cleared
    synchronously. B then acknowledges.
 3. A's ``flush`` stays high after A's own reset is released until A has seen
-   B's acknowledge, so A never runs ahead of B.
+   B's acknowledge, so A never runs before B has been flushed. A leaves its
+   flush first, and B follows two to three of its own cycles later.
 4. B drops ``flush`` once A's reset is released, the request flip-flop has
    been cleared, and A's own busy level, synchronized into B, has fallen. A
    is busy from its reset until it has seen the acknowledge, and its reset
