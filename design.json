@@ -100,7 +100,6 @@
       "+test=tags",
       "+test=cplane",
       "+test=axi",
-      "+test=ppm_minus_full",
       "+test=clock_absent",
       "+test=overflow_splice",
       "+test=reset_stopped_clock"

@@ -2681,11 +2681,13 @@ module dunlin_fxu_tb;
 
     // A slow rx_clk with no word boundary outside a frame: lengths of 12
     // modulo 16 bytes from lane 12 at the minimum gap take whole words.
-    task test_ppm_minus_full();
+    task full_rate_phase();
       longint words = 0;
       int     frames = 0;
       commit_timing(HOP_DELAY_MIN);
       latency_record = 1;
+      latency_min = 1 << 30;
+      latency_max = 0;
       line_wait_room();
       while (line_position % 16 != 12)
         line_push(1, CHAR_IDLE);
@@ -2696,9 +2698,9 @@ module dunlin_fxu_tb;
         frames++;
       end
       final_drain();
-      check_counters(test_name);
-      note($sformatf("%0d frames in %0d words from lane 12, latency %0d..%0d cycles", frames, words, latency_min,
-                     latency_max));
+      check_counters("full rate");
+      note($sformatf("full rate: %0d frames in %0d words from lane 12, latency %0d..%0d cycles", frames, words,
+                     latency_min, latency_max));
       if (aborted_frames != 0)
         fail($sformatf("%0d frames aborted at -100 ppm", aborted_frames));
     endtask
@@ -3063,7 +3065,6 @@ module dunlin_fxu_tb;
       case (test_name)
         "ppm_plus":       rx_ppm = 100.0;
         "ppm_minus":      rx_ppm = -100.0;
-        "ppm_minus_full": rx_ppm = -100.0;
         default:          rx_ppm = 0.0;
       endcase
       offset_clock = rx_ppm != 0.0;
@@ -3075,7 +3076,6 @@ module dunlin_fxu_tb;
         "workload":  watchdog_us = 1500;
         "ppm_plus":  watchdog_us = 1500;
         "ppm_minus": watchdog_us = 1500;
-        "ppm_minus_full": watchdog_us = 1500;
         "hop_max":   watchdog_us = 1500;
         default:     watchdog_us = 1000;
       endcase
@@ -3118,7 +3118,10 @@ module dunlin_fxu_tb;
       case (test_name)
         "workload":     test_workload();
         "ppm_plus":     test_ppm();
-        "ppm_minus":    test_ppm();
+        "ppm_minus": begin
+          test_ppm();
+          full_rate_phase();
+        end
         "hop_mid":      test_hop(240, 120, 330);
         "hop_max":      test_hop(HOP_DELAY_MAX, HOP_DELAY_MIN, HOP_DELAY_MAX);
         "reset_rx":     test_reset_rx();
@@ -3128,7 +3131,6 @@ module dunlin_fxu_tb;
         "tags":         test_tags();
         "cplane":       test_cplane();
         "axi":          test_axi();
-        "ppm_minus_full":      test_ppm_minus_full();
         "clock_absent":        test_clock_absent();
         "overflow_splice":     test_overflow_splice();
         "reset_stopped_clock": test_reset_stopped_clock();
