@@ -101,7 +101,6 @@
       "+test=cplane",
       "+test=axi",
       "+test=clock_absent",
-      "+test=overflow_splice",
       "+test=reset_stopped_clock"
     ]
   },

@@ -2880,11 +2880,14 @@ module dunlin_fxu_tb;
       note($sformatf("%0d frames sampled from %0.1f to %0.1f ns may have lost words", marked, since, latest));
     endfunction
 
-    task test_overflow_splice();
+    task overflow_splice_phase();
       int        stops[3] = '{700, 680, 720};
       int        damaged_before;
-      bit [31:0] overflows = 0;
+      bit [31:0] overflows_before;
+      bit [31:0] overflows;
       tb_frame   long_frame;
+      read_counter(COUNTER_FWD_OVERFLOWS, overflows_before);
+      overflows = overflows_before;
       commit_timing(HOP_DELAY_MIN);
       axi_clock_free = 1;
       start_may_cut = 1;
@@ -2951,10 +2954,10 @@ module dunlin_fxu_tb;
       if (damaged_frames != damaged_before + 1)
         fail($sformatf("the 9000-byte frame that lost middle words left with no cut or bad FCS (%0d damaged frames)",
                        damaged_frames - damaged_before));
-      overflow_low = 4;
-      overflow_high = stops[0] + stops[1] + stops[2] + 530;
+      overflow_low = overflows_before + 4;
+      overflow_high = overflows_before + stops[0] + stops[1] + stops[2] + 530;
       final_drain();
-      check_counters(test_name);
+      check_counters("overflow splice");
       note($sformatf("%0d frames left cut or with a bad FCS, %0d optional frames lost", damaged_frames,
                      optional_lost));
     endtask
@@ -3127,12 +3130,14 @@ module dunlin_fxu_tb;
         "reset_rx":     test_reset_rx();
         "reset_tx_dux": test_reset_tx_dux();
         "reset_axi":    test_reset_axi();
-        "errors":       test_errors();
+        "errors": begin
+          test_errors();
+          overflow_splice_phase();
+        end
         "tags":         test_tags();
         "cplane":       test_cplane();
         "axi":          test_axi();
         "clock_absent":        test_clock_absent();
-        "overflow_splice":     test_overflow_splice();
         "reset_stopped_clock": test_reset_stopped_clock();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
