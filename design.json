@@ -100,8 +100,7 @@
       "+test=tags",
       "+test=cplane",
       "+test=axi",
-      "+test=clock_absent",
-      "+test=reset_stopped_clock"
+      "+test=clock_absent"
     ]
   },
   "spec": "doc/specification.rst",

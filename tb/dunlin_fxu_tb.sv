@@ -2965,7 +2965,7 @@ module dunlin_fxu_tb;
     // tx_clk stops, tx_rst_n pulses and tx_clk returns 400 cycles later. The
     // rx side must stay flushed until the handshake ends, so frames sampled
     // meanwhile may go missing, and any frame that leaves does so at H.
-    task test_reset_stopped_clock();
+    task stopped_clock_phase();
       commit_timing(HOP_DELAY_MIN);
       load_standard_table();
       axi_clock_free = 1;
@@ -3029,7 +3029,7 @@ module dunlin_fxu_tb;
           fail("no local frame arrived while the extract FIFO had to stay flushed");
       end
       final_drain();
-      check_counters(test_name);
+      check_counters("stopped clock");
     endtask
 
     // RUN
@@ -3128,7 +3128,10 @@ module dunlin_fxu_tb;
         "hop_mid":      test_hop(240, 120, 330);
         "hop_max":      test_hop(HOP_DELAY_MAX, HOP_DELAY_MIN, HOP_DELAY_MAX);
         "reset_rx":     test_reset_rx();
-        "reset_tx_dux": test_reset_tx_dux();
+        "reset_tx_dux": begin
+          test_reset_tx_dux();
+          stopped_clock_phase();
+        end
         "reset_axi":    test_reset_axi();
         "errors": begin
           test_errors();
@@ -3138,7 +3141,6 @@ module dunlin_fxu_tb;
         "cplane":       test_cplane();
         "axi":          test_axi();
         "clock_absent":        test_clock_absent();
-        "reset_stopped_clock": test_reset_stopped_clock();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
 
