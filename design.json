@@ -99,8 +99,7 @@
       "+test=errors",
       "+test=tags",
       "+test=cplane",
-      "+test=axi",
-      "+test=clock_absent"
+      "+test=axi"
     ]
   },
   "spec": "doc/specification.rst",

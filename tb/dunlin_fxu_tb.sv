@@ -2813,7 +2813,7 @@ module dunlin_fxu_tb;
       check_counters($sformatf("%s started late", clock_name));
     endtask
 
-    task test_clock_absent();
+    task absent_clock_phases();
       #(100.0 + random_range(0, 100));
       absent_clock_phase(0);
 
@@ -2845,6 +2845,7 @@ module dunlin_fxu_tb;
       axi_r_stalled = 0;
       #(200.0 + random_range(0, 100));
       absent_clock_phase(1);
+      axi_clock_free = 0;
     endtask
 
     // tx_clk stops for stop_cycles rx_clk cycles, then runs again. Frames
@@ -3085,7 +3086,8 @@ module dunlin_fxu_tb;
       $display("run %s, seed %0d, rx %0.6f ns, tx %0.3f ns, rx phase %0.3f ns", test_name, seed, rx_period, tx_period,
                rx_phase);
 
-      if (test_name == "clock_absent") begin
+      // reset_rx starts with rx_clk absent across the release
+      if (test_name == "reset_rx") begin
         axi_clock_free = 1;
         rx_clock_stopped = 1;
       end
@@ -3104,7 +3106,7 @@ module dunlin_fxu_tb;
       join_none
 
       // resets released one domain at a time
-      if (test_name != "clock_absent") begin
+      if (test_name != "reset_rx") begin
         #(100.0 + random_range(0, 100));
         rx_reset_drive = 1;
         #(random_range(10, 60));
@@ -3127,7 +3129,10 @@ module dunlin_fxu_tb;
         end
         "hop_mid":      test_hop(240, 120, 330);
         "hop_max":      test_hop(HOP_DELAY_MAX, HOP_DELAY_MIN, HOP_DELAY_MAX);
-        "reset_rx":     test_reset_rx();
+        "reset_rx": begin
+          absent_clock_phases();
+          test_reset_rx();
+        end
         "reset_tx_dux": begin
           test_reset_tx_dux();
           stopped_clock_phase();
@@ -3140,7 +3145,6 @@ module dunlin_fxu_tb;
         "tags":         test_tags();
         "cplane":       test_cplane();
         "axi":          test_axi();
-        "clock_absent":        test_clock_absent();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
 

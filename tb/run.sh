@@ -6,7 +6,7 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb}
 jobs=${JOBS:-2}
-tests=${*:-"workload ppm_plus ppm_minus hop_mid hop_max reset_rx reset_tx_dux reset_axi errors tags cplane axi clock_absent"}
+tests=${*:-"workload ppm_plus ppm_minus hop_mid hop_max reset_rx reset_tx_dux reset_axi errors tags cplane axi"}
 
 if [ -z "${PDK_ROOT:-}" ]; then
   echo "tb/run.sh: PDK_ROOT is not set" >&2
