@@ -121,83 +121,83 @@ appear must still match the model, and every later frame must be exact.
 Runs
 ----
 
-===================== ====================================================================
-Run                   Content
-===================== ====================================================================
-workload              *H* = 16, minimum gap, 75% of the words on local streams with
-                      frames up to 1,518 bytes and one of 9,000 bytes. A drain phase
-                      holds ``ext_ready`` low for a backlog of about 190 words, then
-                      measures its drain. A last phase adds back-pressure and dropped
-                      streams.
-ppm_plus              rx_clk 100 ppm fast: 5,000 back-to-back 76-byte frames (exactly
-                      six words each, so no whole idle word exists), then the workload
-                      mix. At least three column deletions are required.
-ppm_minus             The same with rx_clk 100 ppm slow. At least one inserted idle word
-                      is required.
-hop_mid               *H* = 240 with sparse frames and a burst, then changes to 120 and
-                      to 330 while frames are in flight, and a last lowering to 120
-                      with gaps long enough to finish it.
-hop_max               *H* = 469 with sparse frames and a burst, then changes to 16 and
-                      back to 469 before the lowering has finished, and a last lowering
-                      to 16 with gaps long enough to finish it. After each of the last
-                      two changes at least three frames must be held to the new
-                      window.
-reset_rx              ``rx_rst_n`` for 1 ns, one cycle and 1 us in mid-frame. A frame
-                      starts in the first cycle after the longer pulses. During the
-                      1 us pulse a frame is sent (and must be discarded), RX_FRAMES must
-                      read 0, STATUS must show the reset and a timing commit must still
-                      complete. Frames after recovery use the cleared table until it
-                      is loaded again.
-reset_tx_dux          ``tx_rst_n`` and ``dux_rst_n``, each for 1 ns, one cycle and 1 us
-                      in mid-frame and mid-message. The 1 us ``tx_rst_n`` pulse follows
-                      a commit of *H* = 40, and frames after it must leave at 16,
-                      because the reset clears the tx shadow.
-reset_axi             ``axi_rst_n`` right after a COMMIT has been answered (1 ns, two
-                      tx_clk cycles, 1 us), the first access right after the release,
-                      staging reset values, and an access abandoned by the reset.
-errors                wrong FCS, runts, /E/, /I/ and /S/ inside a frame, /S/ in the
-                      preamble, Start before Terminate at the minimum gap, one-word
-                      fragments with /T/ in lanes 4, 10, 13 and 14, /S/ in a bad lane
-                      of a gap, a full forward FIFO and a full extract FIFO. The
-                      forward FIFO fills while tx_clk is stopped for 1,000 cycles half
-                      way through a 1,500-byte frame. Only idle words are discarded,
-                      so the frame must leave intact, FWD_OVERFLOWS must lie in 1 to
-                      1,000, and the latency must return to *H*.
-tags                  0, 1 and 2 VLAN tags and a third TPID, local-only and dropped
-                      frames between forwarded ones at the minimum gap, every start
-                      lane, and back-pressure.
-cplane                the rewrite for numerologies 0 to 4 and hop advances 0, 1, 3, 7 and 13 with
-                      borrows at symbol, slot, subframe and frame, fields out of range,
-                      a frame that ends inside the application header, and every
-                      default action.
-axi                   reset values, clamping, reserved bits, byte strobes, AW and W in
-                      either order, a write and a read of one register in one cycle,
-                      unmapped addresses, match commits during traffic, a COMMIT while
-                      busy, entries at or above MATCH_ENTRIES, and counter reads while
-                      counting. Every entry is then loaded with its own value and an
-                      action other than the default, the last one is invalidated with
-                      mask 0, and then all of them are invalidated, with a frame to
-                      each entry after each step. A capture phase ends the run (below).
-ppm_minus_full        rx_clk 100 ppm slow: 948 back-to-back frames of 76 to 1,500 bytes
-                      (12 modulo 16) from lane 12 at the minimum gap, so that every gap
-                      lies inside one word, about 48,000 words. Every frame must leave
-                      whole within *H* - 1 to *H* + 2 and none may be aborted.
-clock_absent          rx_clk, then tx_clk, absent across the release of the resets in
-                      random order. STATUS must show that domain in reset, and a
-                      counter read (0) and two COMMIT writes (abandoned, busy clear)
-                      must be answered within 24 axi_clk cycles. Traffic is checked in
-                      full once the clock starts.
-overflow_splice       300 to 500-byte frames at 95% load while tx_clk stops three times
-                      for about 700 cycles, then a 9,000-byte frame that loses only
-                      middle words. A frame that lost words must leave cut or with a
-                      bad FCS, never with a good one, and every frame with a good FCS
-                      must match one that was sent.
-reset_stopped_clock   a reset released while that side's clock is stopped:
-                      ``tx_rst_n`` with tx_clk stopped (frames after the restart within
-                      *H* - 1 to *H* + 1), and three ``dux_rst_n`` rounds with dux_clk
-                      stopped (no message of a frame that arrived before dux_clk ran
-                      again may reach the extract stream).
-===================== ====================================================================
+============== ====================================================================
+Run            Content
+============== ====================================================================
+workload       *H* = 16, minimum gap, 75% of the words on local streams with
+               frames up to 1,518 bytes and one of 9,000 bytes. A drain phase
+               holds ``ext_ready`` low for a backlog of about 190 words, then
+               measures its drain. A last phase adds back-pressure and dropped
+               streams.
+ppm_plus       rx_clk 100 ppm fast: 5,000 back-to-back 76-byte frames (exactly
+               six words each, so no whole idle word exists), then the workload
+               mix. At least three column deletions are required.
+ppm_minus      The same with rx_clk 100 ppm slow. At least one inserted idle word
+               is required. A second phase sends about 48,000 words of
+               back-to-back frames of 76 to 1,500 bytes (12 modulo 16) from lane
+               12 at the minimum gap, so that every gap lies inside one word.
+               Every frame of that phase must leave whole within *H* - 1 to
+               *H* + 2 and none may be aborted.
+hop_mid        *H* = 240 with sparse frames and a burst, then changes to 120 and
+               to 330 while frames are in flight, and a last lowering to 120
+               with gaps long enough to finish it.
+hop_max        *H* = 469 with sparse frames and a burst, then changes to 16 and
+               back to 469 before the lowering has finished, and a last lowering
+               to 16 with gaps long enough to finish it. After each of the last
+               two changes at least three frames must be held to the new
+               window.
+reset_rx       ``rx_rst_n`` for 1 ns, one cycle and 1 us in mid-frame. A frame
+               starts in the first cycle after the longer pulses. During the
+               1 us pulse a frame is sent (and must be discarded), RX_FRAMES must
+               read 0, STATUS must show the reset and a timing commit must still
+               complete. Frames after recovery use the cleared table until it
+               is loaded again. Before these pulses the run starts with rx_clk,
+               and then tx_clk, absent across the release of the resets in
+               random order. STATUS must show that domain in reset, and a
+               counter read (0) and two COMMIT writes (abandoned, busy clear)
+               must be answered within 24 axi_clk cycles. Traffic is checked in
+               full once the clock starts.
+reset_tx_dux   ``tx_rst_n`` and ``dux_rst_n``, each for 1 ns, one cycle and 1 us
+               in mid-frame and mid-message. The 1 us ``tx_rst_n`` pulse follows
+               a commit of *H* = 40, and frames after it must leave at 16,
+               because the reset clears the tx shadow. A last phase releases a
+               reset while that side's clock is stopped: ``tx_rst_n`` with
+               tx_clk stopped (frames after the restart within *H* - 1 to
+               *H* + 1), and three ``dux_rst_n`` rounds with dux_clk stopped (no
+               message of a frame that arrived before dux_clk ran again may
+               reach the extract stream).
+reset_axi      ``axi_rst_n`` right after a COMMIT has been answered (1 ns, two
+               tx_clk cycles, 1 us), the first access right after the release,
+               staging reset values, and an access abandoned by the reset.
+errors         wrong FCS, runts, /E/, /I/ and /S/ inside a frame, /S/ in the
+               preamble, Start before Terminate at the minimum gap, one-word
+               fragments with /T/ in lanes 4, 10, 13 and 14, /S/ in a bad lane
+               of a gap, a full forward FIFO and a full extract FIFO. The
+               forward FIFO fills while tx_clk is stopped for 1,000 cycles half
+               way through a 1,500-byte frame. Only idle words are discarded,
+               so the frame must leave intact, FWD_OVERFLOWS must lie in 1 to
+               1,000, and the latency must return to *H*. A last phase sends 300
+               to 500-byte frames at 95% load while tx_clk stops three times
+               for about 700 cycles, then a 9,000-byte frame that loses only
+               middle words. A frame that lost words must leave cut or with a
+               bad FCS, never with a good one, and every frame with a good FCS
+               must match one that was sent.
+tags           0, 1 and 2 VLAN tags and a third TPID, local-only and dropped
+               frames between forwarded ones at the minimum gap, every start
+               lane, and back-pressure.
+cplane         the rewrite for numerologies 0 to 4 and hop advances 0, 1, 3, 7 and 13 with
+               borrows at symbol, slot, subframe and frame, fields out of range,
+               a frame that ends inside the application header, and every
+               default action.
+axi            reset values, clamping, reserved bits, byte strobes, AW and W in
+               either order, a write and a read of one register in one cycle,
+               unmapped addresses, match commits during traffic, a COMMIT while
+               busy, entries at or above MATCH_ENTRIES, and counter reads while
+               counting. Every entry is then loaded with its own value and an
+               action other than the default, the last one is invalidated with
+               mask 0, and then all of them are invalidated, with a frame to
+               each entry after each step. A capture phase ends the run (below).
+============== ====================================================================
 
 The capture phase raises ``test_mode`` with ``scan_en`` low while a stored
 frame is half way out at *H* = 100. For 20 tx_clk cycles ``tx_data`` must hold
@@ -283,30 +283,31 @@ The bench relies on these readings where the documents leave room:
 Results
 -------
 
-All sixteen runs pass on the RTL with tb/run.sh (Verilator 5.046, about 8 s
+All twelve runs pass on the RTL with tb/run.sh (Verilator 5.046, about 6 s
 of simulation in all).
 
-=================== ========= ========= ===============================================
-Run                 Forwarded Extracted Notes
-=================== ========= ========= ===============================================
-workload            188       78        latency 16 cycles at *H* = 16
-ppm_plus            5,237     2,597     latency 15 to 17, 13 column deletions, 5 idle
-                                        inserts
-ppm_minus           5,235     2,610     latency 15 to 16, 8 idle inserts
-hop_mid             75        30        every change settles before its deadline
-hop_max             77        26        469 to 16 interrupted by 16 to 469, then 469 to 16
-reset_rx            65        22        3 frames aborted, 3 messages ended by the reset word
-reset_tx_dux        120       41        3 frames cut by idles
-reset_axi           137       51
-errors              107       37        FWD_OVERFLOWS 248, 1 message cut and 3 dropped
-tags                409       201
-cplane              460       330
-axi                 527       234
-ppm_minus_full      948       0         latency 15 to 16, 9 idle inserts, none aborted
-clock_absent        22        6
-overflow_splice     274       0         FWD_OVERFLOWS 587, 4 frames cut or bad
-reset_stopped_clock 109       47
-=================== ========= ========= ===============================================
+============ ========= ========= ===================================================
+Run          Forwarded Extracted Notes
+============ ========= ========= ===================================================
+workload     188       78        latency 16 cycles at *H* = 16
+ppm_plus     5,237     2,597     latency 15 to 17, 13 column deletions, 5 idle
+                                 inserts
+ppm_minus    6,181     2,610     latency 15 to 16, 8 idle inserts. The second phase
+                                 sends 946 frames in 48,019 words with latency 15 to
+                                 16, 5 more idle inserts and none aborted.
+hop_mid      75        30        every change settles before its deadline
+hop_max      77        26        469 to 16 interrupted by 16 to 469, then 469 to 16
+reset_rx     98        25        3 frames aborted, 3 messages ended by the reset word
+reset_tx_dux 232       88        3 frames cut by idles. With dux_clk stopped, 12, 10
+                                 and 7 local frames are kept from the extract stream.
+reset_axi    137       51
+errors       359       85        FWD_OVERFLOWS 248, 1 message cut and 3 dropped. The
+                                 last phase adds 587 to FWD_OVERFLOWS and leaves 4
+                                 frames cut or with a bad FCS.
+tags         409       201
+cplane       460       330
+axi          527       234
+============ ========= ========= ===================================================
 
 The workload run gives ``latency_cycles`` 16, ``forward_words`` and
 ``forward_cycles`` 5,143 each, ``extract_words`` and ``extract_cycles`` 195
