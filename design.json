@@ -99,11 +99,7 @@
       "+test=errors",
       "+test=tags",
       "+test=cplane",
-      "+test=axi",
-      "+test=ppm_minus_full",
-      "+test=clock_absent",
-      "+test=overflow_splice",
-      "+test=reset_stopped_clock"
+      "+test=axi"
     ]
   },
   "spec": "doc/specification.rst",

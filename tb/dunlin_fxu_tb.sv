@@ -2681,11 +2681,13 @@ module dunlin_fxu_tb;
 
     // A slow rx_clk with no word boundary outside a frame: lengths of 12
     // modulo 16 bytes from lane 12 at the minimum gap take whole words.
-    task test_ppm_minus_full();
+    task full_rate_phase();
       longint words = 0;
       int     frames = 0;
       commit_timing(HOP_DELAY_MIN);
       latency_record = 1;
+      latency_min = 1 << 30;
+      latency_max = 0;
       line_wait_room();
       while (line_position % 16 != 12)
         line_push(1, CHAR_IDLE);
@@ -2696,9 +2698,9 @@ module dunlin_fxu_tb;
         frames++;
       end
       final_drain();
-      check_counters(test_name);
-      note($sformatf("%0d frames in %0d words from lane 12, latency %0d..%0d cycles", frames, words, latency_min,
-                     latency_max));
+      check_counters("full rate");
+      note($sformatf("full rate: %0d frames in %0d words from lane 12, latency %0d..%0d cycles", frames, words,
+                     latency_min, latency_max));
       if (aborted_frames != 0)
         fail($sformatf("%0d frames aborted at -100 ppm", aborted_frames));
     endtask
@@ -2811,7 +2813,7 @@ module dunlin_fxu_tb;
       check_counters($sformatf("%s started late", clock_name));
     endtask
 
-    task test_clock_absent();
+    task absent_clock_phases();
       #(100.0 + random_range(0, 100));
       absent_clock_phase(0);
 
@@ -2843,6 +2845,7 @@ module dunlin_fxu_tb;
       axi_r_stalled = 0;
       #(200.0 + random_range(0, 100));
       absent_clock_phase(1);
+      axi_clock_free = 0;
     endtask
 
     // tx_clk stops for stop_cycles rx_clk cycles, then runs again. Frames
@@ -2878,11 +2881,14 @@ module dunlin_fxu_tb;
       note($sformatf("%0d frames sampled from %0.1f to %0.1f ns may have lost words", marked, since, latest));
     endfunction
 
-    task test_overflow_splice();
+    task overflow_splice_phase();
       int        stops[3] = '{700, 680, 720};
       int        damaged_before;
-      bit [31:0] overflows = 0;
+      bit [31:0] overflows_before;
+      bit [31:0] overflows;
       tb_frame   long_frame;
+      read_counter(COUNTER_FWD_OVERFLOWS, overflows_before);
+      overflows = overflows_before;
       commit_timing(HOP_DELAY_MIN);
       axi_clock_free = 1;
       start_may_cut = 1;
@@ -2949,10 +2955,10 @@ module dunlin_fxu_tb;
       if (damaged_frames != damaged_before + 1)
         fail($sformatf("the 9000-byte frame that lost middle words left with no cut or bad FCS (%0d damaged frames)",
                        damaged_frames - damaged_before));
-      overflow_low = 4;
-      overflow_high = stops[0] + stops[1] + stops[2] + 530;
+      overflow_low = overflows_before + 4;
+      overflow_high = overflows_before + stops[0] + stops[1] + stops[2] + 530;
       final_drain();
-      check_counters(test_name);
+      check_counters("overflow splice");
       note($sformatf("%0d frames left cut or with a bad FCS, %0d optional frames lost", damaged_frames,
                      optional_lost));
     endtask
@@ -2960,7 +2966,7 @@ module dunlin_fxu_tb;
     // tx_clk stops, tx_rst_n pulses and tx_clk returns 400 cycles later. The
     // rx side must stay flushed until the handshake ends, so frames sampled
     // meanwhile may go missing, and any frame that leaves does so at H.
-    task test_reset_stopped_clock();
+    task stopped_clock_phase();
       commit_timing(HOP_DELAY_MIN);
       load_standard_table();
       axi_clock_free = 1;
@@ -3024,7 +3030,7 @@ module dunlin_fxu_tb;
           fail("no local frame arrived while the extract FIFO had to stay flushed");
       end
       final_drain();
-      check_counters(test_name);
+      check_counters("stopped clock");
     endtask
 
     // RUN
@@ -3063,7 +3069,6 @@ module dunlin_fxu_tb;
       case (test_name)
         "ppm_plus":       rx_ppm = 100.0;
         "ppm_minus":      rx_ppm = -100.0;
-        "ppm_minus_full": rx_ppm = -100.0;
         default:          rx_ppm = 0.0;
       endcase
       offset_clock = rx_ppm != 0.0;
@@ -3075,14 +3080,14 @@ module dunlin_fxu_tb;
         "workload":  watchdog_us = 1500;
         "ppm_plus":  watchdog_us = 1500;
         "ppm_minus": watchdog_us = 1500;
-        "ppm_minus_full": watchdog_us = 1500;
         "hop_max":   watchdog_us = 1500;
         default:     watchdog_us = 1000;
       endcase
       $display("run %s, seed %0d, rx %0.6f ns, tx %0.3f ns, rx phase %0.3f ns", test_name, seed, rx_period, tx_period,
                rx_phase);
 
-      if (test_name == "clock_absent") begin
+      // reset_rx starts with rx_clk absent across the release
+      if (test_name == "reset_rx") begin
         axi_clock_free = 1;
         rx_clock_stopped = 1;
       end
@@ -3101,7 +3106,7 @@ module dunlin_fxu_tb;
       join_none
 
       // resets released one domain at a time
-      if (test_name != "clock_absent") begin
+      if (test_name != "reset_rx") begin
         #(100.0 + random_range(0, 100));
         rx_reset_drive = 1;
         #(random_range(10, 60));
@@ -3118,20 +3123,28 @@ module dunlin_fxu_tb;
       case (test_name)
         "workload":     test_workload();
         "ppm_plus":     test_ppm();
-        "ppm_minus":    test_ppm();
+        "ppm_minus": begin
+          test_ppm();
+          full_rate_phase();
+        end
         "hop_mid":      test_hop(240, 120, 330);
         "hop_max":      test_hop(HOP_DELAY_MAX, HOP_DELAY_MIN, HOP_DELAY_MAX);
-        "reset_rx":     test_reset_rx();
-        "reset_tx_dux": test_reset_tx_dux();
+        "reset_rx": begin
+          absent_clock_phases();
+          test_reset_rx();
+        end
+        "reset_tx_dux": begin
+          test_reset_tx_dux();
+          stopped_clock_phase();
+        end
         "reset_axi":    test_reset_axi();
-        "errors":       test_errors();
+        "errors": begin
+          test_errors();
+          overflow_splice_phase();
+        end
         "tags":         test_tags();
         "cplane":       test_cplane();
         "axi":          test_axi();
-        "ppm_minus_full":      test_ppm_minus_full();
-        "clock_absent":        test_clock_absent();
-        "overflow_splice":     test_overflow_splice();
-        "reset_stopped_clock": test_reset_stopped_clock();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
 
