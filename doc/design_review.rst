@@ -203,7 +203,7 @@ and the specification alone, before it was accepted.
      - A word that closes the open frame and starts the next is split when
        read below *T*: the reader pauses a cycle and the framer sends the
        word twice, first as the end and then as the start.
-     - ppm_minus_full; tx unit bench, 100 ppm section
+     - ppm_minus (full-rate phase); tx unit bench, 100 ppm section
    * - 20
      - With the split defined only by "occupancy below *T* and the next word
        closes and starts", a hop delay raised by 3 sent the first half three

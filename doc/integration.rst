@@ -200,8 +200,9 @@ At power up:
 3. Software polls STATUS until bits 0 to 2 read 0, waits four more axi_clk
    cycles, then programs the registers and commits. A domain whose clock has
    not yet run reads as in reset. A commit or counter read made earlier is
-   abandoned at once: its busy bit clears and nothing is loaded, and a
-   counter reads 0.
+   abandoned at once toward each domain still in reset: its busy bit clears,
+   a counter reads 0, and only the domains that run load the commit, so it
+   must be made again once STATUS reads 0.
 
 A reset of one domain alone, while the others run, is seen at the ports as
 follows. The specification (Resets) gives what happens inside.
