@@ -67,9 +67,12 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The height is fixed by the two macro rows and the three channels, and the
-# width follows from the starting utilization, (cells + macros) / core.
-set utilization 0.46
+# The height is fixed by the two macro rows and the three channels. The width
+# came from the frozen RTL's area at 46% starting utilization, (cells +
+# macros) / core, and the outline has been final since then, so a later RTL
+# change moves the utilization, which the floorplan check holds to 46 +/- 0.5%,
+# and never the outline.
+set frozen_core_width 4234.3
 set inset_x [expr {22 * $site_width}]
 set inset_y [expr {4 * $row_height}]
 set south_channel 125.0            ;# tx_clk read capture, AXI slave
@@ -94,8 +97,7 @@ set rows [expr {int(ceil(($core_top - $inset_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $inset_y}]
 
-set core_area_needed [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round($core_area_needed / $core_height / $site_width)}]
+set core_width [expr {$site_width * round($frozen_core_width / $site_width)}]
 set die_width [expr {$core_width + 2 * $inset_x}]
 
 set forward_east [expr {$forward_west + 4 * $forward_width + 3 * $macro_spacing}]
