@@ -11,27 +11,29 @@ is implemented in sky130hd at 78.125 MHz in three modes (`func`, `shift`,
 
 ![Routed dunlin_fxu](runs/dunlin_fxu_routed.png)
 
-**Release 1.2** is commit 32c1872. A clean checkout of it
-(REL5: fresh clone, empty build folder and HOME, 8 threads) ran `make
-signoff` uninterrupted in 5 h 04 min and ended **SIGNOFF PASS** at
-`dunlin_fxu`: all 29 checks of the command pass, in every mode and corner,
-`record` among them (runs/clean_checkout_32c1872.txt). Of the own checks,
-12 pass and one is open on the pending list (signoff/pending), so **the
-block is not signed off against all of its targets**:
+**Release 1.2** is commit 32c1872 and is the last layout signed off: a
+clean checkout of it (REL5: fresh clone, empty build folder and HOME, 8
+threads) ran `make signoff` uninterrupted and ended **SIGNOFF PASS** at
+`dunlin_fxu`, all 29 checks passing, `record` among them
+(runs/clean_checkout_32c1872.txt). The clock insertion delay at ss stayed
+open on the pending list (5.63 ns on rx_clk, 5.01 on tx_clk and 5.25 on
+axi_clk against 3.5 ns), so **the block is not signed off against all of
+its targets**.
 
-- the clock insertion delay at ss: 5.63 ns on rx_clk, 5.01 on tx_clk and
-  5.25 on axi_clk against 3.5 ns (dux_clk 2.94 ns), after four different
-  trees and two routed-database clock steps (runs/cts.rst,
-  runs/closure.rst). At tt and ff it passes, and the skew at ss (0.54,
-  0.58, 0.56 and 0.53 ns) meets 0.6 ns on every clock.
-
-Release 1.2 adds to release 1.1 the eco_19 ECO (driver copies among slow
-clock pins, leaf-driver balance) and the clock trim on the routed,
-extracted database (stage 5_4), which took the skew at ss from 0.84 to
-1.04 ns down to 0.53 to 0.58 ns. Setup and hold are met in every mode at
-every corner, slew and capacitance everywhere, and the antenna rule on
-every net. Release 1.1 (2c1fe38) and release 1.0 (31a62f0) are recorded in runs/clean_checkout_2c1fe38.txt and
-runs/clean_checkout_31a62f0.txt.
+**The RTL on main is newer than that layout and is not signed off.** Main
+mends four faults of release 1.2's RTL: a 100 ppm slow rx_clk at full rate
+with no word boundary outside a frame (the read side now splits a word that
+closes one frame and starts the next), a domain without its clock reading
+as out of reset and hanging requests toward it, a frame that lost words at
+a full forward FIFO leaving with a good FCS, and a FIFO side released while
+its clock is stopped letting the other side run ahead. The bench on the
+mended RTL passes all twelve runs. The first layout of it (REL6, at
+7e167af, runs/closure.rst) routed with no violation and met setup and hold
+in every mode and corner, but its sign-off failed five checks, each with a
+cause and a fix on main since, except two that are still open (see Status).
+The second (REL7, at 03cc957) stopped when the antenna repair of stage 5_2
+crashed the router (GRT-0183). Until a new layout signs off, the figures
+below marked REL5 describe release 1.2's RTL and layout, not main's.
 
 The test command is `make ci`.
 
@@ -48,6 +50,7 @@ only, so every figure through a macro is an estimate.
 |---|---|---|---|
 | first word in to first word out at the minimum hop delay | at most 17 tx_clk cycles | 16 | tests/workload on the RTL, REL5 |
 | latency with rx_clk at +100 / -100 ppm | (figure for hand-off) | 15 to 17 / 15 to 16 cycles at H = 16, 13 columns deleted / 10 idle words inserted | tests/workload on the RTL, REL5 |
+| latency at -100 ppm, back-to-back frames of 12 modulo 16 bytes from lane 12 | H - 1 to H + 2 | 15 to 16 cycles at H = 16 over 946 frames, none aborted (release 1.2's RTL: 13 cycles and 2 aborts in 700 frames) | bench ppm_minus, full-rate phase, on main's RTL (tb/run.sh) |
 | forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | signoff `bench`, REL5 |
 | extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | signoff `bench`, REL5 |
 | extract drops at 75% local load (workload run: minimum gap, frames up to 1,518 bytes and one of 9,000 bytes) | 0 | 0 | signoff `bench`, REL5 |
@@ -131,7 +134,41 @@ Closed:
 - RTL freeze and the final outline, now a goal of the limits;
 - the bench with its twelve runs, coverage and mutants;
 - `MATCH_ENTRIES` set to 16 from the cell count (doc/specification.rst,
-  Sizing).
+  Sizing);
+- on main's RTL, in simulation: the split word, STATUS and prompt answers
+  for a domain without its clock, the stomped FCS after lost words and the
+  reset handshake that holds the peer until the reset side's clock runs,
+  each with a bench phase that fails on release 1.2's RTL (ppm_minus,
+  reset_rx, errors, reset_tx_dux) and unit tests; the design review of the
+  read-side change (doc/design_review.rst, rows 19 to 24);
+- the clock check judged under two keys: only the measured ss insertion
+  of rx_clk, tx_clk and axi_clk (`clock_insertion`) can count as open, and
+  every other clock item (`clock_tree`) fails make signoff. REL6 passed
+  `clock_tree`, skew included.
+
+Open on main (its RTL has no signed-off layout yet):
+
+- REL6 (REL6a's fresh clone of 067f838, rebuilt from global placement at
+  7e167af, 8 threads) routed with 0 violations, passed antenna, slack in
+  every mode and corner, electrical, DRC and LVS, and failed five sign-off
+  checks (runs/closure.rst). Fixed on main since: `design` (16 bench runs
+  against at most 12; the four new runs are now phases of four older ones,
+  07e88e1) and `goals` (the die grew to 5,168,522 um2 against the outline's
+  5,161,268, because the floorplan derived the width from the grown area;
+  it now keeps the frozen outline, 03cc957, 46.07% utilization). Still
+  open: `crossings` (scan chain 6 ends on the first stage of the new
+  synchronizer `u_rx_released_sync`, which the scan stitch must keep off a
+  chain end), `clocks` (clock pin slew 210.44 ps at tt against 150 ps on 6
+  of 9,956 pins, at `u_tx_acknowledge_sync`) and `record` (excepted
+  endpoints 17,302 against 17,224, exceptions 38 against 36, the longest
+  bound 52.2 against 36.8 ns; to be renewed from the next layout that
+  passes everything else). Its own checks passed but for `views`, which
+  failed the grown die's LEF size, and the clock insertion.
+- REL7 (fresh clone of 03cc957) floorplanned at 46.07%, routed globally
+  with no overflow (setup -0.100 ns at ss after repair) and stopped in
+  stage 5_2 when `repair_antennas` crashed the router:
+  `[ERROR GRT-0183] Net clknet_0_tx_clock_regs: heap underflow during 3D
+  maze routing`.
 
 Open (figures of REL5, release 1.2):
 
