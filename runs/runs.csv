@@ -75,5 +75,5 @@ REL5,clean checkout make signoff at 32c1872 (release 1.2; the flow of 8042304 wi
 REL6a,fresh clone make signoff at 067f838 (RTL mends; density 0.40); stopped at global route,-3.507,-87.550,-0.110,7,not run,533754,42749,fresh clone; empty build folder and HOME; 8 threads; 14 min; 38486 cells synthesized (REL5 37797); placement +0.221 ns at ss; 7 overflowed gcells before repair (5 in the middle channel's west mouth); timing is on global routes before repair
 TRB,global-route trial of density 0.40 with routability-driven global placement on REL6a's scan database,-0.033,0.000,not measured,0,not run,533807,42835,4 threads; placement +0.144 ns; before repair -0.878 ns; no overflow before or after repair; not adopted
 REL6 grt,global route of REL6 (density 0.35 at 7e167af; REL6a's clone rebuilt from global placement),0.062,0.000,not measured,0,not run,534375,42733,8 threads; placement +0.236 ns; before repair -0.749 ns; no overflow before or after repair
-REL6,make signoff in REL6a's clone pulled to 7e167af (rebuilt from global placement by content keys),0.000,0.000,0.000,0,0,not measured,not measured,8 threads; DRT 0 violations and -0.219 ns at ss extracted; setup and hold met in every mode and corner (signoff slack 66 of 66); own checks 11 passed 1 open (clock_insertion 5.506 4.731 5.030 ns) 2 failed (views: die grew; signoff); SIGNOFF FAIL on design (16 runs) crossings (chain 6 ends on u_rx_released_sync.meta) clocks (tt clock slew 210.44 ps) goals (die 5168522 um2) record; slack figures not read into this row beyond pass
+REL6,make signoff in REL6a's clone pulled to 7e167af (rebuilt from global placement by content keys),0.355,0.000,0.072,0,0,632850,not measured,8 threads; DRT 0 violations and -0.219 ns at ss extracted; setup and hold met in every mode and corner (signoff slack 66 of 66); own checks 11 passed 1 open (clock_insertion 5.506 4.731 5.030 ns) 2 failed (views: die grew; signoff); SIGNOFF FAIL on design (16 runs) crossings (chain 6 ends on u_rx_released_sync.meta) clocks (tt clock slew 210.44 ps) goals (die 5168522 um2) record; power 183.8 mW; setup and hold are the sign-off figures (worst over modes and corners)
 REL7,fresh clone make signoff at 03cc957 (frozen outline; bench of twelve runs); stopped in detailed route,-0.100,not measured,not measured,0,not run,533330,42657,8 threads; floorplan 46.07%; placement +0.151 ns; global route no overflow; repair_antennas crashed the router (GRT-0183 heap underflow on clknet_0_tx_clock_regs) after the first detailed route

@@ -29,7 +29,7 @@ a full forward FIFO leaving with a good FCS, and a FIFO side released while
 its clock is stopped letting the other side run ahead. The bench on the
 mended RTL passes all twelve runs. The first layout of it (REL6, at
 7e167af, runs/closure.rst) routed with no violation and met setup and hold
-in every mode and corner, but its sign-off failed five checks, each with a
+in every mode and corner (setup +0.355 ns, hold +0.072 ns), but its sign-off failed five checks, each with a
 cause and a fix on main since, except two that are still open (see Status).
 The second (REL7, at 03cc957) stopped when the antenna repair of stage 5_2
 crashed the router (GRT-0183). Until a new layout signs off, the figures
