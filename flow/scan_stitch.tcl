@@ -26,28 +26,46 @@ proc port_net {name} {
 }
 
 # SYNCHRONIZER FIRST STAGES
-# A register whose D comes straight from a register of another domain, or
-# from a tie cell as in a reset synchronizer, is a first stage. It may sit
-# inside a chain but never at its end, where it would feed scan_out.
-proc first_stage {inst domain} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
+# A register whose D comes from a register of another domain, or from a tie
+# cell as in a reset synchronizer, is a first stage. It may sit inside a
+# chain but never at its end, where it would feed scan_out. The cone is
+# followed back through up to three combinational cells, because a domain
+# reset reaches the axi_clk synchronizers of STATUS through the test-mode
+# reset mux and repair buffers.
+proc driven_from_other_domain {net domain depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
     }
     set driver [$iterm getInst]
+    set master [$driver getMaster]
     set driver_domain [scan_domain $driver]
     if {$driver_domain ne "" && $driver_domain ne $domain} {
       return 1
     }
-    if {[regexp {__conb_} [[$driver getMaster] getName]]} {
+    if {[regexp {__conb_} [$master getName]]} {
       return 1
+    }
+    if {$driver_domain ne "" || [$master isSequential] || $depth == 0} {
+      continue
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        if {[driven_from_other_domain [$input getNet] $domain [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
     }
   }
   return 0
+}
+
+proc first_stage {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [driven_from_other_domain $net $domain 3]
 }
 
 # A chain ends on a register with an asynchronous reset or set, so that
