@@ -155,10 +155,11 @@ Open on main (its RTL has no signed-off layout yet):
   against at most 12; the four new runs are now phases of four older ones,
   07e88e1) and `goals` (the die grew to 5,168,522 um2 against the outline's
   5,161,268, because the floorplan derived the width from the grown area;
-  it now keeps the frozen outline, 03cc957, 46.07% utilization). Still
-  open: `crossings` (scan chain 6 ends on the first stage of the new
-  synchronizer `u_rx_released_sync`, which the scan stitch must keep off a
-  chain end), `clocks` (clock pin slew 210.44 ps at tt against 150 ps on 6
+  it now keeps the frozen outline, 03cc957, 46.07% utilization) and
+  `crossings` (scan chain 6 ended on the first stage of the new
+  synchronizer `u_rx_released_sync`; the scan stitch now traces first
+  stages through combinational cells, 2e72e11, checked on REL6's stitched
+  database but not yet through a layout). Still open: `clocks` (clock pin slew 210.44 ps at tt against 150 ps on 6
   of 9,956 pins, at `u_tx_acknowledge_sync`) and `record` (excepted
   endpoints 17,302 against 17,224, exceptions 38 against 36, the longest
   bound 52.2 against 36.8 ns; to be renewed from the next layout that
