@@ -114,22 +114,43 @@ foreach pin [all_registers -clock_pins] {
   if {[[[$db_pin getInst] getMaster] isBlock]} continue
   dict lappend slow_groups [[$db_pin getNet] getName] $pin
 }
+# The slow pins of one net are first gathered into clusters of pins within
+# 100 um of the cluster's first pin, and each cluster gets its own buffer.
+# On REL6 one buffer at the mean of three pins 530 um apart (an ECO split
+# part, ordered along the net's longer side) left its far pin at 210 ps at
+# tt once routed.
+set cluster_reach 100.0
 set slew_buffers 0
 dict for {net_name pins} $slow_groups {
-  set sum_x 0.0
-  set sum_y 0.0
+  set clusters {}
   foreach pin $pins {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] seed_x seed_y members
+      if {abs($x - $seed_x) + abs($y - $seed_y) > $cluster_reach} continue
+      lappend members [list $pin $x $y]
+      lset clusters $index [list $seed_x $seed_y $members]
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list [list $pin $x $y]]]
+    }
   }
-  set x [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]]
-  set y [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]
-  set worst [tcl::mathfunc::max {*}[lmap pin $pins {pin_slew $pin}]]
-  trim_buffer $net_name $pins sky130_fd_sc_hd__clkbuf_16 $x $y
-  incr slew_buffers
-  puts "trim: clkbuf_16 at [format {%.0f %.0f} $x $y] for [llength $pins] pins of $net_name\
-    ([format %.3f [expr {$worst * 1e9}]] ns at ss)"
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set cluster_pins [lmap member $members {lindex $member 0}]
+    set x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]] / [llength $members]}]
+    set y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]] / [llength $members]}]
+    set worst [tcl::mathfunc::max {*}[lmap pin $cluster_pins {pin_slew $pin}]]
+    trim_buffer $net_name $cluster_pins sky130_fd_sc_hd__clkbuf_16 $x $y
+    incr slew_buffers
+    puts "trim: clkbuf_16 at [format {%.0f %.0f} $x $y] for [llength $cluster_pins] pins of $net_name\
+      ([format %.3f [expr {$worst * 1e9}]] ns at ss)"
+  }
 }
 puts "trim: $slew_buffers clock buffers among slow pins"
 

@@ -14,7 +14,7 @@ detailed_route \
 # Long nets that the router bent away from their guides can break the rule
 # again. They get diodes and one more detailed route.
 if {[check_antennas -report_file $build_dir/5_2_antenna.rpt]} {
-  repair_antennas sky130_fd_sc_hd__diode_2
+  repair_antennas_routed
   detailed_route \
     -output_drc $build_dir/5_2_route_drc.rpt \
     -verbose 1

@@ -25,7 +25,7 @@ detailed_route -output_drc $build_dir/5_3_route_drc.rpt -verbose 1
 # SRAM pin buffers, and repair leaves half the slew limit free for diodes.
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file $build_dir/5_3_antenna.rpt]} break
-  repair_antennas sky130_fd_sc_hd__diode_2
+  repair_antennas_routed
   global_connect
   detailed_route -output_drc $build_dir/5_3_route_drc.rpt -verbose 1
 }

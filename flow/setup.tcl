@@ -47,3 +47,22 @@ proc stage_done {odb} {
   write_db $odb
   puts "wrote $odb"
 }
+
+# ANTENNA REPAIR AFTER DETAILED ROUTING
+# The trunks' rule is set aside while the diodes go in and their nets are
+# routed again. With it, the global router's maze route stopped with
+# GRT-0183 (heap underflow) on clknet_0_tx_clock_regs on run REL7.
+proc repair_antennas_routed {} {
+  set block [ord::get_db_block]
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}

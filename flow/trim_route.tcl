@@ -50,7 +50,7 @@ detailed_route -output_drc $build_dir/5_4_route_drc.rpt -verbose 1
 # detailed route.
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file $build_dir/5_4_antenna.rpt]} break
-  repair_antennas sky130_fd_sc_hd__diode_2
+  repair_antennas_routed
   global_connect
   detailed_route -output_drc $build_dir/5_4_route_drc.rpt -verbose 1
 }
