@@ -131,6 +131,20 @@ proc delay_to {load_pin sinks target} {
     set cell [expr {$lag > 0.5 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_4"}]
     insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $cell -location [list $x $y] -buffer_name clock_delay
     estimate_parasitics -placement
+
+    # A clkdlybuf4s50_2 adds about 1.05 ns at ss and a clkbuf_4 about 0.5 ns.
+    # On REL8 a register 0.51 ns early got the delay cell and ended 0.55 ns
+    # late, the latest dux_clk sink at 3.75 ns, so a delay cell that leaves
+    # the sinks later than they were early gives way to a clkbuf_4.
+    if {$cell eq "sky130_fd_sc_hd__clkdlybuf4s50_2"} {
+      set after [expr {$target - [mean_arrival_of $sinks]}]
+      if {-$after > $lag} {
+        set delay_cell [[[[sta::sta_to_db_pin [get_pins $load_pin]] getNet] getFirstOutput] getInst]
+        replace_cell [get_cells [$delay_cell getName]] sky130_fd_sc_hd__clkbuf_4
+        estimate_parasitics -placement
+        puts "$load_pin: [$delay_cell getName] [format %.3f [expr {-$after}]] ns late, now a clkbuf_4"
+      }
+    }
   }
 }
 
