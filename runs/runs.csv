@@ -78,3 +78,4 @@ REL6 grt,global route of REL6 (density 0.35 at 7e167af; REL6a's clone rebuilt fr
 REL6,make signoff in REL6a's clone pulled to 7e167af (rebuilt from global placement by content keys),0.355,0.000,0.072,0,0,632850,not measured,8 threads; DRT 0 violations and -0.219 ns at ss extracted; setup and hold met in every mode and corner (signoff slack 66 of 66); own checks 11 passed 1 open (clock_insertion 5.506 4.731 5.030 ns) 2 failed (views: die grew; signoff); SIGNOFF FAIL on design (16 runs) crossings (chain 6 ends on u_rx_released_sync.meta) clocks (tt clock slew 210.44 ps) goals (die 5168522 um2) record; power 183.8 mW; setup and hold are the sign-off figures (worst over modes and corners)
 REL7,fresh clone make signoff at 03cc957 (frozen outline; bench of twelve runs); stopped in detailed route,-0.100,not measured,not measured,0,not run,533330,42657,8 threads; floorplan 46.07%; placement +0.151 ns; global route no overflow; repair_antennas crashed the router (GRT-0183 heap underflow on clknet_0_tx_clock_regs) after the first detailed route
 REL7b,stage 5_2 again on REL7's global route with the trunk rule set aside around antenna repair (68deb65),not measured,not measured,not measured,0,0,not measured,not measured,6 threads; 35 min; 281 diodes for 124 antenna nets; no GRT-0183; 7 antenna nets left for the ECO rounds
+REL8,fresh clone make signoff at 68deb65 (trunk rule set aside around antenna repair; slow clock pins clustered in the trim),0.297,0.000,0.094,0,0,637230,not measured,8 threads; 2 h 33 min; 38478 cells synthesized; DRT 0 violations; trim route 0 violations and 0 antenna nets; setup and hold met in every mode and corner (signoff slack 66 of 66); clocks 39 of 39 (tt clock pin slew met); crossings 17 of 17; own checks 11 passed 1 open (clock_insertion 5.690 5.367 5.049 ns) 2 failed (clock_tree: dux_clk insertion 3.754 ns at ss; signoff); SIGNOFF FAIL on record only; power 185.85 mW; wire 3822200 um
