@@ -79,3 +79,4 @@ REL6,make signoff in REL6a's clone pulled to 7e167af (rebuilt from global placem
 REL7,fresh clone make signoff at 03cc957 (frozen outline; bench of twelve runs); stopped in detailed route,-0.100,not measured,not measured,0,not run,533330,42657,8 threads; floorplan 46.07%; placement +0.151 ns; global route no overflow; repair_antennas crashed the router (GRT-0183 heap underflow on clknet_0_tx_clock_regs) after the first detailed route
 REL7b,stage 5_2 again on REL7's global route with the trunk rule set aside around antenna repair (68deb65),not measured,not measured,not measured,0,0,not measured,not measured,6 threads; 35 min; 281 diodes for 124 antenna nets; no GRT-0183; 7 antenna nets left for the ECO rounds
 REL8,fresh clone make signoff at 68deb65 (trunk rule set aside around antenna repair; slow clock pins clustered in the trim),0.297,0.000,0.094,0,0,637230,not measured,8 threads; 2 h 33 min; 38478 cells synthesized; DRT 0 violations; trim route 0 violations and 0 antenna nets; setup and hold met in every mode and corner (signoff slack 66 of 66); clocks 39 of 39 (tt clock pin slew met); crossings 17 of 17; own checks 11 passed 1 open (clock_insertion 5.690 5.367 5.049 ns) 2 failed (clock_tree: dux_clk insertion 3.754 ns at ss; signoff); SIGNOFF FAIL on record only; power 185.85 mW; wire 3822200 um
+REL9,fresh clone make views at 5631de8 (stray-sink delay cell swap); record renewed (575cd81); make signoff on its final database,0.401,0.000,0.075,0,0,637481,56583,8 threads; make views 2 h 26 min and make signoff 31 min; 38478 cells synthesized; global route no overflow; DRT 0 violations; ECO antenna rounds 133 16 3 1 nets and trim route 0; SIGNOFF PASS (29 checks; record among them); own checks 13 passed 1 open (clock_insertion 5.684 5.202 4.870 ns); dux_clk insertion 3.220 ns; skew at ss 0.547 0.546 0.437 0.470 ns; tt clock pin slew 142.3 ps; power 186.6 mW; 10114 antenna diodes
