@@ -134,9 +134,7 @@ clears. A domain whose clock has not run since its reset was released is in
 reset for this purpose, so such a commit is abandoned at once. Destinations
 that run still load it. Until a later timing commit reaches both rx and tx,
 their copies of *H* can differ, and the writer then deletes idle columns
-while the reader inserts idle words. The reset_rx run's power-up phase
-shows it: a commit of *H* = 40 made with rx_clk absent loads tx alone, and
-944 deletions and 466 insertions follow before the run's next commit.
+while the reader inserts idle words.
 
 Counter reads
 ~~~~~~~~~~~~~

@@ -601,9 +601,8 @@ The die outline is final at 4,254.54 um by 1,213.12 um, with a core of
 4,234.3 um by 1,191.36 um (table in Floorplan). It comes from the frozen
 RTL's synthesized cell area of 419,402 um2 and the eight macros at a starting
 utilization of 46.00%. Later RTL changes keep the outline and move the
-utilization, which must stay within 46 +/- 0.5% (422,797 um2 of cells after
-the mends of the split word, the absent-clock STATUS, the overflow mark and
-the reset handshake: 46.07%).
+utilization, which must stay within 46 +/- 0.5% (422,797 um2 of cells on
+REL9: 46.07%).
 
 Unit boundaries
 ---------------

@@ -43,7 +43,7 @@ Liberty view only, so every figure through a macro is an estimate.
 |---|---|---|---|
 | first word in to first word out at the minimum hop delay | at most 17 tx_clk cycles | 16 | tests/workload, REL9 |
 | latency with rx_clk at +100 / -100 ppm | (figure for hand-off) | 15 to 17 / 15 to 16 cycles at H = 16, 13 columns deleted / 8 idle words inserted | tests/workload, REL9 |
-| latency at -100 ppm, back-to-back frames of 12 modulo 16 bytes from lane 12 | H - 1 to H + 2 | 15 to 16 cycles at H = 16 over 946 frames, none aborted (release 1.2's RTL: 13 cycles and 2 aborts in 700 frames) | bench ppm_minus, full-rate phase (tb/run.sh) |
+| latency at -100 ppm, back-to-back frames of 12 modulo 16 bytes from lane 12 | H - 1 to H + 2 | 15 to 16 cycles at H = 16 over 946 frames, none aborted | bench ppm_minus, full-rate phase (tb/run.sh) |
 | forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | signoff `bench`, REL9 |
 | extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | signoff `bench`, REL9 |
 | extract drops at 75% local load (workload run: minimum gap, frames up to 1,518 bytes and one of 9,000 bytes) | 0 | 0 | signoff `bench`, REL9 |
