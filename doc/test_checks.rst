@@ -23,6 +23,7 @@ Command                                 Checks
 ``tests/xcheck/run.sh [NETLIST]``       no unknown control output after reset
 ``tests/clock/run.sh [ODB]``            skew and insertion delay at every corner
 ``tests/clock/insertion.sh``            insertion delay at ss of rx_clk, tx_clk and axi_clk
+``tests/clock/insertion_bad.sh``        insertion.sh fails figures worse than the pending row
 ``tests/workload/run.sh [LOG...]``      latency, rates and loss of the workload runs
 ``tests/sram_slew/run.sh [ODB]``        SRAM address and mask slew at every corner
 ``tests/views/run.sh [VIEWS_DIR]``      every hand-off view read alone in a fresh sta
@@ -248,8 +249,11 @@ SDC's 5% late derate, not the skew of each launch and capture pair.
 make signoff judges the results under two keys. ``clock_insertion``
 (tests/clock/insertion.sh) reads the results of run.sh and judges only the
 measured insertion at ss of rx_clk, tx_clk and axi_clk, the one miss on the
-pending list. It exits 1 when a figure is over the limit and 2 when a figure
-is missing. ``clock_tree`` runs run.sh with ``CLOCK_GROUP=tree`` and judges
+pending list. The pending row gives a figure for each of the three clocks. The
+check exits 1 when a figure is over the limit and no worse than the row's
+figure for its clock, 3 when it is worse than that figure or the row gives
+none, and 2 when a figure is missing. Only exit 1 can count as open, so a
+layout that adds delay to a listed miss fails make signoff. ``clock_tree`` runs run.sh with ``CLOCK_GROUP=tree`` and judges
 every other item, a corner that did not run included. That key is not on the
 pending list, so any skew failure fails make signoff. tests/signoff.sh counts
 a listed key as open only on exit 1.
@@ -262,6 +266,14 @@ list, and insertion.sh exits 2 on the copy's results, which hold no ss
 figures.
 On the routed trial of placement run 3 the copy read
 ``FAIL skew dux_clk tt 1.305 > 0.600``, against 0.324 ns on the original.
+
+tests/clock/insertion_bad.sh runs insertion.sh on REL9's ss results
+(tests/cases/clock_insertion_rel9.txt) and passes only when rx_clk and
+tx_clk fail as worse than the pending row, with exit 3. It also checks that
+results equal to the row's figures give exit 1 and that a row without a
+figure for axi_clk gives exit 3. It needs no database and runs in CI. With
+the earlier insertion.sh, which exited 1 for any figure over the limit, it
+failed 4 of its 5 items.
 
 SRAM address slew
 -----------------

@@ -21,6 +21,7 @@ step() {
 step function make function
 step workload tests/workload/run.sh
 step workload-fails tests/workload/run_bad.sh
+step clock-insertion-fails tests/clock/insertion_bad.sh
 step place make place
 step early make early
 step mode-timing make mode-timing

@@ -43,6 +43,7 @@ step capture_pulses tests/capture/run.sh
 step reset_unknowns tests/xcheck/run.sh
 step clock_tree env CLOCK_GROUP=tree tests/clock/run.sh
 step clock_insertion tests/clock/insertion.sh
+step clock_insertion_fails tests/clock/insertion_bad.sh
 step clock_tree_fails tests/clock/run_bad.sh
 step workload tests/workload/run.sh
 step workload_fails tests/workload/run_bad.sh
