@@ -26,7 +26,10 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # PORT BUFFERS
 # Every input, the clocks too, is driven by a buf_2 from outside, which took
 # 1.1 ns at ss to drive the rx_clk net to its controller. A clock buffer at
-# each clock pin takes that load.
+# each clock pin takes that load. It is a clkbuf_16, because the port nets
+# of rx_clk and tx_clk run 1.2 to 1.3 mm to the controller's mux, where a
+# clkbuf_8 left 0.61 and 0.67 ns of slew at ss on build D10 and every sink
+# of the two domains about 0.25 ns later.
 proc buffer_net {net cell x y name} {
   set block [ord::get_db_block]
   set driven [$block findNet $net]
@@ -46,7 +49,7 @@ foreach port {rx_clk tx_clk axi_clk dux_clk} {
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set y [expr {min(max($y, 15.0), $core_top - 15.0)}]
-  buffer_net $port sky130_fd_sc_hd__clkbuf_8 $x $y ${port}_input
+  buffer_net $port sky130_fd_sc_hd__clkbuf_16 $x $y ${port}_input
 }
 
 # TREES
@@ -87,6 +90,35 @@ foreach {net mux} {
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] ${net}_root
 }
 
+# GATED TREES OFF THE ROOT
+# The root net feeds the first buffer of the ungated tree (clkbuf_regs_*)
+# beside the root and the first buffer of the gated trees, which sits among
+# the clock gates in the control block. On tx_clk that buffer was 1.3 mm
+# from the root on build D10, and its wire put 0.46 ns of slew on the root
+# net at ss and about 0.5 ns on every ungated sink. A clkbuf_16 beside the root now drives
+# the gated trees alone, and the gates' delay cells below make up for it.
+# axi_clk is left as it is, because its gated registers already arrive
+# after its ungated ones, and dux_clk has no gate.
+foreach net_name {rx_clock tx_clock} {
+  set net [$block findNet $net_name]
+  set ungated 0
+  set gated_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set name [[$iterm getInst] getName]
+    if {[string match "clkbuf_regs_*" $name]} {
+      incr ungated
+    } else {
+      lappend gated_loads [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$ungated == 0 || [llength $gated_loads] == 0} continue
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  insert_buffer -load_pins $gated_loads -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_gated_${net_name}
+  puts "$net_name: [llength $gated_loads] gated tree loads behind their own buffer"
+}
+
 # Nearest leaf buffer of the pin's own tree. Where a net also feeds clock
 # gates, the builder gives its registers a tree of their own (NET_regs).
 foreach entry $sram_clock_pins {
@@ -118,8 +150,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay cells ahead of a load pin until the sinks behind it arrive within
-# 0.15 ns of a target at the slow corner
+# 0.15 ns of a target at the slow corner. Each cell is the one of the list
+# that leaves the sinks nearest the target. A fixed choice (a
+# clkdlybuf4s50_2 of about 1.05 ns at ss whenever the sinks were over
+# 0.5 ns early) left tx_clk's copy gate 0.25 ns after the domain's mean on
+# build D10 and made its registers the latest of the domain.
+set delay_masters {
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
 proc delay_to {load_pin sinks target} {
+  global delay_masters
   set inst [[ord::get_db_block] findInst [string range $load_pin 0 [string last / $load_pin]-1]]
   set location [$inst getLocation]
   set x [ord::dbu_to_microns [lindex $location 0]]
@@ -128,23 +169,25 @@ proc delay_to {load_pin sinks target} {
     set lag [expr {$target - [mean_arrival_of $sinks]}]
     puts "$load_pin: sinks [format %.3f $lag] ns early"
     if {$lag < 0.15} return
-    set cell [expr {$lag > 0.5 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_4"}]
-    insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $cell -location [list $x $y] -buffer_name clock_delay
-    estimate_parasitics -placement
-
-    # A clkdlybuf4s50_2 adds about 1.05 ns at ss and a clkbuf_4 about 0.5 ns.
-    # On REL8 a register 0.51 ns early got the delay cell and ended 0.55 ns
-    # late, the latest dux_clk sink at 3.75 ns, so a delay cell that leaves
-    # the sinks later than they were early gives way to a clkbuf_4.
-    if {$cell eq "sky130_fd_sc_hd__clkdlybuf4s50_2"} {
-      set after [expr {$target - [mean_arrival_of $sinks]}]
-      if {-$after > $lag} {
-        set delay_cell [[[[sta::sta_to_db_pin [get_pins $load_pin]] getNet] getFirstOutput] getInst]
-        replace_cell [get_cells [$delay_cell getName]] sky130_fd_sc_hd__clkbuf_4
-        estimate_parasitics -placement
-        puts "$load_pin: [$delay_cell getName] [format %.3f [expr {-$after}]] ns late, now a clkbuf_4"
+    insert_buffer -load_pins [get_pins $load_pin] -buffer_cell [lindex $delay_masters 0] -location [list $x $y] \
+      -buffer_name clock_delay
+    set delay_cell [[[[sta::sta_to_db_pin [get_pins $load_pin]] getNet] getFirstOutput] getInst]
+    set best ""
+    foreach master $delay_masters {
+      if {$master ne [[$delay_cell getMaster] getName]} {
+        replace_cell [get_cells [$delay_cell getName]] $master
+      }
+      estimate_parasitics -placement
+      set miss [expr {abs($target - [mean_arrival_of $sinks])}]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $master $miss]
       }
     }
+    if {[lindex $best 0] ne [[$delay_cell getMaster] getName]} {
+      replace_cell [get_cells [$delay_cell getName]] [lindex $best 0]
+      estimate_parasitics -placement
+    }
+    puts "$load_pin: [$delay_cell getName] [lindex $best 0], [format %.3f [lindex $best 1]] ns from the target"
   }
 }
 

@@ -74,11 +74,12 @@ check_antennas -report_file $build_dir/5_1_antenna.rpt
 
 # CLOCK TRUNKS
 # The upper levels of each tree, from the port buffers and the clock muxes
-# down to the builder's third level, get double width and spacing for the
-# detailed router. The rule is assigned after global routing. Assigned
-# before it, the router spent a round of 15 extra iterations on every trunk
-# that crossed the west ends of the macro rows, and then gave the rule up on
-# that net anyway (GRT-0273).
+# (and the buffer of the gated trees beside the root) down to the builder's
+# third level, get double width and spacing for the detailed router. The
+# rule is assigned after global routing. Assigned before it, the router
+# spent a round of 15 extra iterations on every trunk that crossed the west
+# ends of the macro rows, and then gave the rule up on that net anyway
+# (GRT-0273).
 create_ndr -name clock_trunk \
   -width {met1 0.28 met2 0.28 met3 0.6 met4 0.6} \
   -spacing {met1 0.28 met2 0.28 met3 0.6 met4 0.6}
@@ -96,7 +97,7 @@ foreach net [$block getNets] {
     if {[regexp {clkbuf|clkdlybuf|dlclkp|mux2} [[[$iterm getInst] getMaster] getName]]} { incr stages }
   }
   if {$loads == 0 || $stages != $loads} continue
-  if {![regexp {^(clkbuf_[012]_|.*_clk_input|.*_clock_root|u_.*_mux\.u_cell)} $driver]} continue
+  if {![regexp {^(clkbuf_[012]_|.*_clk_input|.*_clock_root|clkbuf_gated_|u_.*_mux\.u_cell)} $driver]} continue
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr trunks
 }
