@@ -46,15 +46,20 @@ puts "trim_route: [llength $changed] nets changed, [dict size $redraw] to draw a
 detailed_route -output_drc $build_dir/5_4_route_drc.rpt -verbose 1
 
 # ANTENNAS
-# As in the ECO's route: up to three rounds of diodes, each followed by a
-# detailed route.
-for {set round 0} {$round < 3} {incr round} {
+# Rounds of diodes, each followed by a detailed route, until no net breaks
+# the rule. On REL10 three rounds left one net (net13783, 13,845 against
+# 13,233 on met3, after 11 diodes in the third round), which sign-off
+# failed, so the stage now goes on for up to six rounds and stops if a net
+# is still over.
+for {set round 0} {$round < 6} {incr round} {
   if {![check_antennas -report_file $build_dir/5_4_antenna.rpt]} break
   repair_antennas_routed
   global_connect
   detailed_route -output_drc $build_dir/5_4_route_drc.rpt -verbose 1
 }
-check_antennas -report_file $build_dir/5_4_antenna.rpt
+if {[check_antennas -report_file $build_dir/5_4_antenna.rpt]} {
+  error "trim_route: antenna violations after $round rounds, see $build_dir/5_4_antenna.rpt"
+}
 
 # OPEN WIRES
 # The stage stops on a wire too short to join its pins (flow/wire_check.tcl).
