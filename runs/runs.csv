@@ -80,3 +80,7 @@ REL7,fresh clone make signoff at 03cc957 (frozen outline; bench of twelve runs);
 REL7b,stage 5_2 again on REL7's global route with the trunk rule set aside around antenna repair (68deb65),not measured,not measured,not measured,0,0,not measured,not measured,6 threads; 35 min; 281 diodes for 124 antenna nets; no GRT-0183; 7 antenna nets left for the ECO rounds
 REL8,fresh clone make signoff at 68deb65 (trunk rule set aside around antenna repair; slow clock pins clustered in the trim),0.297,0.000,0.094,0,0,637230,not measured,8 threads; 2 h 33 min; 38478 cells synthesized; DRT 0 violations; trim route 0 violations and 0 antenna nets; setup and hold met in every mode and corner (signoff slack 66 of 66); clocks 39 of 39 (tt clock pin slew met); crossings 17 of 17; own checks 11 passed 1 open (clock_insertion 5.690 5.367 5.049 ns) 2 failed (clock_tree: dux_clk insertion 3.754 ns at ss; signoff); SIGNOFF FAIL on record only; power 185.85 mW; wire 3822200 um
 REL9,fresh clone make views at 5631de8 (stray-sink delay cell swap); record renewed (575cd81); make signoff on its final database,0.401,0.000,0.075,0,0,637481,56583,8 threads; make views 2 h 26 min and make signoff 31 min; 38478 cells synthesized; global route no overflow; DRT 0 violations; ECO antenna rounds 133 16 3 1 nets and trim route 0; SIGNOFF PASS (29 checks; record among them); own checks 13 passed 1 open (clock_insertion 5.684 5.202 4.870 ns); dux_clk insertion 3.220 ns; skew at ss 0.547 0.546 0.437 0.470 ns; tt clock pin slew 142.3 ps; power 186.6 mW; 10114 antenna diodes
+R5,fresh clone of 32c1872 (release 1.2) rebuilt to the global route for its stage reports; stopped there,-0.016,-0.016,0.020,0,not run,not measured,not measured,6 threads (REL5 ran on 8); latest sink at ss on the tree stage's estimate 5.735 4.612 4.746 3.159 ns and at global route 5.703 4.754 4.884 3.148 ns (rx tx axi dux)
+D10,fresh clone of d19faff (REL9's flow) make views; stopped in the views,-0.100,-0.133,0.015,0,0,not measured,not measured,8 threads; figures are the global route's; latest sink at ss at the tree stage 5.736 4.839 4.889 3.520 ns and at global route 5.810 5.045 4.928 3.696 ns; the trim read 5.688 5.207 4.870 3.215 ns on the ECO's extraction (REL9 final 5.684 5.202 4.870 3.220)
+T1,trial of the tree stage of d36d002 on D10's detailed placement through the global route,-0.109,-0.109,0.063,0,not run,not measured,not measured,2 threads; latest sink at ss at the tree stage 5.314 4.046 4.178 3.419 ns and at global route 5.377 4.308 4.261 3.502 ns; equal to REL10 at both stages
+REL10,clean checkout make signoff at d36d002 (clkbuf_16 port buffers; gated trees of rx_clk and tx_clk behind their own root buffer; delay cells by nearest fit),0.302,0.000,0.074,0,0,635303,56257,fresh clone; empty build folder and HOME; 8 threads; 3 h 04 min uninterrupted; own checks 13 passed 1 open (clock_insertion 5.117 4.553 4.230 ns at ss; dux 3.241) 1 failed (signoff); SIGNOFF FAIL on antenna (net13783 13845 against 13233 on met3 after the trim route's three rounds) and record (excepted_endpoints 17354 against 17654); 27 checks passed; skew at ss 0.539 0.535 0.457 0.431 ns; tt clock pin slew 142.0 ps; power 185.4 mW; runs/clean_checkout_d36d002.txt
