@@ -9,10 +9,10 @@ PCS from its east edge. These notes give what the chip needs beyond the
 ports and registers (doc/interface.rst), the constraints
 (doc/constraints.rst) and the function (doc/specification.rst).
 
-Every figure below names the run that made it. REL10 is the clean checkout
-of commit d36d002 that ran ``make signoff`` uninterrupted from an empty
-build folder and HOME (runs/clean_checkout_d36d002.txt), and REL10b its
-build rerun from the trim stage at commit ffd402d. REL5 is the clean
+Every figure below names the run that made it. REL11 is the clean checkout
+of commit d3ff73f that ran ``make signoff`` uninterrupted from an empty
+build folder and HOME and ended SIGNOFF PASS
+(runs/clean_checkout_d3ff73f.txt). REL5 is the clean
 checkout of release 1.2 (commit 32c1872, runs/clean_checkout_32c1872.txt).
 eco_16 is the ECO stage of release 1.0 and eco_11 an earlier one
 (runs/closure.rst, runs/eco.rst). The first pass is the run of
@@ -129,10 +129,10 @@ The chip must:
 ===================== ============== ============================================
 Figure                Value          Run and assumption
 ===================== ============== ============================================
-static IR drop        0.074% on VDD, signoff ``ir``, REL10, against 3% per rail;
+static IR drop        0.074% on VDD, signoff ``ir``, REL11, against 3% per rail;
                       0.071% on VSS  ideal sources at every met4 pin shape of the
                                      north and south edges, SRAMs at 5 mW each
-power on the workload 185.4 mW at tt signoff ``power``, REL10; estimate
+power on the workload 185.4 mW at tt signoff ``power``, REL11; estimate
 ===================== ============== ============================================
 
 The drop covers the block alone. The chip's own drop up to the strap ends
@@ -168,7 +168,7 @@ channel waits meanwhile.
 Each clock drives its own tree inside the block. The insertion delay is the
 latest arrival of the rising edge at a register or SRAM clock pin, counted
 from the clock pin, with the SDC's 5% late derate (tests/clock/run.sh on
-REL10's final database). The mean arrival, which the port budgets count
+REL11's final database). The mean arrival, which the port budgets count
 from, is given beside it.
 
 ====== ================ ================ ================ ================
@@ -289,7 +289,7 @@ Scan
 The eight chains each stay inside one domain. Their lengths are those that
 tests/scan/run.sh traced on the detail-placed database of placement run 5
 (doc/test_checks.rst). The chains are stitched after global placement, and
-the shift check passes on REL10's final netlist.
+the shift check passes on REL11's final netlist.
 
 ===== =============================== ======= ======
 Chain Ports                           Domain  Length
@@ -334,7 +334,7 @@ as follows:
    tx_clk domain. In the capture check the first pulse came 39.9 to 48.9 ns
    after ``scan_en`` fell, and no pulse followed the second
    (tests/capture/run.sh on the RTL and the final netlist of the first pass,
-   runs/capture_pulses.txt). The check passes on REL10 as well.
+   runs/capture_pulses.txt). The check passes on REL11 as well.
 4. Give one scan_clk pulse after the second functional pulse. It captures the
    axi_clk and dux_clk domains, which run on scan_clk in this mode. The check
    gives it near the end of a 400 ns window after the fall of ``scan_en``.
@@ -365,24 +365,21 @@ macro.
 Open items
 ----------
 
-REL10's sign-off failed two checks: one net over the antenna rule, which
-the flow now repairs (REL10b), and the recorded count of excepted
-endpoints, which the new trees moved and which is now renewed. A clean
-checkout of the current flow has not run yet, so the block is not signed
-off. The own clock check is still open for the insertion delay, on the
-pending list (signoff/pending). Setup and hold are met in every mode at
+REL11 passed every check of the sign-off command. The own clock check is
+still open for the insertion delay, on the pending list
+(signoff/pending). Setup and hold are met in every mode at
 every corner, and slew and capacitance everywhere.
 
 ========================== ================================================================ ======
 Item                       Figure                                                           Run
 ========================== ================================================================ ======
-clock trees                insertion at ss 5.12, 4.55 and 4.23 ns against 3.5 ns on         REL10
+clock trees                insertion at ss 5.12, 4.55 and 4.23 ns against 3.5 ns on         REL11
                            rx, tx and axi (dux 3.24 ns); skew at ss 0.54, 0.54, 0.46
                            and 0.43 ns, within 0.6 ns; tt and ff pass
 ========================== ================================================================ ======
 
 The SRAM address and mask pins meet the flow's 0.5 ns at every corner
-(0.290 ns worst at ss, tests/sram_slew on REL10), but every delay through
+(0.290 ns worst at ss, tests/sram_slew on REL11), but every delay through
 them is still extrapolated beyond the views' 0.04 ns slew tables.
 
 The IR drop is judged with ideal supplies at every strap end, since the

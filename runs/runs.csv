@@ -85,3 +85,4 @@ D10,fresh clone of d19faff (REL9's flow) make views; stopped in the views,-0.100
 T1,trial of the tree stage of d36d002 on D10's detailed placement through the global route,-0.109,-0.109,0.063,0,not run,not measured,not measured,2 threads; latest sink at ss at the tree stage 5.314 4.046 4.178 3.419 ns and at global route 5.377 4.308 4.261 3.502 ns; equal to REL10 at both stages
 REL10,clean checkout make signoff at d36d002 (clkbuf_16 port buffers; gated trees of rx_clk and tx_clk behind their own root buffer; delay cells by nearest fit),0.302,0.000,0.074,0,0,635303,56257,fresh clone; empty build folder and HOME; 8 threads; 3 h 04 min uninterrupted; own checks 13 passed 1 open (clock_insertion 5.117 4.553 4.230 ns at ss; dux 3.241) 1 failed (signoff); SIGNOFF FAIL on antenna (net13783 13845 against 13233 on met3 after the trim route's three rounds) and record (excepted_endpoints 17354 against 17654); 27 checks passed; skew at ss 0.539 0.535 0.457 0.431 ns; tt clock pin slew 142.0 ps; power 185.4 mW; runs/clean_checkout_d36d002.txt
 REL10b,REL10's build in a clone of ffd402d (trim route repairs antennas until none is left) rerun from the trim stage; record renewed (c4b66a6) while make signoff ran in the same clone,0.302,0.000,0.074,0,0,635313,56261,8 threads; make views 49 min and make signoff 47 min; trim route antenna rounds 20 5 1 1 then 0 nets; 9878 diodes; SIGNOFF PASS (29 checks; record among them); own checks 14 passed 1 open (clock_insertion 5.117 4.553 4.230 ns); not a clean checkout; runs/rel10b_signoff.txt
+REL11,clean checkout make signoff at d3ff73f (REL10's flow with the trim route's antenna fix and the record renewed from REL10b),0.302,0.000,0.074,0,0,635313,56261,fresh clone; empty build folder and HOME; 8 threads; 3 h 32 min uninterrupted; exit status 0; trim route antenna rounds 20 5 1 1 then 0 nets; 9878 diodes; SIGNOFF PASS (29 checks; record among them); own checks 14 passed 1 open (clock_insertion 5.117 4.553 4.230 ns at ss; dux 3.241); every signoff figure but the simulation time equal to REL10b's; runs/clean_checkout_d3ff73f.txt

@@ -11,20 +11,16 @@ is implemented in sky130hd at 78.125 MHz in three modes (`func`, `shift`,
 
 ![Routed dunlin_fxu](runs/dunlin_fxu_routed.png)
 
-**Main's layout is REL10b.** REL10, a fresh clone of d36d002 with an empty
-build folder and HOME, ran `make signoff` uninterrupted in 3 h 04 min and
-ended **SIGNOFF FAIL** on two checks: one net over the antenna rule after
-the trim route, and the recorded count of excepted endpoints, which the new
-clock trees moved (runs/clean_checkout_d36d002.txt). The trim route now
-repairs antennas until no net is over the rule (ffd402d). REL10b is REL10's
-build rerun from the trim stage at that commit (9,878 diodes; `signoff`
-passes `antenna` on it), and the record was renewed from its final
-database (c4b66a6). `make signoff` in that clone, which is not a clean
-checkout, ended **SIGNOFF PASS** with 29 checks (runs/rel10b_signoff.txt).
-No clean checkout of main's flow has yet run `make signoff`
-uninterrupted, so **the block is not signed off**. The clock insertion delay at ss stays open on the pending
-list (5.117 ns on rx_clk, 4.553 on tx_clk and 4.230 on axi_clk against
-3.5 ns), below release 1.2's figures on every clock.
+**Main's layout is REL11**, a fresh clone of d3ff73f with an empty build
+folder and HOME. It ran `make signoff` uninterrupted in 3 h 32 min and
+ended **SIGNOFF PASS** with 29 checks, and the own checks gave 14 passed
+and 1 open (runs/clean_checkout_d3ff73f.txt). The open check is the clock
+insertion delay at ss, which stays on the pending list (5.117 ns on
+rx_clk, 4.553 on tx_clk and 4.230 on axi_clk against 3.5 ns), below
+release 1.2's figures on every clock. The block is signed off by the
+`signoff` command with that target missed. Commits after d3ff73f change
+only documents, run records, the routed picture and the wording of the
+pending row.
 
 Main's RTL mends four faults of release 1.2's RTL (commit 32c1872): a
 100 ppm slow rx_clk at full rate with no word boundary outside a frame (the
@@ -39,46 +35,46 @@ The test command is `make ci`.
 
 ## Targets and results
 
-Figures come from the run named in each row. "REL10" is the clean checkout
-of d36d002 (runs/clean_checkout_d36d002.txt) and "REL10b" its build rerun
-from the trim stage at ffd402d. "REL5" is the clean checkout of release 1.2
-(32c1872). The SRAMs have a typical Liberty view only, so every figure
+Figures come from the run named in each row. "REL11" is the clean checkout
+of d3ff73f (runs/clean_checkout_d3ff73f.txt) and "REL10" that of d36d002,
+whose sign-off failed (runs/clean_checkout_d36d002.txt). "REL5" is the
+clean checkout of release 1.2 (32c1872). The SRAMs have a typical Liberty view only, so every figure
 through a macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| first word in to first word out at the minimum hop delay | at most 17 tx_clk cycles | 16 | tests/workload, REL10 |
-| latency with rx_clk at +100 / -100 ppm | (figure for hand-off) | 15 to 17 / 15 to 16 cycles at H = 16, 13 columns deleted / 8 idle words inserted | tests/workload, REL10 |
+| first word in to first word out at the minimum hop delay | at most 17 tx_clk cycles | 16 | tests/workload, REL11 |
+| latency with rx_clk at +100 / -100 ppm | (figure for hand-off) | 15 to 17 / 15 to 16 cycles at H = 16, 13 columns deleted / 8 idle words inserted | tests/workload, REL11 |
 | latency at -100 ppm, back-to-back frames of 12 modulo 16 bytes from lane 12 | H - 1 to H + 2 | 15 to 16 cycles at H = 16 over 946 frames, none aborted | bench ppm_minus, full-rate phase (tb/run.sh) |
-| forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | signoff `bench`, REL10 |
-| extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | signoff `bench`, REL10 |
-| extract drops at 75% local load (workload run: minimum gap, frames up to 1,518 bytes and one of 9,000 bytes) | 0 | 0 | signoff `bench`, REL10 |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.3% of branches | signoff `coverage`, REL10 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff `mutants`, REL10 |
-| gate-level bench | synthesized and final netlist | 24 of 24 | signoff `gatesim`, REL10 |
-| setup at ss, `func` / `shift` / `capture`, extracted | 0 | +0.302 / +2.174 / +0.302 ns | signoff `slack`, REL10 |
-| hold, every mode | 0 | met at every corner: +0.074 ns at ff in `func`, +0.101 in `shift` and `capture` | signoff `slack`, REL10 |
-| capture mode closed at 78.125 MHz | closed | setup and hold met at every corner | signoff `slack`, REL10 |
-| slew and capacitance | Liberty and 1.5 ns | met at every corner | signoff `electrical`, REL10 |
-| SRAM address and mask slew | 0.5 ns (the flow's figure) | ss 0.290 ns, tt 0.178, ff 0.131 | tests/sram_slew, REL10 |
-| skew within each domain | 0.6 ns | ss: rx 0.539, tx 0.535, axi 0.457, dux 0.431 ns; tt within 0.39, ff within 0.26 | tests/clock on the final database, REL10 |
-| clock pin slew at tt | 150 ps | met (39 of 39 items; 142.0 ps worst) | signoff `clocks`, REL10 |
-| insertion delay | 3.5 ns | ss: rx 5.117, tx 4.553, axi 4.230, dux 3.241 ns (**not met** on three clocks; release 1.2: 5.630, 5.008, 5.248, 2.944); tt at most 2.90 | tests/clock, REL10 |
-| starting utilization | 46% | 46.07% at the floorplan | tests/check_floorplan.tcl, REL10 |
-| die outline | final at RTL freeze | 4,254.54 x 1,213.12 um (5,161,268 um2, the limit) | signoff `goals`, REL10 |
-| cells | about 36,000 (estimate) | 38,478 synthesized (36,482 without buffers and ties); 56,257 placed and routed, 9,874 antenna diodes among them | signoff `size` and figures, REL10 |
-| routing on met1 to met4 | clean | 0 violations, no open or short | signoff `routing`, REL10 |
-| antenna | clean | REL10: 1 net over the rule (net13783, ratio 13,845 against 13,233); REL10b: 0 nets over the rule | signoff `antenna` |
-| DRC | clean | no violation (density not checked) | signoff `drc`, REL10 |
-| LVS | clean | pass | signoff `lvs`, REL10 |
-| static IR drop | 3% per rail | 0.074% on VDD, 0.071% on VSS (estimate: SRAMs at 5 mW each, supplies at every met4 pin shape) | signoff `ir`, REL10 |
-| power on the workload | (figure for hand-off) | 185.4 mW at tt (estimate: SRAMs 68.3 mW, clock 43.9 mW of it) | signoff `power`, REL10 |
-| scan shift through every chain | eight chains, one domain each | pass on the final netlist | tests/scan, REL10 |
-| capture pulses | two functional pulses from each controller | pass on the RTL and the final netlist | tests/capture, REL10 |
-| control outputs known after reset | no X | pass on the final netlist | tests/xcheck, REL10 |
-| hand-off views read alone | every view | 65 checks pass | tests/views, REL10 |
-| sign-off | SIGNOFF PASS | REL10: SIGNOFF FAIL (27 checks passed; `antenna` and `record` failed); REL10b: SIGNOFF PASS (29 checks, `record` among them); own checks 14 passed, 1 open (clock_insertion) | runs/clean_checkout_d36d002.txt, runs/rel10b_signoff.txt |
-| sign-off from a clean checkout | `make signoff` | REL10 ran uninterrupted from a fresh clone of d36d002 (3 h 04 min) and failed as above; the current flow (ffd402d and the renewed record) has not run from a clean checkout | runs/clean_checkout_d36d002.txt |
+| forwarding at the minimum gap | 1.0 word a cycle | 5,143 words in 5,143 cycles | signoff `bench`, REL11 |
+| extraction from a backlog | 1.0 word a dux_clk cycle | 195 words in 195 cycles | signoff `bench`, REL11 |
+| extract drops at 75% local load (workload run: minimum gap, frames up to 1,518 bytes and one of 9,000 bytes) | 0 | 0 | signoff `bench`, REL11 |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.3% of branches | signoff `coverage`, REL11 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff `mutants`, REL11 |
+| gate-level bench | synthesized and final netlist | 24 of 24 | signoff `gatesim`, REL11 |
+| setup at ss, `func` / `shift` / `capture`, extracted | 0 | +0.302 / +2.174 / +0.302 ns | signoff `slack`, REL11 |
+| hold, every mode | 0 | met at every corner: +0.074 ns at ff in `func`, +0.101 in `shift` and `capture` | signoff `slack`, REL11 |
+| capture mode closed at 78.125 MHz | closed | setup and hold met at every corner | signoff `slack`, REL11 |
+| slew and capacitance | Liberty and 1.5 ns | met at every corner | signoff `electrical`, REL11 |
+| SRAM address and mask slew | 0.5 ns (the flow's figure) | ss 0.290 ns, tt 0.178, ff 0.131 | tests/sram_slew, REL11 |
+| skew within each domain | 0.6 ns | ss: rx 0.539, tx 0.535, axi 0.457, dux 0.431 ns; tt within 0.39, ff within 0.26 | tests/clock on the final database, REL11 |
+| clock pin slew at tt | 150 ps | met (39 of 39 items; 142.0 ps worst) | signoff `clocks`, REL11 |
+| insertion delay | 3.5 ns | ss: rx 5.117, tx 4.553, axi 4.230, dux 3.241 ns (**not met** on three clocks; release 1.2: 5.630, 5.008, 5.248, 2.944); tt at most 2.90 | tests/clock, REL11 |
+| starting utilization | 46% | 46.07% at the floorplan | tests/check_floorplan.tcl, REL11 |
+| die outline | final at RTL freeze | 4,254.54 x 1,213.12 um (5,161,268 um2, the limit) | signoff `goals`, REL11 |
+| cells | about 36,000 (estimate) | 38,478 synthesized (36,482 without buffers and ties); 56,261 placed and routed, 9,878 antenna diodes among them | signoff `size` and figures, REL11 |
+| routing on met1 to met4 | clean | 0 violations, no open or short | signoff `routing`, REL11 |
+| antenna | clean | 0 nets over the rule | signoff `antenna`, REL11 |
+| DRC | clean | no violation (density not checked) | signoff `drc`, REL11 |
+| LVS | clean | pass | signoff `lvs`, REL11 |
+| static IR drop | 3% per rail | 0.074% on VDD, 0.071% on VSS (estimate: SRAMs at 5 mW each, supplies at every met4 pin shape) | signoff `ir`, REL11 |
+| power on the workload | (figure for hand-off) | 185.4 mW at tt (estimate: SRAMs 68.3 mW, clock 43.9 mW of it) | signoff `power`, REL11 |
+| scan shift through every chain | eight chains, one domain each | pass on the final netlist | tests/scan, REL11 |
+| capture pulses | two functional pulses from each controller | pass on the RTL and the final netlist | tests/capture, REL11 |
+| control outputs known after reset | no X | pass on the final netlist | tests/xcheck, REL11 |
+| hand-off views read alone | every view | 65 checks pass | tests/views, REL11 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, `record` among them); own checks 14 passed, 1 open (clock_insertion, on the pending list) | runs/clean_checkout_d3ff73f.txt, REL11 |
+| sign-off from a clean checkout | `make signoff` | REL11 ran uninterrupted from a fresh clone of d3ff73f (3 h 32 min) | runs/clean_checkout_d3ff73f.txt |
 
 ## RTL freeze and outline
 
@@ -95,20 +91,19 @@ testbench, constraints for the three modes, the whole flow to GDS, the
 hand-off views and the integration notes (doc/integration.rst) are in
 place. `make signoff` rebuilds everything from a clean checkout, runs the
 own checks and the whole `signoff` command. Main's RTL, with the four
-mends, was signed off as REL9 (SIGNOFF PASS on a fresh-clone layout, with
-the record renewed during the run, runs/clean_checkout_575cd81.txt). Its
-new clock trees (d36d002) went through an uninterrupted clean checkout as
-REL10, which failed `antenna` and `record`; REL10b carries the antenna fix
-and the renewed record on REL10's build and passed sign-off, but not from a
-clean checkout (runs/closure.rst). Releases 1.2 (32c1872) and 1.1 (2c1fe38) ended SIGNOFF
-PASS from clean checkouts, and release 1.0 (31a62f0) SIGNOFF OPEN on 2
+mends and the new clock trees, ended SIGNOFF PASS from an uninterrupted
+clean checkout of d3ff73f (REL11). The clean checkout of d36d002 (REL10)
+had failed `antenna` (one net) and `record` (excepted endpoints moved by
+the new trees); the trim route now repairs until no net is over the rule,
+and the record was renewed from that layout (runs/closure.rst). Releases
+1.2 (32c1872) and 1.1 (2c1fe38) ended SIGNOFF PASS from clean checkouts, and release 1.0 (31a62f0) SIGNOFF OPEN on 2
 antenna nets. CI runs the bench, coverage and mutants through `signoff`,
 the workload figures, the flow through placement, `signoff --early` on the
 placed database, placed timing by mode, the floorplan check and the
 insertion check's bad-input run. No ECO script or patch became unneeded
 with the new trees: the ECO and trim stages find their objects by query
-and ran on REL10 unchanged, and each still changed the layout (103 clock
-nets split, 121 balance cells, 384 trim cells).
+and ran on REL10 and REL11 unchanged, and each still changed the layout
+(103 clock nets split, 121 balance cells, 384 trim cells).
 
 Closed:
 
@@ -117,14 +112,16 @@ Closed:
   clock trees trimmed on the routed database (stage 5_4), filled and
   streamed to GDS, with LEF, Liberty per corner, netlist, SPEF per corner
   and SDC per mode (`make views`), each read back alone (tests/views);
-- sign-off of main's RTL on REL9's layout, in every mode and corner:
-  SIGNOFF PASS, every check passing, `record` among them;
+- sign-off of main's RTL and flow from an uninterrupted clean checkout
+  (REL11, d3ff73f), in every mode and corner: SIGNOFF PASS, every check
+  passing, `record` among them, and the own checks passing or open under
+  the pending list;
 - clock insertion at ss no worse than release 1.2's on any clock: the tree
   stage was where REL9 lost it on tx_clk (0.23 ns later than release 1.2
   at the tree, runs/closure.rst), and the new tree stage (clkbuf_16 port
   buffers, a root buffer of their own for the gated trees of rx_clk and
   tx_clk, delay cells by nearest fit) gives 5.117, 4.553 and 4.230 ns on
-  REL10 against 5.630, 5.008 and 5.248; tests/clock/insertion.sh now fails
+  REL10 and REL11 against 5.630, 5.008 and 5.248; tests/clock/insertion.sh now fails
   any clock worse than its pending row;
 - the four RTL faults of release 1.2: the split word at -100 ppm and full
   rate, STATUS and prompt answers for a domain without its clock, the
@@ -134,21 +131,21 @@ Closed:
   tests; the design review of the read-side change (doc/design_review.rst,
   rows 19 to 24);
 - the clock skew at ss within 0.6 ns on every clock (0.539, 0.535, 0.457
-  and 0.431 ns, REL10), and the dux_clk insertion within 3.5 ns (3.241 ns);
+  and 0.431 ns, REL11), and the dux_clk insertion within 3.5 ns (3.241 ns);
 - setup and hold in every mode at every corner, slew and capacitance, and
   clock pin slew, after the ECO and trim stages. Hold in `capture` and
   `shift` is repaired in one session for each mode and corner, read as
   sign-off reads it: one corner loaded, parasitics before the SDC
   (runs/closure.rst);
-- the antenna rule on every net of REL10b: the trunks' rule is set aside
+- the antenna rule on every net of REL11: the trunks' rule is set aside
   around each antenna repair after detailed routing (a router crash on
   REL7, GRT-0183), and the trim route repairs until no net is over the rule
   and stops otherwise (REL10 kept one net after three rounds);
 - no scan chain ends on a synchronizer's first stage (the stitch traces
   first stages through up to three combinational cells; `crossings` passes
-  on REL10);
+  on REL11);
 - the SRAM address and mask slew against the flow's 0.5 ns (0.290 ns at
-  ss, REL10), with a buffer at each slow pin;
+  ss, REL11), with a buffer at each slow pin;
 - the own checks on the final netlist and database: scan shift, capture
   pulses, reset unknowns, SRAM address slew, hand-off views, utilization,
   workload figures, and the clock tree group (`clock_tree`);
@@ -157,13 +154,8 @@ Closed:
 - `MATCH_ENTRIES` set to 16 from the cell count (doc/specification.rst,
   Sizing).
 
-Open (figures of REL10 unless named):
+Open (figures of REL11 unless named):
 
-- sign-off of main's flow from a clean checkout: REL10 (d36d002) ran
-  `make signoff` uninterrupted and failed `antenna` (one net) and `record`
-  (excepted endpoints 17,354 against 17,654; the cause of the move is not
-  traced). The fix and the renewed record are on main, but no clean
-  checkout of that commit has run;
 - the clock insertion delay at ss (signoff/pending): 5.117 ns on rx_clk,
   4.553 on tx_clk and 4.230 on axi_clk against 3.5 ns, after five trees.
   The fourth, a designed trunk, reached 3.72 ns at the tree but missed
@@ -173,10 +165,13 @@ Open (figures of REL10 unless named):
 - the tree stage's delay cells for rx_clk's configuration shadow gate are
   chosen on a measurement 0.57 ns later than the stage's own report
   (runs/closure.rst); the trim makes up for it, and the cause is not traced;
+- the new trees moved signoff's count of excepted endpoints from 17,654
+  (REL9) to 17,354 and the timed endpoints from 87,310 to 87,168; the
+  record now holds the new count, and the cause of the move is not traced;
 - the parasitic estimate before routing: the extraction-fitted RC
   (runs/rc_compare.rst) overflowed the global route in the flow (rc_1), so
   the platform's figures stay;
-- the antenna diodes: 9,874 (17.6% of the placed cells) on REL10's final database, most of them on
+- the antenna diodes: 9,878 (17.6% of the placed cells) on REL11's final database, most of them on
   long single wires. A 400 um wire-length limit at placement (wire_1) added
   1,959 buffers and overflowed the global route. Cutting those wires on
   their own global route (ant_4, ant_5; commit 86e51b5 on branch
@@ -200,8 +195,8 @@ Open (figures of REL10 unless named):
 | doc/test_checks.rst | own checks: scan shift, capture pulses, reset-X, clock trees, workload figures |
 | doc/macro_pins.rst | SRAM macro pin table (generated by flow/macro_pins.tcl) |
 | doc/integration.rst | chip integration: pin map, supplies, clocks and insertion delay, resets, port budgets, scan and capture, SRAM view caveats, open items |
-| runs/ | run table (runs/runs.csv), run records (runs/route.rst, runs/eco.rst, runs/cts.rst, runs/closure.rst, runs/rc_compare.rst, runs/views.txt), sign-off records (runs/first_pass.rst, runs/signoff_eco11.txt, runs/signoff_eco13.txt, runs/clean_checkout_fd427f5.txt, runs/clean_checkout_b49f951.txt, runs/clean_checkout_8b60da9.txt, runs/signoff_eco16.txt, runs/clean_checkout_31a62f0.txt, runs/signoff_eco18.txt, runs/clean_checkout_2c1fe38.txt, runs/clean_checkout_8042304.txt, runs/clean_checkout_32c1872.txt, runs/clean_checkout_575cd81.txt, runs/clean_checkout_d36d002.txt, runs/rel10b_signoff.txt) |
-| runs/signoff.csv | figures of REL10b's final database, written by `signoff run --only placement,routing,power,slack,constrained,exceptions,size --record` (c4b66a6) |
+| runs/ | run table (runs/runs.csv), run records (runs/route.rst, runs/eco.rst, runs/cts.rst, runs/closure.rst, runs/rc_compare.rst, runs/views.txt), sign-off records (runs/first_pass.rst, runs/signoff_eco11.txt, runs/signoff_eco13.txt, runs/clean_checkout_fd427f5.txt, runs/clean_checkout_b49f951.txt, runs/clean_checkout_8b60da9.txt, runs/signoff_eco16.txt, runs/clean_checkout_31a62f0.txt, runs/signoff_eco18.txt, runs/clean_checkout_2c1fe38.txt, runs/clean_checkout_8042304.txt, runs/clean_checkout_32c1872.txt, runs/clean_checkout_575cd81.txt, runs/clean_checkout_d36d002.txt, runs/rel10b_signoff.txt, runs/clean_checkout_d3ff73f.txt) |
+| runs/signoff.csv | figures of REL10b's final database, written by `signoff run --only placement,routing,power,slack,constrained,exceptions,size --record` (c4b66a6); REL11's `record` check passed against them |
 
 ## Tools
 
