@@ -7,9 +7,9 @@ O-RAN 7.2x over eCPRI. The block receives the upstream stream as 128-bit words
 on ``rx_clk``, forwards every frame to the next unit on ``tx_clk`` after a fixed,
 programmable hop delay, and copies the eCPRI messages of this unit's streams to
 the up-converter on ``dux_clk``. Software programs it over AXI4-Lite on
-``axi_clk``. The block is implemented flat in sky130hd as ``dunlin_fxu`` and
-signed off in three modes (``func``, ``shift``, ``capture``) at the slow,
-typical and fast corners.
+``axi_clk``. The block is implemented flat in sky130hd as ``dunlin_fxu``, and
+its sign-off covers three modes (``func``, ``shift``, ``capture``) at the
+slow, typical and fast corners.
 
 Ports and registers are specified in the interface document (doc/interface.rst).
 This note covers function, data flow, clocks, resets, the pipeline and the

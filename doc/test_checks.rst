@@ -271,9 +271,7 @@ tests/clock/insertion_bad.sh runs insertion.sh on REL9's ss results
 (tests/cases/clock_insertion_rel9.txt) and passes only when rx_clk and
 tx_clk fail as worse than the pending row, with exit 3. It also checks that
 results equal to the row's figures give exit 1 and that a row without a
-figure for axi_clk gives exit 3. It needs no database and runs in CI. With
-the earlier insertion.sh, which exited 1 for any figure over the limit, it
-failed 4 of its 5 items.
+figure for axi_clk gives exit 3. It needs no database and runs in CI.
 
 SRAM address slew
 -----------------

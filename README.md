@@ -17,10 +17,10 @@ ended **SIGNOFF PASS** with 29 checks, and the own checks gave 14 passed
 and 1 open (runs/clean_checkout_d3ff73f.txt). The open check is the clock
 insertion delay at ss, which stays on the pending list (5.117 ns on
 rx_clk, 4.553 on tx_clk and 4.230 on axi_clk against 3.5 ns), below
-release 1.2's figures on every clock. The block is signed off by the
-`signoff` command with that target missed. Commits after d3ff73f change
-only documents, run records, the routed picture and the wording of the
-pending row.
+release 1.2's figures on every clock. The block is not signed off,
+because that target is missed. Commits after d3ff73f change only
+documents, run records, the routed picture and the wording of the pending
+row.
 
 Main's RTL mends four faults of release 1.2's RTL (commit 32c1872): a
 100 ppm slow rx_clk at full rate with no word boundary outside a frame (the
@@ -36,9 +36,8 @@ The test command is `make ci`.
 ## Targets and results
 
 Figures come from the run named in each row. "REL11" is the clean checkout
-of d3ff73f (runs/clean_checkout_d3ff73f.txt) and "REL10" that of d36d002,
-whose sign-off failed (runs/clean_checkout_d36d002.txt). "REL5" is the
-clean checkout of release 1.2 (32c1872). The SRAMs have a typical Liberty view only, so every figure
+of d3ff73f (runs/clean_checkout_d3ff73f.txt) and "REL5" that of release
+1.2 (32c1872). The SRAMs have a typical Liberty view only, so every figure
 through a macro is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -92,18 +91,16 @@ hand-off views and the integration notes (doc/integration.rst) are in
 place. `make signoff` rebuilds everything from a clean checkout, runs the
 own checks and the whole `signoff` command. Main's RTL, with the four
 mends and the new clock trees, ended SIGNOFF PASS from an uninterrupted
-clean checkout of d3ff73f (REL11). The clean checkout of d36d002 (REL10)
-had failed `antenna` (one net) and `record` (excepted endpoints moved by
-the new trees); the trim route now repairs until no net is over the rule,
-and the record was renewed from that layout (runs/closure.rst). Releases
-1.2 (32c1872) and 1.1 (2c1fe38) ended SIGNOFF PASS from clean checkouts, and release 1.0 (31a62f0) SIGNOFF OPEN on 2
-antenna nets. CI runs the bench, coverage and mutants through `signoff`,
-the workload figures, the flow through placement, `signoff --early` on the
-placed database, placed timing by mode, the floorplan check and the
-insertion check's bad-input run. No ECO script or patch became unneeded
-with the new trees: the ECO and trim stages find their objects by query
-and ran on REL10 and REL11 unchanged, and each still changed the layout
-(103 clock nets split, 121 balance cells, 384 trim cells).
+clean checkout of d3ff73f (REL11). Releases 1.2 (32c1872) and 1.1
+(2c1fe38) ended SIGNOFF PASS from clean checkouts, and release 1.0
+(31a62f0) SIGNOFF OPEN on 2 antenna nets. CI runs the bench, coverage
+and mutants through `signoff`, the workload figures, the flow through
+placement, `signoff --early` on the placed database, placed timing by
+mode, the floorplan check and the insertion check's bad-input run. No ECO
+script or patch became unneeded with the new trees: the ECO and trim
+stages find their objects by query and ran on REL11 unchanged, and each
+still changed the layout (103 clock nets split, 121 balance cells, 384
+trim cells).
 
 Closed:
 
@@ -112,17 +109,15 @@ Closed:
   clock trees trimmed on the routed database (stage 5_4), filled and
   streamed to GDS, with LEF, Liberty per corner, netlist, SPEF per corner
   and SDC per mode (`make views`), each read back alone (tests/views);
-- sign-off of main's RTL and flow from an uninterrupted clean checkout
-  (REL11, d3ff73f), in every mode and corner: SIGNOFF PASS, every check
-  passing, `record` among them, and the own checks passing or open under
-  the pending list;
-- clock insertion at ss no worse than release 1.2's on any clock: the tree
-  stage was where REL9 lost it on tx_clk (0.23 ns later than release 1.2
-  at the tree, runs/closure.rst), and the new tree stage (clkbuf_16 port
-  buffers, a root buffer of their own for the gated trees of rx_clk and
-  tx_clk, delay cells by nearest fit) gives 5.117, 4.553 and 4.230 ns on
-  REL10 and REL11 against 5.630, 5.008 and 5.248; tests/clock/insertion.sh now fails
-  any clock worse than its pending row;
+- SIGNOFF PASS of main's RTL and flow from an uninterrupted clean checkout
+  (REL11, d3ff73f), in every mode and corner, with every check passing,
+  `record` among them, and the own checks passing or open under the
+  pending list;
+- clock insertion at ss no worse than release 1.2's on any clock: the
+  new tree stage (clkbuf_16 port buffers, a root buffer of their own for
+  the gated trees of rx_clk and tx_clk, delay cells by nearest fit) gives
+  5.117, 4.553 and 4.230 ns on REL11 against 5.630, 5.008 and 5.248;
+  tests/clock/insertion.sh fails any clock worse than its pending row;
 - the four RTL faults of release 1.2: the split word at -100 ppm and full
   rate, STATUS and prompt answers for a domain without its clock, the
   stomped FCS after lost words, and the reset handshake that holds the peer
@@ -140,7 +135,7 @@ Closed:
 - the antenna rule on every net of REL11: the trunks' rule is set aside
   around each antenna repair after detailed routing (a router crash on
   REL7, GRT-0183), and the trim route repairs until no net is over the rule
-  and stops otherwise (REL10 kept one net after three rounds);
+  and stops otherwise;
 - no scan chain ends on a synchronizer's first stage (the stitch traces
   first stages through up to three combinational cells; `crossings` passes
   on REL11);
